@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work started, from the requirements and the plan alone.
+The reviews worked concrete cases through the plan and reported only faults they could show.
+A second reading of the plan added six cases (R2-1 to R2-6). Each row gives the failing case,
+its severity, the fix that the specification now carries, and the test or run that covers it.
+Test cases are folders under tests/cases; bench runs are listed in the verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The global section carries stream 0 (stream header, global palette, small channels), and
+       groups carry their own transform lists. A lane that reads only a per-pass channel list
+       loses sync with no flag.
+     - high
+     - Lanes parse each stream header and derive the channel list from the geometry and the
+       transforms. Lane 0 decodes stream 0, and the global palette goes to the palette memory.
+       Squeeze and meta-channels wider than 256 are flagged.
+     - cases ``global_palette``, ``global_only``, ``local_transforms``, ``flag_04_squeeze``,
+       ``flag_11_meta_width``
+   * - DR-2
+     - The tree is entropy coded with its own histograms, and the context map can have its own
+       code. The setup unit had no memory for them, and leaves written before the context map
+       could not carry the cluster.
+     - high
+     - The setup unit builds the tree's and the context map's codes in lane 0's table memory as
+       scratch, writes leaves with their context number, and patches them with the cluster.
+     - case ``coded_tree`` (entropy-coded tree and context map with MTF, several clusters)
+   * - DR-3
+     - With log_alpha_size L from 5 to 8, a 64-bucket alias table returns the wrong symbol at
+       L = 5 and the state diverges with no flag.
+     - high
+     - Table address (cluster << L) + (state[11:0] >> (12 - L)); 2^L entries a cluster; more
+       than 2,048 entries is flagged.
+     - cases ``rans_l5``, ``rans_l6``, ``rans_l7``, ``rans_l8``, ``table_over``,
+       ``flag_06_table_size``
+   * - DR-4
+     - LZ77 writes are gathered four to a word, so a copy at distance 1 reads a stale word.
+     - high
+     - A copy source in the gather flops or in a word waiting for the port is read from there.
+     - case ``lz77`` (distances 1, 2, 3 and 1,024, overlapping copies)
+   * - DR-5
+     - The window keeps the value before signed unpacking, which needs 17 bits; a value above
+       65,535 is stored wrongly and a later copy is off.
+     - high
+     - A group with LZ77 that writes a value above 65,535 to the window is flagged.
+     - cases ``window_value``, ``flag_08_window_value``
+   * - DR-6
+     - Predictor 13 needs NEE at column x + 2 of the row above.
+     - medium
+     - The row memory is read at x + 2, and NEE takes NE's value at the row end.
+     - case ``predictors`` (predictor 13 at full row width)
+   * - DR-7
+     - A core-only reset or a lock loss left the toggle handshakes out of step, could start a
+       pass by itself, missed a short lock glitch, and could hang a register access.
+     - high
+     - Sticky asynchronous lock-lost flag that holds the core in reset; edge detectors load
+       their inputs during reset; waiting accesses end with an error; the core-reset bit is
+       synchronized to ``clk_core``.
+     - bench runs for the core-reset bit and a short lock glitch in mid-traffic, each with an
+       access on every port in the first cycle after the reset
+   * - DR-8
+     - A DMA that ignores ``cs_req`` and interleaves sections fills the lane FIFOs while the
+       setup unit waits for the global section, and the pass deadlocks.
+     - medium
+     - Such a DMA must send the global section whole before any group section of the pass.
+     - bench run with a DMA that ignores ``cs_req`` and keeps that order
+   * - DR-9
+     - In shift the PLL's controls toggle and the PLL locks and unlocks at random; chains
+       between the register file's tree and the core's miss hold.
+     - medium
+     - In test mode the PLL is held off at reset dividers, lock is out of the core reset, and
+       both domains reset from ``rst_n``; lockup latches between the trees.
+     - scan shift simulation through every chain and shift-mode timing (with the routed
+       design)
+   * - DR-10
+     - No port carried the core clock out, so no register in the chip had the edge that the
+       port budgets count from.
+     - high
+     - ``clk_core_out`` leaves from the clock root as a generated clock; the chip balances the
+       neighbours' clock to the mean register arrival.
+     - port budgets at sign-off, timing model and integration notes
+   * - DR-11
+     - A square outline cannot hold the 166.6 um table macro under the 60 um north band.
+     - high
+     - Height from the lane column, width from 53% utilization, aspect 1.0 to 1.25.
+     - floorplan run and the floorplan check
+   * - DR-12
+     - ``cs_tready`` depended on the same beat's ``cs_tdest`` (input to output path);
+       ``smp_tvalid`` was gated by a far reset synchronizer.
+     - medium
+     - ``cs_tready`` from a flop with a two-entry skid register; a reset copy at each port
+       group's edge.
+     - port budgets at sign-off, and the bench's back-pressure runs
+   * - DR-13
+     - An RVT clock tree from the PLL to the far corner takes about 430 ps against 350.
+     - medium
+     - SLVT tree buffers, muxes and clock gates, LVT or RVT flops, wire RC set for the tree's
+       layers.
+     - clock tree run with the insertion, skew and SLVT checks (with the routed design)
+   * - DR-14
+     - Lane 0's table started too far west, its pins faced the keep-out, and the clock root lay
+       under it.
+     - medium
+     - Table pair from x = 50 um, root at (40, 40) um, register port on the west from y = 40 to
+       90 um, small macros stacked.
+     - floorplan run and the floorplan check
+   * - DR-15
+     - A section that ended before its last sample had no reason code, and the bit reader could
+       read the next descriptor as data.
+     - low
+     - The bit reader stops at ``cs_tlast`` and the group is flagged as ended early.
+     - case ``flag_12_ended_early`` (truncated group followed by a good one)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - With a global palette, lanes 1 to 3 could start before lane 0 has decoded stream 0,
+       derive the wrong channel list, and read palette entries not yet written.
+     - high
+     - Lanes 1 to 3 start only after lane 0 finishes stream 0, and take its global transform
+       list with the start.
+     - case ``global_palette`` with a DMA that follows ``cs_req``
+   * - R2-2
+     - A flagged global section left the groups of the pass hung or decoded with stale tables.
+     - high
+     - A flag in the global section marks the pass failed; each later group section is
+       consumed and reported with reason 13 until the next START.
+     - case ``flag_13_pass_failed``, and ``flag_05_tree_size``, ``flag_06_table_size``,
+       ``flag_09_prefix_code`` whose groups are reported the same way
+   * - R2-3
+     - Sixteen-bit output samples can't carry RCT channels (Co of -5 against a grey sample of
+       65,531).
+     - high
+     - Samples are 17-bit two's complement with bit 16 of each in ``smp_tuser[39:32]``; only
+       values outside 17 bits are flagged.
+     - cases ``local_transforms`` (negative RCT samples), ``flag_10_sample_range``
+   * - R2-4
+     - A local palette over a global palette was expanded in the wrong order.
+     - medium
+     - The local palette's meta-channel (global indices) is expanded through the palette
+       memory, and the local indices go out as decoded.
+     - case ``local_transforms`` (local palette over a global palette)
+   * - R2-5
+     - After a core-only reset the rest of an interrupted section could block the next pass.
+     - medium
+     - After a core reset the ingest discards beats until a global-section descriptor;
+       firmware makes the sample writer drop open streams before a restart.
+     - bench run with the core-reset bit in mid-section, followed by a full pass
+   * - R2-6
+     - The two-level prefix table can't hold ordinary skewed codes in 64 entries, and JPEG XL
+       fixes log_alpha_size at 15 for prefix codes.
+     - medium
+     - Prefix clusters get a fixed 64 entries holding a canonical code (per-length limits and
+       the sorted symbols), searched in C4 to C7; prefix alphabets of at most 64 symbols.
+     - cases ``prefix`` (lengths up to 15, 64 symbols with unequal lengths),
+       ``flag_09_prefix_code``
