@@ -1,0 +1,2 @@
+rtl/edec_bitreader.sv
+tests/unit/bitreader/tb_bitreader.sv
