@@ -1,0 +1,241 @@
+Verification plan
+=================
+
+The block is verified at its ports by one self-checking testbench, ``edec_tb``
+(``tb/edec_tb.sv`` and the ``tb/edec_tb_*.sv`` files it uses). It was written from the
+interface specification and the codestream subset, not from the RTL, and touches the design
+only through the top-level ports of ``edec``. The PLL and SRAM simulation models in
+``tb/models/`` stand in for the macros.
+
+Every test case is a folder under ``tests/cases/``, written by the case generator from the
+reference model. A case holds the register writes that firmware does for the pass, the
+codestream beats, the sample-port beats that the model expects, and the flags it expects. The
+testbench reads these files and nothing else, and it writes no files.
+
+How the testbench works
+-----------------------
+
+The testbench drives ``ref_clk`` at 26.04 ns (38.4 MHz) and ``rst_n``, and brings the block up
+as firmware does: PLL divider, PLL enable with the core reset held, a poll of STATUS.lock, the
+core reset released, the case's geometry registers and then START. The core clock comes from
+the PLL model inside the design, so core cycles are counted on ``clk_core_out``, and both
+stream agents run on that clock.
+
+The agents drive and sample at the falling edge of their clock, so every value is settled
+around the rising edge at which the design uses it. This also holds for a zero-delay netlist.
+
+================  ===============================================================================
+agent             behaviour
+================  ===============================================================================
+register master   one access at a time, request held until ``reg_ack``; back-to-back accesses
+                  keep ``reg_req`` high into the cycle after the acknowledge
+codestream DMA    either follows ``cs_req`` or ignores it and sends the sections in their
+                  order, with optional random idle cycles. Following ``cs_req``, it starts a
+                  chunk of up to four beats for a lane only in a cycle in which that lane's
+                  request is 1, serves the lanes in turn, and holds group lanes back until the
+                  global descriptor has gone. Such a DMA must never see ``cs_tready`` at 0
+sample receiver   ``smp_tready`` high with a set probability each cycle
+scoreboard        each output beat goes to the first open stream with its global bit and
+                  group index, and is compared with that stream's next expected beat
+flag reader       reads STATUS and FLAG and pops the flag FIFO while the pass runs
+================  ===============================================================================
+
+Group sections may go to any lane and decode the same, so the runs over several cases move the
+groups of case i by (i + k) lanes, with k fixed for each run (the global section stays on lane
+0). The functional, transforms and flags runs go over their cases twice, the second time two
+lanes further on. Each lane therefore meets every kind of stream, which a fault in one lane's
+copy of the logic needs in order to show.
+
+Beats of different lanes interleave freely at the sample port, so the scoreboard keeps a
+cursor for every stream and needs order only within a stream. Bytes that ``smp_tkeep`` marks
+invalid, and bit 16 of invalid samples, are left out of the compare. Flags are compared with
+the expected list as a multiset, because lanes report in the order in which they finish.
+
+At the end of each pass the testbench waits for STATUS.pass_busy to fall and then checks that
+every input beat was taken, that STATUS reads lock and pass_done with no other bit set, that
+CORE_SAMPLES equals the valid samples received, and that CORE_STATE is idle (with the
+pass-failed bit set exactly when a global flag was expected).
+
+Protocol checks
+---------------
+
+These hold in every run, as concurrent assertions in ``tb/edec_tb_checks.sv`` and as checks in
+the agents:
+
+- ``smp_tvalid`` stays high, and the beat unchanged, until ``smp_tready`` (assertion and
+  receiver).
+- A stream-end beat has ``smp_tlast``, ``smp_tkeep`` = 0001, the error bit set exactly for a
+  nonzero reason, and its channel, kind, parameter and bit-16 fields at 0.
+- ``smp_tkeep`` marks whole samples, valid samples are the low ones, and only a channel's last
+  beat is partial (expanded palette beats excepted).
+- ``reg_ack`` lasts one cycle and follows a request, and ``reg_rdata`` is 0 outside it.
+- ``reg_ack`` and ``reg_irq`` are 0 while ``rst_n`` is low, and ``reg_rdata`` too from 1 ns
+  after it falls.
+- ``cs_tready``, ``cs_req`` and ``smp_tvalid`` are 0 while the logic behind them is in reset,
+  checked on both clocks and 1 ns after ``rst_n`` falls, and no codestream beat is taken then.
+
+Each run ends with ``BENCH PASS`` only when no check failed and at least one check ran. A
+watchdog ends every run (4 ms of simulated time by default), and a pass fails when neither
+stream port moves for 60 us.
+
+Runs
+----
+
+The runs are listed in ``tests/bench_runs.txt`` and selected with ``+test=NAME``. ``+seed=N``
+sets the random seed (1 by default) and ``+cases=A,B`` replaces a run's case list. The last
+column names the findings of the design review (DR-1 to DR-15, and R2-1 to R2-6 of its second
+reading) that each run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - what it checks
+     - review findings
+   * - workload
+     - Eight 256 x 24 groups, two a lane, DMA following ``cs_req``, no back-pressure. Prints the
+       throughput figures below, and checks STATUS, CORE_STATE (all lanes busy) and CORE_SAMPLES in
+       mid-pass.
+     - DR-3 (L = 7)
+   * - functional
+     - rANS at L = 5, 6, 7 and 8, prefix codes, LZ77 at distances 1, 2, 3 and 1,024, a coded tree
+       with entropy-coded context maps, a short mixed pass. The pass_done interrupt is checked, and
+       the last case has its codestream sent before START.
+     - DR-2, DR-3, DR-4, R2-6
+   * - transforms
+     - Every fixed predictor (predictor 13 at full row width), a frame coded wholly in the global
+       section, a global palette, local RCTs and local palettes.
+     - DR-1, DR-6, R2-1, R2-3, R2-4
+   * - flags
+     - One case for each reason 1 to 14, a pass over 2,048 table entries and a window value above
+       65,535. Every second case leaves its flags in the FIFO until the end, where flag_pending and
+       its interrupt are checked.
+     - DR-3, DR-5, DR-15, R2-2, R2-3, R2-6
+   * - backpressure
+     - Random gaps on the codestream and random ``smp_tready``, on palette expansion and LZ77.
+     - DR-12
+   * - dma_in_order
+     - A DMA that ignores ``cs_req`` and sends the global section whole first.
+     - DR-8
+   * - reset_port
+     - ``rst_n`` alone in mid-traffic, off both clock edges, with ``reg_irq`` high before it, then
+       the reset values of every register and accesses in the first cycle after the reset.
+     - DR-7, R2-5
+   * - reset_core
+     - The core-reset bit alone in mid-traffic, a core access and a START during the reset, accesses
+       in the first cycle after it.
+     - DR-7, R2-5
+   * - lock_glitch
+     - A 6 ns lock drop with the core clock stopped, in mid-traffic, a core read that meets the
+       reset, the lock_lost interrupt.
+     - DR-7, R2-5
+   * - registers
+     - Register map, read-only, unused and write-one-to-clear bits, core accesses and START with the
+       core in reset and its clock stopped, a START in a running pass, ``reg_irq``.
+     - DR-7
+   * - test_mode
+     - ``test_mode`` = 1 with ``scan_en`` = 0: both domains on ``scan_clk`` at 10 ns and out of
+       reset with ``rst_n``, the PLL held off whatever CTRL says, and a pass decoded as in
+       functional mode.
+     - DR-9
+   * - group256
+     - One full 256 x 256 group.
+     - DR-1
+
+In the three reset runs the DMA stops, and three beats of a group section for lane 0 (its
+descriptor and two data beats) are held on the codestream port through the reset. They must
+wait while ``cs_tready`` is 0, and the ingest must take and drop them after the reset, because
+it discards beats until a global descriptor. Otherwise the setup unit would read them in place
+of the next global section. ``smp_tready`` is held high from the first cycle after the reset, a
+register read is raised in that cycle, and then the short mixed pass runs again and is checked
+in full. Output beats between the reset and the next START fail the run.
+
+Findings DR-10, DR-11, DR-13 and DR-14 concern timing, the floorplan and the clock tree, and
+DR-9 is mainly a matter of the scan shift simulation and shift-mode timing. They are covered
+there and by the floorplan checks, not by this testbench.
+
+Results
+-------
+
+All twelve runs pass on the RTL of this writing, in about 20 s of simulation together on a
+loaded machine. Each run's figures come from the run itself. Wall time is for one thread, with
+the testbench built on its own.
+
+================  ============  =========  =========  ======
+run               result        simulated  wall       checks
+================  ============  =========  =========  ======
+workload          BENCH PASS    166 us     2.1 s      7,186
+functional        BENCH PASS    443 us     3.2 s      6,641
+transforms        BENCH PASS    552 us     4.0 s      12,347
+flags             BENCH PASS    199 us     1.5 s      2,769
+backpressure      BENCH PASS    93 us      0.7 s      7,183
+dma_in_order      BENCH PASS    97 us      0.6 s      3,508
+reset_port        BENCH PASS    54 us      0.5 s      3,312
+reset_core        BENCH PASS    52 us      0.5 s      2,799
+lock_glitch       BENCH PASS    53 us      0.7 s      2,915
+registers         BENCH PASS    24 us      0.3 s      1,391
+test_mode         BENCH PASS    151 us     0.2 s      222
+group256          BENCH PASS    697 us     5.7 s      9,256
+================  ============  =========  =========  ======
+
+The testbench fails on a bad input: with one sample bit of ``small_mixed/expect.hex``
+inverted, ``+test=functional +cases=small_mixed`` ends with ``BENCH FAIL`` and names group 0,
+beat 38 and both values. Earlier RTL failed the functional run on a second pass whose
+codestream arrived before START (stream 0 ended with reason 14) and the RTL was corrected.
+
+Throughput
+----------
+
+The workload run measures the sample rate over the cycles in which all four lanes are busy:
+from the cycle in which the last lane sends its first group beat to the cycle in which the
+first lane ends its last group. Samples are counted at the sample port, and the rate is taken
+from core cycles at 850 MHz, so the figure does not depend on the simulator's clock.
+
+===================  ==================================================  ===================
+figure               meaning                                             workload run
+===================  ==================================================  ===================
+``msps``             samples a microsecond in the window, at 850 MHz     308.99
+``lane_msps``        ``msps`` divided by four, the number of lanes       77.25 (goal 77.2)
+``cycles``           core cycles from START to the last output beat      138,849
+``window_start_ns``  simulation time at the start of the window          6,330.5
+``window_end_ns``    simulation time at its end, for the power run       165,238.7
+===================  ==================================================  ===================
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant check needs every run to fail or hang on most single-bit faults. The
+testbench is built for that: every output beat of every stream is compared in full, the flags,
+STATUS, CORE_SAMPLES and CORE_STATE are read at the end of each pass, ``reg_rdata`` must be 0
+outside an acknowledge, the reset runs check the ports in reset, and the register run reads
+every field and every unused bit back. A survivor is answered with a test, not an exclusion.
+
+The first step of the mutant check, every run on the RTL as the synthesis front end reads it,
+fails in the transforms and backpressure runs: in ``global_palette`` the colours expanded from
+the global palette have components 1 and 2 at 0, while the same RTL passes in the testbench
+build, with the infra or the kit model of the palette memory alike. The palette memory's
+read-modify-write in the merge unit is the place to look. With ``global_palette`` left out of
+those two runs, the check caught 25 of 30 mutants over all modules (26 needed) and 18 of 20 in
+control logic (14 needed). Two of the five survivors only keep a clock gate open (the test
+enable of lane 0's gate, and the merge unit's enable), which no port can show. The other three
+need streams that no case has yet: a histogram coding in the setup unit, a large west
+neighbour in a tree property on lane 0, and a hybrid-integer configuration on lane 1.
+
+Line coverage over all runs, before the lane moves were added, is 91.8% and branch coverage
+88.3%, against 90% each. Of the 218 missed branches, 130 lie in the symbol decoder, nearly all
+of them items of the LZ77 special distance table, which need a case that uses every special
+distance code. Most of the rest are error paths of the lane and the setup unit that no flag
+case reaches.
+
+What is not covered
+-------------------
+
+- Scan shift: ``scan_en`` stays 0 and ``scan_out`` is not checked.
+- Three lanes: the testbench never overrides ``LANES``.
+- Flag FIFO overflow: no case has more than eight flags in a pass.
+- The flag_overflow interrupt enable, and IMAGE_SIZE or FRAME changed during a pass, whose
+  outcome the interface leaves open.
+- A lock loss with the core clock running on: the glitch run stops the clock.
+- A DMA that interleaves chunks of different lanes: the DMA model completes one chunk before
+  it starts the next.
