@@ -321,8 +321,13 @@ module edec_merge
       rmw_value <= pal_wr_value;
     end
     if (rmw_state == RMW_MERGE) begin
-      rmw_word <= palette_rdata;
-      rmw_word[16 * rmw_comp +: 16] <= rmw_value;
+      for (int component = 0; component < 4; component++) begin
+        if (rmw_comp == 2'(component)) begin
+          rmw_word[16 * component +: 16] <= rmw_value;
+        end else begin
+          rmw_word[16 * component +: 16] <= palette_rdata[16 * component +: 16];
+        end
+      end
     end
   end
 
