@@ -1,0 +1,37 @@
+# Synthesis of edec with gatesyn: gatesyn tools/synth.tcl
+# Inputs come from tools.mk through the environment.
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+set threads $env(SYNTH_THREADS)
+
+# libraries, slow corner; the kit's cells first, since the first file sets the time unit
+foreach lib $env(SYNTH_LIBS) { read_liberty $lib }
+foreach lib $env(SYNTH_MACRO_LIBS) { read_liberty $lib }
+
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and the flow swaps it for SDFH.
+set_dont_use $env(SYNTH_DONT_USE)
+set_thread_count $threads
+
+# registers keep their names and polarity for the equivalence and RTL checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Arrays become plain registers named over the whole array, as the equivalence reference names them.
+read_rtl -top $top -arrays registers {*}$env(SYNTH_RTL)
+link_design $top
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# The test clock muxes and the clock gates are kit cells behind wrappers; an always-enabled gate would be dropped.
+foreach wrapper {edec_clock_gate edec_clock_mux} {
+    set_dont_touch [get_cells -hierarchical -filter "ref_name == $wrapper"]
+}
+
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+report_results
+report_cell_usage
+report_checks -path_count 20 -format end
+report_wns
+report_tns
+write_netlist -flat $out/edec.v
+write_register_record -flat $out/registers.txt
