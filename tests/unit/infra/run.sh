@@ -2,10 +2,7 @@
 # Unit tests of the top-level infrastructure: lint, each testbench, and each testbench again
 # with a deliberately wrong expectation, which must fail.
 #
-# SIMULATE names the simulator hook (default tools/simulate). It is called as
-#   SIMULATE TOP LIST [+PLUSARG ...]
-# where LIST is a file that lists the sources, one a line, and -v LIBRARY lines for cell
-# models. It must exit non-zero when the run reports an error.
+# SIMULATE names the simulator hook (default tools/simulate), taking -f, --top, --seed and plusargs.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/infra}
@@ -56,13 +53,13 @@ run() {
   printf '%s\n' "$@" | tr ' ' '\n' | sed '/^$/d' \
     | awk '$0 == "-v" { getline file; print "-v " file; next } { print }' > "$list"
   log="$build/$top.log"
-  if "$simulate" "$top" "$list" +seed=1 > "$log" 2>&1 && grep -q "$name PASS" "$log"; then
+  if "$simulate" -f "$list" --top "$top" --seed 1 > "$log" 2>&1 && grep -q "$name PASS" "$log"; then
     echo "$top: pass"
   else
     echo "$top: FAIL (see $log)"
     failures=$((failures + 1))
   fi
-  if "$simulate" "$top" "$list" +seed=1 +inject_fault > "$log.fault" 2>&1; then
+  if "$simulate" -f "$list" --top "$top" --seed 1 +inject_fault > "$log.fault" 2>&1; then
     echo "$top: the injected fault was not caught"
     failures=$((failures + 1))
   fi

@@ -2,6 +2,7 @@
 # Setup unit testbench: writes the cases, runs each with and without bit reader stalls,
 # then checks that a corrupted expectation is caught.
 set -u
+: "${SIMULATE:?set SIMULATE to the simulator command}"
 export PYTHONDONTWRITEBYTECODE=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/setup}
@@ -16,7 +17,7 @@ for name in $(cat "$out/cases/list.txt"); do
   for stall in 0 25; do
     runs=$((runs + 1))
     log="$out/cases/$name/run_stall$stall.log"
-    if poppy sim -f tests/unit/setup/setup.f --top tb_setup --seed 1 +case="$out/cases/$name" +stall=$stall > "$log" 2>&1 \
+    if $SIMULATE -f tests/unit/setup/setup.f --top tb_setup --seed 1 +case="$out/cases/$name" +stall=$stall > "$log" 2>&1 \
         && grep -q "^PASS" "$log"; then
       grep "^PASS" "$log"
     else
@@ -31,7 +32,7 @@ for pair in "table_too_big full_table" "ended_early prefix_many" "bad_predictor 
   set -- $pair
   runs=$((runs + 1))
   log="$out/cases/$2/run_after_$1.log"
-  if poppy sim -f tests/unit/setup/setup.f --top tb_setup --seed 1 +first="$out/cases/$1" +case="$out/cases/$2" > "$log" 2>&1 \
+  if $SIMULATE -f tests/unit/setup/setup.f --top tb_setup --seed 1 +first="$out/cases/$1" +case="$out/cases/$2" > "$log" 2>&1 \
       && grep -q "^PASS" "$log"; then
     echo "$(grep "^PASS" "$log") after $1"
   else
@@ -42,7 +43,7 @@ done
 
 # the bench must fail on a wrong table entry
 log="$out/cases/main_l7/run_corrupt.log"
-if poppy sim -f tests/unit/setup/setup.f --top tb_setup --seed 1 +case="$out/cases/main_l7" +corrupt=1 > "$log" 2>&1; then
+if $SIMULATE -f tests/unit/setup/setup.f --top tb_setup --seed 1 +case="$out/cases/main_l7" +corrupt=1 > "$log" 2>&1; then
   echo "FAIL the corrupted expectation passed"
   failures=$((failures + 1))
 else

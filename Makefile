@@ -1,0 +1,82 @@
+# edec: synthesis, layout through placement, and the checks that CI runs
+include tools/tools.mk
+
+TOP := edec
+BUILD := build/flow
+DESIGN_JSON := design.json
+
+# RTL in the order of the design description, else the package first
+RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'; \
+               else ls rtl/edec_pkg.sv; ls rtl/*.sv | grep -v edec_pkg.sv; fi)
+PLL_LEF ?= views/edec_pll/edec_pll.lef
+PLL_LIB ?= views/edec_pll/edec_pll_ss.lib
+FUNC_SDC := constraints/edec_func.sdc
+SHIFT_SDC := constraints/edec_shift.sdc
+
+SYNTH_NETLIST := $(BUILD)/synth/edec.v
+FLOORPLAN_DB := $(BUILD)/floorplan.odb
+SCAN_DB := $(BUILD)/scan_swap.odb
+GRID_DB := $(BUILD)/grid.odb
+PLACE_DB := $(BUILD)/place.odb
+PLACED_DEF := $(BUILD)/placed.def
+PLACED_NETLIST := $(BUILD)/placed.v
+
+export BUILD PLL_LEF PLL_LIB FUNC_SDC SHIFT_SDC PLATFORM_DIR
+export SLOW_LIBS SRAM_LIBS THREADS
+
+.PHONY: all synth floorplan place early check-constraints check-flow check-floorplan equivalence picture clean
+all: place check-constraints check-flow check-floorplan equivalence
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	$(call run_synthesis,$(TOP),$(FUNC_SDC),$(BUILD)/synth,$(RTL_FILES))
+
+floorplan: $(GRID_DB)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
+	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/scan_swap.log)
+$(GRID_DB): $(SCAN_DB) flow/grid.tcl
+	$(call run_layout,flow/grid.tcl,$(BUILD)/grid.log)
+
+place: $(PLACED_DEF)
+$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST): $(GRID_DB) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
+
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
+
+early: $(PLACED_DEF)
+	signoff run signoff/edec.toml --early $(PLACED_DEF)
+
+check-constraints: $(PLACE_DB)
+	MODE_SDC=$(FUNC_SDC) $(call run_layout,flow/constraints.tcl,$(BUILD)/constraints_func.log)
+	MODE_SDC=$(SHIFT_SDC) $(call run_layout,flow/constraints.tcl,$(BUILD)/constraints_shift.log)
+
+# The flow's own stops, each fed a bad input made from the placed design
+check-flow: $(PLACE_DB)
+	$(call run_layout,tests/flow_rejects.tcl,$(BUILD)/flow_rejects.log)
+	grep "rejected\|flow checks" $(BUILD)/flow_rejects.log
+
+check-floorplan: $(PLACED_DEF)
+	python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	  --report $(BUILD)/floorplan_check.txt
+
+equivalence: $(PLACED_NETLIST)
+	$(call run_equivalence,$(TOP),$(PLACED_NETLIST),$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL_FILES))
+
+clean:
+	rm -rf $(BUILD)
+
+# clock tree, routing, finishing and hand-off views
+-include flow/backend.mk
+
+# unit benches of the RTL units
+.PHONY: unit
+unit:
+	tests/unit/infra/run.sh
+	tests/unit/bitreader/run.sh
+	tests/unit/symdec/run.sh
+	tests/unit/setup/run.sh
+	tests/unit/lane/run.sh

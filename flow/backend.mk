@@ -1,0 +1,104 @@
+# edec after placement: clock tree, routing, finishing, ECO, hand-off views and the project's own layout checks
+# Included by the Makefile after tools/tools.mk; the stages read $(BUILD)/place.odb and write $(BACKEND).
+
+BACKEND := build/backend
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+PLL_LIB_SLOW ?= views/edec_pll/edec_pll_ss.lib
+PLL_LIB_FAST ?= views/edec_pll/edec_pll_ff.lib
+PLL_LIB_TYPICAL ?= views/edec_pll/edec_pll_tt.lib
+SIGNOFF_OUT ?= build/signoff/edec
+ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+export BACKEND FAST_LIBS PLL_LIB_SLOW PLL_LIB_FAST ECO_SPEF_SLOW ECO_SPEF_FAST
+
+BACKEND_READ := flow/read_corners.tcl flow/settings.tcl
+CTS_DB := $(BACKEND)/cts.odb
+ROUTE_DB := $(BACKEND)/route.odb
+FINAL_DB := $(BACKEND)/final.odb
+FINAL_DEF := $(BACKEND)/final.def
+FINAL_GDS := $(BACKEND)/final.gds
+ECO_DB := $(BACKEND)/eco.odb
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_256x34 fakeram7_2048x39 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+             $(PLL_LEF)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route finish gds eco views backend-checks check-clock check-slvt check-keepout check-ir check-selftest
+
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC)
+	mkdir -p $(BACKEND)
+	$(call run_layout,flow/cts.tcl,$(BACKEND)/cts.log)
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_READ)
+	$(call run_layout,flow/route.tcl,$(BACKEND)/route.log)
+
+finish: $(FINAL_DB)
+$(FINAL_DB) $(FINAL_DEF) $(BACKEND)/final.v $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef: $(ROUTE_DB) flow/finish.tcl $(BACKEND_READ)
+	$(call run_layout,flow/finish.tcl,$(BACKEND)/finish.log)
+
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(FINAL_DEF) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd black_boxes="fakeram* edec_pll" -rd out=$@ \
+	  > $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+
+eco: $(ECO_DB)
+$(ECO_DB): $(FINAL_DB) flow/eco.tcl $(BACKEND_READ) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+	$(call run_layout,flow/eco.tcl,$(BACKEND)/eco.log)
+
+# one session a corner for the timing models
+views: $(FINAL_DB)
+	@echo "views: slow, typical and fast sessions, logs in $(BACKEND)/views_*.log"
+	@VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_slow.spef \
+	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_slow.log)
+	@VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_slow.spef \
+	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_typical.log)
+	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_fast.spef \
+	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_fast.log)
+
+# project checks
+# CHECK_DB and the parasitics default to the final layout; CHECK_DB=$(CTS_DB) CHECK_SPEF= reads the tree
+# stage on placement estimates.
+CHECK_DB ?= $(FINAL_DB)
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_SPEF_SLOW ?= $(BACKEND)/final_slow.spef
+CHECK_SPEF_FAST ?= $(BACKEND)/final_fast.spef
+CHECKS := $(BACKEND)/checks
+
+backend-checks: check-selftest check-clock check-slvt check-keepout check-ir
+
+check-clock: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@echo "clock arrivals of $(CHECK_DB) at slow, typical and fast, logs in $(CHECKS)"
+	@CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SLOW) \
+	  CHECK_OUT=$(CHECKS)/arrivals_slow.tsv $(call run_layout,checks/clock_arrivals.tcl,$(CHECKS)/arrivals_slow.log)
+	@CHECK_CORNER=typical CHECK_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SLOW) \
+	  CHECK_OUT=$(CHECKS)/arrivals_typical.tsv $(call run_layout,checks/clock_arrivals.tcl,$(CHECKS)/arrivals_typical.log)
+	@CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_FAST) \
+	  CHECK_OUT=$(CHECKS)/arrivals_fast.tsv $(call run_layout,checks/clock_arrivals.tcl,$(CHECKS)/arrivals_fast.log)
+	python3 checks/clock_tree.py --corners slow,typical,fast --report $(CHECKS)/clock_tree.txt \
+	  $(CHECKS)/arrivals_slow.tsv $(CHECKS)/arrivals_typical.tsv $(CHECKS)/arrivals_fast.tsv
+
+check-slvt: $(CHECK_DEF)
+	mkdir -p $(CHECKS)
+	python3 checks/slvt_share.py --def $(CHECK_DEF) --report $(CHECKS)/slvt_share.txt
+
+check-keepout: $(CHECK_DEF)
+	mkdir -p $(CHECKS)
+	python3 checks/pll_keepout.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/pll_keepout.txt
+
+check-ir:
+	mkdir -p $(CHECKS)
+	python3 checks/ir_drop.py --ir $(SIGNOFF_OUT)/ir --report $(CHECKS)/ir_drop.txt
+
+# Each check is seen to fail on a bad input of its own making, and to pass on a good one.
+check-selftest:
+	python3 checks/clock_tree.py --self-test
+	python3 checks/slvt_share.py --self-test
+	python3 checks/pll_keepout.py --self-test
+	python3 checks/ir_drop.py --self-test

@@ -1,0 +1,200 @@
+# Floorplan of edec: outline, macros, keep-out, pins and taps
+source flow/read_design.tcl
+read_verilog $build/synth/edec.v
+link_design edec
+read_sdc $env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+proc um {value} { return [expr {round($value * [[ord::get_db_block] getDefUnits])}] }
+
+# outline
+# The height is a lane column: a table macro, its halo and the north band. The width follows from the
+# utilization, with scan flops counted at the size they will have after the swap.
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite asap7sc7p5t] ne "NULL"} { set site [$lib findSite asap7sc7p5t] }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set name [$master getName]
+    foreach from $scan_flop_from to $scan_flop_to {
+        if {[string match "${from}_*" $name]} {
+            set twin [[ord::get_db] findMaster [string map [list $from $to] $name]]
+            set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu) / $dbu}]
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set core_height [expr {ceil(($table_height + $table_halo + $north_band) / $row_height) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {max($core_area / $core_height, $core_height / $aspect_max)}]
+# A netlist too large for the column's height grows the outline as a square, the nearest shape that the aspect
+# limits allow.
+if {$core_width > $core_height / $aspect_min} {
+    set core_height [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
+    set core_width $core_height
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# macros by kind
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+proc lane_of {inst} {
+    if {[regexp $::lane_pattern [$inst getName] -> lane]} { return $lane }
+    return -1
+}
+proc place_macro_at {inst x y orient {snap ceil}} {
+    set x [expr {[::tcl::mathfunc::$snap [expr {$x / $::site_width}]] * $::site_width}]
+    set y [expr {round($y / $::row_height) * $::row_height}]
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "  %-40s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+proc width_of {inst} { return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDefUnits])}] }
+proc height_of {inst} { return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])}] }
+
+set plls [macros_of edec_pll]
+set tables [macros_of fakeram7_2048x39]
+set lanes [llength $tables]
+if {[llength $plls] != 1 || $lanes < 3} { error "floorplan: expected one PLL and three or four table macros, found [llength $plls] and $lanes" }
+puts "macros:"
+
+# PLL in the southwest corner
+place_macro_at [lindex $plls 0] $pll_x $pll_y R0
+set keepout_x [expr {ceil(($pll_x + [width_of [lindex $plls 0]] + $pll_keepout) / $site_width) * $site_width}]
+set keepout_y [expr {ceil(($pll_y + [height_of [lindex $plls 0]] + $pll_keepout) / $row_height) * $row_height}]
+
+# table pairs back to back: even lanes R0 with pins west, odd lanes MY with pins east
+set table_width [width_of [lindex $tables 0]]
+set strips [expr {$lanes == 4 ? 3 : 2}]
+set strip [expr {($core_width - $table_pair_x - $lanes * $table_width) / $strips}]
+set table_x(0) $table_pair_x
+set table_x(1) [expr {$table_pair_x + $table_width}]
+set table_x(2) [expr {$table_x(1) + $table_width + 2 * $strip}]
+set table_x(3) [expr {$table_x(2) + $table_width}]
+foreach table $tables {
+    set lane [lane_of $table]
+    if {$lane < 0 || $lane >= $lanes} { error "floorplan: no lane number in [$table getName]" }
+    place_macro_at $table $table_x($lane) 0.0 [expr {$lane % 2 ? "MY" : "R0"}]
+}
+
+# small macros of each lane, stacked from the south, pins toward the lane's logic
+# Lane 0 stacks on the west edge above the register file; lanes 1 and 2 stack back to back in the middle of
+# their shared channel, and lane 3 on the east edge, so that no stack faces a table's pins.
+set channel_middle [expr {$table_x(1) + $table_width + $strip}]
+set stack_y(0) [expr {[lindex $west_pin_span 1] + $macro_gap}]
+foreach lane {1 2 3} { set stack_y($lane) 0.0 }
+set small {}
+foreach master {fakeram7_256x34 fakeram_256x64} { set small [concat $small [macros_of $master]] }
+set palette {}
+foreach inst $small {
+    set lane [lane_of $inst]
+    if {$lane < 0} { lappend palette $inst; continue }
+    set width [width_of $inst]
+    if {$lane == 0} {
+        set x 0.0; set orient MY
+    } elseif {$lane == 1} {
+        set x [expr {floor(($channel_middle - $width) / $site_width) * $site_width}]; set orient R0
+    } elseif {$lane == 2} {
+        set x $channel_middle; set orient MY
+    } else {
+        set x [expr {floor(($core_width - $width) / $site_width) * $site_width}]; set orient R0
+    }
+    place_macro_at $inst $x $stack_y($lane) $orient
+    set stack_y($lane) [expr {$stack_y($lane) + [height_of $inst] + $macro_gap}]
+}
+
+# palette in the northeast, under the sample pins and beside the merge unit
+if {[llength $palette] != 1} { error "floorplan: expected one palette macro, found [llength $palette]" }
+set palette [lindex $palette 0]
+place_macro_at $palette [expr {$core_width - 30.0 - [width_of $palette]}] [expr {$core_height - [height_of $palette]}] MY
+
+# PLL keep-out: no rows, a placement blockage, and no signal routing over the PLL
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [um $keepout_y] || [$box xMin] >= [um $keepout_x]} continue
+    set name [$row getName]
+    set origin_y [$box yMin]
+    set orient [$row getOrient]
+    set sites [expr {([$box xMax] - [um $keepout_x]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [um $keepout_x] $origin_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+set keepout [odb::dbBlockage_create $block [um $pll_x] [um $pll_y] [um $keepout_x] [um $keepout_y]]
+set pll_box [[lindex $plls 0] getBBox]
+foreach level {1 2 3 4 5 6 7} {
+    odb::dbObstruction_create $block [$tech findLayer M$level] [$pll_box xMin] [$pll_box yMin] [$pll_box xMax] [$pll_box yMax]
+}
+
+# clock root at the corner of the keep-out, where the PLL output meets the test clock mux
+# It goes on the first row above the keep-out, one micron clear of it, with that row's orientation.
+set root_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [um [expr {$keepout_y + 1.0}]] || [$box xMin] > [um [expr {$keepout_x + 1.0}]]} continue
+    if {$root_row eq "" || [$box yMin] < [[$root_row getBBox] yMin]} { set root_row $row }
+}
+set root_x [expr {ceil(($keepout_x + 1.0) / $site_width) * $site_width}]
+set pll_clock [[[lindex $plls 0] findITerm clk_out] getNet]
+foreach iterm [$pll_clock getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq [[lindex $plls 0] getMaster]} continue
+    $inst setOrient [$root_row getOrient]
+    $inst setLocation [um $root_x] [[$root_row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "clock root: %s at (%.3f, %.3f)" [$inst getName] $root_x [expr {[[$root_row getBBox] yMin] / double($dbu)}]]
+}
+
+# rows beside macros, and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
+
+# pins
+proc ports_like {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
+        }
+    }
+    return $found
+}
+set north_from [expr {$core_width * (1 - $north_pin_share) / 2}]
+set north_to [expr {$core_width * (1 + $north_pin_share) / 2}]
+set east_from [expr {$core_height * $east_pin_from_share + 10.0}]
+set scan_in_from [expr {$table_x(1) + $table_width + 1.0}]
+set scan_out_to [expr {$table_x(2) - 1.0}]
+set_io_pin_constraint -pin_names [ports_like {cs_*}] -region top:$north_from-$north_to
+set_io_pin_constraint -pin_names [ports_like {smp_*}] -region right:$east_from-[expr {$core_height - 2.0}]
+set_io_pin_constraint -pin_names [ports_like {reg_* ref_clk clk_core_out rst_n scan_clk test_mode scan_en}] \
+    -region left:[lindex $west_pin_span 0]-[lindex $west_pin_span 1]
+set_io_pin_constraint -pin_names [ports_like {scan_in*}] -region bottom:$scan_in_from-[expr {$channel_middle - 18.0}]
+set_io_pin_constraint -pin_names [ports_like {scan_out*}] -region bottom:[expr {$channel_middle + 18.0}]-$scan_out_to
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+report_design_area
+write_db $build/floorplan.odb

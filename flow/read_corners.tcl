@@ -1,0 +1,40 @@
+# Libraries and views of edec at the slow and fast corners, for the stages after placement
+source flow/settings.tcl
+set platform $env(PLATFORM_DIR)
+set build $env(BUILD)
+set backend $env(BACKEND)
+file mkdir $backend
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram7_256x34 fakeram7_2048x39 fakeram_256x64} { read_lef $platform/lef/$macro.lef }
+read_lef $env(PLL_LEF)
+
+# The SRAM views are typical only, so both corners take the same file and the SDC derates it.
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $env(FAST_LIBS) { read_liberty -corner fast $lib }
+foreach lib $env(SRAM_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_liberty -corner slow $env(PLL_LIB_SLOW)
+read_liberty -corner fast $env(PLL_LIB_FAST)
+
+# cells that no stage may add
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* DHL* DLL*}
+
+# timing report of a stage, at both corners
+proc report_stage {stage} {
+    puts "== $stage"
+    report_design_area
+    foreach corner {slow fast} {
+        puts "$stage $corner setup: wns [format %.1f [sta::worst_slack -max -scene $corner]] tns [format %.1f [sta::total_negative_slack -max -scene $corner]]"
+        puts "$stage $corner hold: wns [format %.1f [sta::worst_slack -min -scene $corner]] tns [format %.1f [sta::total_negative_slack -min -scene $corner]]"
+    }
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_clock_latency -clock clk_core
+    report_clock_skew -clock clk_core
+}
