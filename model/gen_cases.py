@@ -15,6 +15,9 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPO, "tests", "cases")
 OUTPUT = [CASES]
 
+# lanes of the top level (its LANES parameter)
+LANES = 3
+
 
 # image builders
 
@@ -65,8 +68,12 @@ def balanced_tree(prop, low, high, leaves):
                    balanced_tree(prop, low, cut, leaves[:half]))
 
 
-def groups_on_lanes(frame, lanes=(1, 2, 3, 0), skip=()):
-    return [w.GroupSpec(g, lanes[g % len(lanes)]) for g in range(frame.groups) if g not in skip]
+def group_on_lane(group, lane, **options):
+    return w.GroupSpec(group, lane % LANES, **options)
+
+
+def groups_on_lanes(frame, lanes=(1, 2, 0), skip=()):
+    return [group_on_lane(g, lanes[g % len(lanes)]) for g in range(frame.groups) if g not in skip]
 
 
 # case files
@@ -209,7 +216,7 @@ def case_small_mixed():
     frame = m.Frame(132, 5, 2, 8, 128)
     tree = w.split(9, 2, w.split(3, 60, w.leaf(5), w.leaf(1, 2)), w.leaf(2, -1, 1, 0))
     planes = synth_planes(frame, tree, 2, lambda c, g: (lambda x, y, ctx: rng.randint(-4, 4)))
-    groups = [w.GroupSpec(0, 1, wp_default=False), w.GroupSpec(1, 2)]
+    groups = [group_on_lane(0, 1, wp_default=False), group_on_lane(1, 2)]
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=6), w.CodeSpec(log_alpha_size=6),
                        groups, lf_default=False, wp_default=False)
     return emit("small_mixed", spec, """
@@ -243,7 +250,7 @@ def rans_case(name, log_alpha_size, seed, extra):
                default_small(log_alpha_size), default_small(log_alpha_size)]
     main = w.CodeSpec(log_alpha_size=log_alpha_size, configs=configs, forced_counts=forced, rle=True, **extra)
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=log_alpha_size), main,
-                       [w.GroupSpec(0, 1), w.GroupSpec(1, 3)])
+                       [group_on_lane(0, 1), group_on_lane(1, 0)])
     return emit(name, spec, f"""
 rANS at log_alpha_size {log_alpha_size} for both the tree's code and the main code.
 Cluster 0 carries literal tokens spread over the whole alphabet (split_exponent
@@ -264,7 +271,7 @@ def case_rans(log_alpha_size):
 
 def case_workload():
     rng = random.Random(301)
-    frame = m.Frame(2048, 24, 1, 12, 256)
+    frame = m.Frame(1536, 24, 1, 12, 256)
     leaves = [w.leaf(5), w.leaf(1), w.leaf(2), w.leaf(4), w.leaf(3), w.leaf(5, 1), w.leaf(13), w.leaf(10)]
     plane = smooth(rng, frame.width, frame.height, 0, 4095, 24)
     middle = sorted(v for row in plane for v in row)[frame.width * frame.height // 2]
@@ -273,10 +280,10 @@ def case_workload():
     tree = w.split(9, middle, left, right)
     spec = w.FrameSpec(frame, [plane], tree, w.CodeSpec(log_alpha_size=6),
                        w.CodeSpec(log_alpha_size=7, context_map=[0, 1, 2, 3, 0, 1, 2, 3]),
-                       groups_on_lanes(frame, lanes=(0, 1, 2, 3)))
+                       groups_on_lanes(frame, lanes=(0, 1, 2)))
     return emit("workload", spec, """
-Sustained load for the throughput run: a 2048 x 24 single-channel 12-bit frame in
-eight 256 x 24 groups, two for each lane, sent in group order. The tree is full
+Sustained load for the throughput run: a 1536 x 24 single-channel 12-bit frame in
+six 256 x 24 groups, two for each lane, sent in group order. The tree is full
 to depth 3 (root, two decision nodes, leaf on every path) with properties 9, 6,
 7, 3, 10 and 12 and predictors 5, 1, 2, 4, 3, 13 and 10. rANS at L = 7 with
 four clusters, no LZ77. Stream 0 codes nothing.
@@ -289,7 +296,7 @@ def case_group256():
     tree = w.split(2, 127, w.leaf(5), w.leaf(1))
     planes = synth_planes(frame, tree, 1, lambda c, g: (lambda x, y, ctx: rng.choice([0] * 30 + [1, -1, 5])))
     main = w.CodeSpec(log_alpha_size=6, context_map=[0, 0])
-    spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=5), main, [w.GroupSpec(0, 1), w.GroupSpec(1, 2)])
+    spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=5), main, [group_on_lane(0, 1), group_on_lane(1, 2)])
     return emit("group256", spec, """
 One full 256 x 256 group (group 0, lane 1), plus the 256 x 1 group 1 (lane 2)
 that the 257-row frame leaves. Sparse residuals (mostly 0) with the gradient
@@ -306,7 +313,7 @@ def case_table_over():
     planes = [smooth(rng, frame.width, frame.height, 0, 255)]
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=6),
                        w.CodeSpec(log_alpha_size=8, context_map=list(range(9)), map_form="coded"),
-                       [w.GroupSpec(0, 1), w.GroupSpec(1, 2)])
+                       [group_on_lane(0, 1), group_on_lane(1, 2)])
     return emit("table_over", spec, """
 Nine clusters at L = 8 need 9 x 256 = 2,304 table entries, above 2,048, so the
 global section is flagged with reason 6 and both groups of the failed pass
@@ -337,7 +344,7 @@ def case_prefix():
     main = w.CodeSpec(prefix=True, context_map=[0, 1, 2, 3], configs=[(4, 0, 0), (6, 0, 0), (3, 1, 0), (6, 0, 0)],
                       forced_lengths={0: skew}, alphabet_sizes={1: 64}, prefix_repeats=True)
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(prefix=True, prefix_repeats=True), main,
-                       [w.GroupSpec(0, 2), w.GroupSpec(1, 3)])
+                       [group_on_lane(0, 2), group_on_lane(1, 0)])
     return emit("prefix", spec, """
 Prefix codes for the tree's code and the main code. Cluster 0 is a skewed code
 with lengths 1 to 15 (16 symbols), cluster 1 a 64-symbol alphabet with unequal
@@ -374,7 +381,7 @@ def case_lz77():
                       length_config=(3, 1, 0), configs=[(4, 2, 0), (4, 2, 0), (4, 1, 1)],
                       lz77_distances=[1, 2, 3, 128, 1024], max_copy=300)
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=6), main,
-                       [w.GroupSpec(0, 1), w.GroupSpec(1, 3)])
+                       [group_on_lane(0, 1), group_on_lane(1, 0)])
     return emit("lz77", spec, """
 LZ77 on the main code (min_symbol 64, min_length 4), two 128 x 12 groups of two
 channels. Row 1 has a run of one value (distance 1, overlapping), row 2 a period
@@ -394,7 +401,7 @@ def case_predictors():
     tree = balanced_tree(2, 0, 25, leaves)
     planes = synth_planes(frame, tree, 1, lambda c, g: (lambda x, y, ctx: rng.randint(-40, 40)))
     spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=6), w.CodeSpec(log_alpha_size=7),
-                       [w.GroupSpec(0, 1), w.GroupSpec(1, 2)])
+                       [group_on_lane(0, 1), group_on_lane(1, 2)])
     return emit("predictors", spec, """
 Every fixed predictor 0 to 5 and 7 to 13, two rows each (the tree splits on y),
 with offsets and some multipliers. Group 0 is 256 wide, so predictor 13 runs at
@@ -420,7 +427,7 @@ def case_coded_tree():
     planes = [smooth(rng, frame.width, frame.height, 0, 1023, 12) for _ in range(2)]
     tree_code = w.CodeSpec(log_alpha_size=6, context_map=[0, 1, 2, 1, 2, 0], map_form="mtf")
     main = w.CodeSpec(log_alpha_size=7, context_map=[0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 2, 2, 1, 1, 0, 3], map_form="mtf")
-    spec = w.FrameSpec(frame, planes, tree, tree_code, main, [w.GroupSpec(0, 3), w.GroupSpec(1, 0)])
+    spec = w.FrameSpec(frame, planes, tree, tree_code, main, [group_on_lane(0, 2), group_on_lane(1, 0)])
     return emit("coded_tree", spec, """
 A 31-node tree whose 15 decision nodes use every property 0 to 14 once. The
 tree's code has three clusters and the main code five, both with entropy-coded
@@ -443,7 +450,7 @@ def case_global_palette():
     tree = w.split(0, 0, w.leaf(5), w.leaf(0))
     transforms = [m.Transform("palette", 0, num_c=3, nb_colours=20)]
     spec = w.FrameSpec(frame, [index_plane, alpha], tree, w.CodeSpec(log_alpha_size=6), w.CodeSpec(log_alpha_size=6),
-                       [w.GroupSpec(0, 1), w.GroupSpec(1, 2)], global_transforms=transforms,
+                       [group_on_lane(0, 1), group_on_lane(1, 2)], global_transforms=transforms,
                        global_palette=[list(c) for c in colours])
     return emit("global_palette", spec, """
 A global palette of 20 colours over channels 0 to 2 of a four-channel frame.
@@ -484,13 +491,13 @@ def case_local_transforms():
     global_transforms = [m.Transform("palette", 3, num_c=1, nb_colours=12)]
     x0, y0, width, height = frame.group_rect(0)
     used = sorted({index_plane[y][x] for y in range(y0, y0 + height) for x in range(x0, x0 + width)})
-    group_a = w.GroupSpec(0, 1, transforms=[m.Transform("rct", 0, rct_type=13),
+    group_a = group_on_lane(0, 1, transforms=[m.Transform("rct", 0, rct_type=13),
                                             m.Transform("palette", 3, num_c=1, nb_colours=len(used))],
                           local_palette=[[v] for v in used])
     pairs = [(v * 40, v * 25 + 7) for v in range(3)]
-    group_b = w.GroupSpec(1, 2, transforms=[m.Transform("palette", 0, num_c=2, nb_colours=3)],
+    group_b = group_on_lane(1, 2, transforms=[m.Transform("palette", 0, num_c=2, nb_colours=3)],
                           local_palette=[list(p) for p in pairs])
-    group_c = w.GroupSpec(2, 3, transforms=[m.Transform("rct", 0, rct_type=0)])
+    group_c = group_on_lane(2, 0, transforms=[m.Transform("rct", 0, rct_type=0)])
     spec = w.FrameSpec(frame, planes + [index_plane], tree, w.CodeSpec(log_alpha_size=6),
                        w.CodeSpec(log_alpha_size=6), [group_a, group_b, group_c],
                        global_transforms=global_transforms, global_palette=global_colours)

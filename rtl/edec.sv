@@ -8,7 +8,7 @@
 module edec
   import edec_pkg::*;
 #(
-  parameter int unsigned LANES = 4
+  parameter int unsigned LANES = 3
 ) (
   // codestream
   input  logic [127:0] cs_tdata,

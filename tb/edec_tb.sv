@@ -516,17 +516,23 @@ module edec_tb;
   // Once every lane has sent a group beat: STATUS shows the pass busy, CORE_STATE all lanes
   // busy, and CORE_SAMPLES lies between the samples seen before the request and after the
   // acknowledge.
+  function automatic bit all_lanes_started();
+    for (int l = 0; l < LANES; l++)
+      if (u_smp.lane_first[l] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_mid_pass();
     logic [31:0] data;
     longint samples_before;
     realtime limit;
     limit = $realtime + 20000.0;
-    while ($realtime < limit && (u_smp.lane_first[0] < 0 || u_smp.lane_first[1] < 0 ||
-                                 u_smp.lane_first[2] < 0 || u_smp.lane_first[3] < 0))
+    while ($realtime < limit && !all_lanes_started())
       #(50.0);
     read_expect("STATUS in a pass", REG_STATUS, 32'hff, 32'h09);
     u_reg.read(REG_CORE_STATE, data);
-    expect_equal("CORE_STATE with four lanes busy", 64'(data), 64'(32'h0f));
+    expect_equal("CORE_STATE with every lane busy", 64'(data), 64'((32'd1 << LANES) - 1));
     samples_before = u_smp.slots_sent;
     u_reg.read(REG_CORE_SAMPLES, data);
     check_count++;
@@ -575,7 +581,7 @@ module edec_tb;
     u_smp.window(first, last, samples, first_time, last_time);
     check_count++;
     if (last <= first) begin
-      fail("workload: no window in which all four lanes were busy");
+      fail("workload: no window in which every lane was busy");
       return;
     end
     msps = real'(samples) * CORE_MHZ / real'(last - first);

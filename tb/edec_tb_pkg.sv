@@ -3,7 +3,7 @@
 
 package edec_tb_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int MAX_CONFIG = 64;
   localparam int MAX_INPUT = 65536;
   localparam int MAX_EXPECT = 131072;
