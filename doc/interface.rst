@@ -9,7 +9,7 @@ register port runs on ``ref_clk``. The integration notes give the clock budgets 
 firmware sequence. This document gives what is seen at the ports, with the outcome wherever two
 requests meet on one address or resource.
 
-The top level is ``edec`` with one parameter, ``LANES`` (4, or 3). Everything below holds for
+The top level is ``edec`` with one parameter, ``LANES`` (3 as built, or 4). Everything below holds for
 both values unless a table says otherwise.
 
 Ports
@@ -104,8 +104,8 @@ places again.
 A DMA that follows ``cs_req`` sends chunks of one to four beats, each chunk to one lane. It
 may start a chunk for lane i in a cycle in which ``cs_req[i]`` is 1, provided its previous
 chunk for lane i is complete. The beats of a chunk need not be consecutive and chunks of
-different lanes may interleave. Such a DMA never sees ``cs_tready`` at 0, and four lanes can
-take four sections at once.
+different lanes may interleave. Such a DMA never sees ``cs_tready`` at 0, and the lanes can
+take as many sections at once.
 
 A DMA that ignores ``cs_req`` still decodes correctly, only more slowly, provided it sends the
 whole global section of a pass before any group section of that pass. Otherwise group beats can

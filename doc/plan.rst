@@ -3,7 +3,7 @@ Bushchat-EDEC specification
 
 Bushchat-EDEC is the modular-mode entropy decoder of the camera SoC's still-image codec. It
 takes a JPEG XL codestream that firmware has already parsed down to its sections, decodes the
-global MA tree and entropy code once per pass, and then decodes up to four groups at a time,
+global MA tree and entropy code once per pass, and then decodes up to three groups at a time,
 one in each lane. Decoded samples leave on a tagged 128-bit stream toward the DMA and the
 frame-store writer. The block is flat in ASAP7 and runs on one 850 MHz core clock made by the
 clock team's PLL inside the block.
@@ -47,12 +47,12 @@ The global modular section goes to lane 0's input FIFO. The setup unit reads it 
 map's own code are built in lane 0's table memory, which serves as scratch until the data
 tables overwrite it. Leaves are first written with their context number. Once the context map
 is known, the setup unit reads each leaf back from lane 0's tree memory and writes it to all
-four lanes with its cluster. When the tables are in place, lane 0 decodes the rest of the
+lanes with its cluster. When the tables are in place, lane 0 decodes the rest of the
 global section as stream 0: the stream header, the global palette's meta-channel and every
 channel small enough to be coded globally. The palette's values go into the palette memory,
 and other global channels go out like a group's.
 
-Lanes 1 to 3 start their first group only when lane 0 has finished stream 0, and they take
+The other lanes start their first group only when lane 0 has finished stream 0, and they take
 lane 0's global transform list with that start, so that their channel lists and the merge
 unit's palette reads are right. Each lane then takes one group section at a time. It parses the
 group's stream header (global-tree flag, WP header and transform list), derives the group's
@@ -69,7 +69,7 @@ unit               instances  job
                               ``cs_req``
 ``edec_setup``     1          tree and entropy-code decoding, table build, leaf patching,
                               broadcast writes, through lane 0's bit reader and memories
-``edec_lane``      LANES (4)  bit reader with input FIFO, stream header parser, property
+``edec_lane``      LANES (3)  bit reader with input FIFO, stream header parser, property
                               and predictor unit, tree walker, symbol decoder, loop
                               control, output packer
 ``edec_merge``     1          lane arbitration, palette memory and expansion, output
@@ -78,6 +78,12 @@ unit               instances  job
                               core
 ``edec_clocking``  1          PLL, test clock muxes, reset synchronizers, lock monitor
 =================  =========  ==========================================================
+
+The plan estimated 10,000 cells a lane and 9,000 shared. The first synthesis gave about
+22,000 a lane and 20,000 shared, 107,411 cells with four lanes and 84,694 with three. The lane
+count may be 3 or 4, whichever comes nearer 50,000 cells, so ``LANES`` is 3 (the trial
+synthesis record in runs/ has the figures). The rest of this document is written for three
+lanes, and the RTL also builds with four.
 
 A pass whose global section is flagged cannot decode any group correctly, because the tree,
 the tables or the palette are incomplete. Such a pass is marked failed. Until the next START
@@ -89,7 +95,7 @@ The sample loop
 
 The W neighbour and the rANS state both feed the next sample, so a lane decodes one sample at
 a time. The loop is bounded at 11 core cycles on a four-node tree path (root, two decision
-nodes and a leaf). That gives 850 / 11 = 77.27 Msamples/s a lane and 309.1 Msamples/s for four
+nodes and a leaf). That gives 850 / 11 = 77.27 Msamples/s a lane and 231.8 Msamples/s for three
 lanes. The cycle table below is the plan; the lane document gives the loop as built.
 
 =====  ==========================================================================
@@ -120,9 +126,9 @@ LZ77 length token costs one more symbol decode for the distance. During a copy t
 comes from the window memory instead of the symbol decoder, but the tree is still walked for
 the predictor. Prefix codes have no multiply, so they search their table in C4 to C7.
 
-The throughput figure is taken from the sustained workload run of the testbench: four lanes
+The throughput figure is taken from the sustained workload run of the testbench: every lane
 busy on groups 256 samples wide with four-node paths everywhere. It prints ``FIGURE msps``
-(samples a microsecond at 850 MHz, from core-clock cycles over a window with all four lanes
+(samples a microsecond at 850 MHz, from core-clock cycles over a window with every lane
 busy) and ``FIGURE lane_msps`` (msps divided by the number of lanes). The locked goal is
 lane_msps of at least 77.2, which leaves 0.07 Msamples/s (0.1%) for row, channel and group
 overheads, so these must be hidden in the pipeline.
@@ -136,16 +142,17 @@ one side, on M4.
 =================================  ==================  ==============  ========  ======
 use                                macro               size (um)       per lane  total
 =================================  ==================  ==============  ========  ======
-tree nodes (256 x 34)              fakeram7_256x34     8.93 x 42.0     1         4
-alias or prefix tables (2048 x 39) fakeram7_2048x39    20.33 x 166.6   1         4
-two rows above (256 x 34)          fakeram7_256x34     8.93 x 42.0     1         4
-LZ77 window (256 x 64)             fakeram_256x64      16.72 x 42.0    1         4
+tree nodes (256 x 34)              fakeram7_256x34     8.93 x 42.0     1         3
+alias or prefix tables (2048 x 39) fakeram7_2048x39    20.33 x 166.6   1         3
+two rows above (256 x 34)          fakeram7_256x34     8.93 x 42.0     1         3
+LZ77 window (256 x 64)             fakeram_256x64      16.72 x 42.0    1         3
 palette (256 x 64), shared         fakeram_256x64      16.72 x 42.0    --        1
 =================================  ==================  ==============  ========  ======
 
-The 17 memories take 4 x 3,387.0 + 8 x 375.1 + 5 x 702.2 = 20,060 um2. Their Liberty views are
+With three lanes the 13 memories take 3 x 3,387.0 + 6 x 375.1 + 4 x 702.2 = 15,220 um2
+(20,060 um2 for the 17 of four lanes). Their Liberty views are
 typical only, so sign-off derates them by 10% and every figure that rests on them is an
-estimate. The setup unit's writes go to eight macros in four lane columns. The write bus is
+estimate. The setup unit's writes go to six macros in three lane columns. The write bus is
 registered at the setup unit and again at the top of each lane column, so no write path
 crosses the die in one cycle.
 
