@@ -27,8 +27,9 @@ First review
      - Lanes parse each stream header and derive the channel list from the geometry and the
        transforms. Lane 0 decodes stream 0, and the global palette goes to the palette memory.
        Squeeze and meta-channels wider than 256 are flagged.
-     - cases ``global_palette``, ``global_only``, ``local_transforms``, ``flag_04_squeeze``,
-       ``flag_11_meta_width``
+     - bench run ``transforms`` (cases ``global_palette``, ``global_only``,
+       ``local_transforms``), run ``flags`` (``flag_04_squeeze``, ``flag_11_meta_width``), run
+       ``group256``
    * - DR-2
      - The tree is entropy coded with its own histograms, and the context map can have its own
        code. The setup unit had no memory for them, and leaves written before the context map
@@ -36,31 +37,33 @@ First review
      - high
      - The setup unit builds the tree's and the context map's codes in lane 0's table memory as
        scratch, writes leaves with their context number, and patches them with the cluster.
-     - case ``coded_tree`` (entropy-coded tree and context map with MTF, several clusters)
+     - bench run ``functional``, case ``coded_tree`` (entropy-coded tree and context map with
+       MTF, several clusters)
    * - DR-3
      - With log_alpha_size L from 5 to 8, a 64-bucket alias table returns the wrong symbol at
        L = 5 and the state diverges with no flag.
      - high
      - Table address (cluster << L) + (state[11:0] >> (12 - L)); 2^L entries a cluster; more
        than 2,048 entries is flagged.
-     - cases ``rans_l5``, ``rans_l6``, ``rans_l7``, ``rans_l8``, ``table_over``,
-       ``flag_06_table_size``
+     - bench run ``functional`` (cases ``rans_l5`` to ``rans_l8``), run ``flags``
+       (``table_over``, ``flag_06_table_size``)
    * - DR-4
      - LZ77 writes are gathered four to a word, so a copy at distance 1 reads a stale word.
      - high
      - A copy source in the gather flops or in a word waiting for the port is read from there.
-     - case ``lz77`` (distances 1, 2, 3 and 1,024, overlapping copies)
+     - bench runs ``functional`` and ``backpressure``, case ``lz77`` (distances 1, 2, 3 and
+       1,024, overlapping copies)
    * - DR-5
      - The window keeps the value before signed unpacking, which needs 17 bits; a value above
        65,535 is stored wrongly and a later copy is off.
      - high
      - A group with LZ77 that writes a value above 65,535 to the window is flagged.
-     - cases ``window_value``, ``flag_08_window_value``
+     - bench run ``flags``, cases ``window_value`` and ``flag_08_window_value``
    * - DR-6
      - Predictor 13 needs NEE at column x + 2 of the row above.
      - medium
      - The row memory is read at x + 2, and NEE takes NE's value at the row end.
-     - case ``predictors`` (predictor 13 at full row width)
+     - bench run ``transforms``, case ``predictors`` (predictor 13 at full row width)
    * - DR-7
      - A core-only reset or a lock loss left the toggle handshakes out of step, could start a
        pass by itself, missed a short lock glitch, and could hang a register access.
@@ -68,60 +71,61 @@ First review
      - Sticky asynchronous lock-lost flag that holds the core in reset; edge detectors load
        their inputs during reset; waiting accesses end with an error; the core-reset bit is
        synchronized to ``clk_core``.
-     - bench runs for the core-reset bit and a short lock glitch in mid-traffic, each with an
-       access on every port in the first cycle after the reset
+     - bench runs ``reset_port``, ``reset_core``, ``lock_glitch`` and ``registers``, each
+       reset in mid-traffic and followed by an access on every port in the first cycle after it
    * - DR-8
      - A DMA that ignores ``cs_req`` and interleaves sections fills the lane FIFOs while the
        setup unit waits for the global section, and the pass deadlocks.
      - medium
      - Such a DMA must send the global section whole before any group section of the pass.
-     - bench run with a DMA that ignores ``cs_req`` and keeps that order
+     - bench run ``dma_in_order``
    * - DR-9
      - In shift the PLL's controls toggle and the PLL locks and unlocks at random; chains
        between the register file's tree and the core's miss hold.
      - medium
      - In test mode the PLL is held off at reset dividers, lock is out of the core reset, and
        both domains reset from ``rst_n``; lockup latches between the trees.
-     - scan shift simulation through every chain and shift-mode timing (with the routed
-       design)
+     - bench run ``test_mode`` (both domains on ``scan_clk``, PLL held off). The scan shift
+       simulation through every chain and shift-mode timing on the routed design are open
    * - DR-10
      - No port carried the core clock out, so no register in the chip had the edge that the
        port budgets count from.
      - high
      - ``clk_core_out`` leaves from the clock root as a generated clock; the chip balances the
        neighbours' clock to the mean register arrival.
-     - port budgets at sign-off, timing model and integration notes
+     - integration notes; the port budgets at sign-off on the routed design are open
    * - DR-11
      - A square outline cannot hold the 166.6 um table macro under the 60 um north band.
      - high
      - Height from the lane column, width from 53% utilization, aspect 1.0 to 1.25.
-     - floorplan run and the floorplan check
+     - floorplan run and the floorplan check in CI
    * - DR-12
      - ``cs_tready`` depended on the same beat's ``cs_tdest`` (input to output path);
        ``smp_tvalid`` was gated by a far reset synchronizer.
      - medium
      - ``cs_tready`` from a flop with a two-entry skid register; a reset copy at each port
        group's edge.
-     - port budgets at sign-off, and the bench's back-pressure runs
+     - bench run ``backpressure``; the port budgets at sign-off on the routed design are open
    * - DR-13
      - An RVT clock tree from the PLL to the far corner takes about 430 ps against 350.
      - medium
      - SLVT tree buffers, muxes and clock gates, LVT or RVT flops, wire RC set for the tree's
        layers.
-     - clock tree run with the insertion, skew and SLVT checks (with the routed design)
+     - clock tree run with the project's insertion, skew and SLVT checks
    * - DR-14
      - Lane 0's table started too far west, its pins faced the keep-out, and the clock root lay
        under it.
      - medium
      - Table pair from x = 50 um, root at (40, 40) um, register port on the west from y = 40 to
        90 um, small macros stacked.
-     - floorplan run and the floorplan check
+     - floorplan run and the floorplan check in CI
    * - DR-15
      - A section that ended before its last sample had no reason code, and the bit reader could
        read the next descriptor as data.
      - low
      - The bit reader stops at ``cs_tlast`` and the group is flagged as ended early.
-     - case ``flag_12_ended_early`` (truncated group followed by a good one)
+     - bench run ``flags``, case ``flag_12_ended_early`` (truncated group followed by a good
+       one)
 
 Second reading
 --------------
@@ -141,38 +145,40 @@ Second reading
      - high
      - Lanes 1 to 3 start only after lane 0 finishes stream 0, and take its global transform
        list with the start.
-     - case ``global_palette`` with a DMA that follows ``cs_req``
+     - bench run ``transforms``, case ``global_palette`` with a DMA that follows ``cs_req``
    * - R2-2
      - A flagged global section left the groups of the pass hung or decoded with stale tables.
      - high
      - A flag in the global section marks the pass failed; each later group section is
        consumed and reported with reason 13 until the next START.
-     - case ``flag_13_pass_failed``, and ``flag_05_tree_size``, ``flag_06_table_size``,
-       ``flag_09_prefix_code`` whose groups are reported the same way
+     - bench run ``flags``: case ``flag_13_pass_failed``, and ``flag_05_tree_size``,
+       ``flag_06_table_size`` and ``flag_09_prefix_code``, whose groups are reported the same way
    * - R2-3
      - Sixteen-bit output samples can't carry RCT channels (Co of -5 against a grey sample of
        65,531).
      - high
      - Samples are 17-bit two's complement with bit 16 of each in ``smp_tuser[39:32]``; only
        values outside 17 bits are flagged.
-     - cases ``local_transforms`` (negative RCT samples), ``flag_10_sample_range``
+     - bench runs ``transforms`` (``local_transforms``, negative RCT samples) and ``flags``
+       (``flag_10_sample_range``)
    * - R2-4
      - A local palette over a global palette was expanded in the wrong order.
      - medium
      - The local palette's meta-channel (global indices) is expanded through the palette
        memory, and the local indices go out as decoded.
-     - case ``local_transforms`` (local palette over a global palette)
+     - bench run ``transforms``, case ``local_transforms`` (local palette over a global palette)
    * - R2-5
      - After a core-only reset the rest of an interrupted section could block the next pass.
      - medium
      - After a core reset the ingest discards beats until a global-section descriptor;
        firmware makes the sample writer drop open streams before a restart.
-     - bench run with the core-reset bit in mid-section, followed by a full pass
+     - bench runs ``reset_core``, ``reset_port`` and ``lock_glitch``: beats of a group section
+       held through the reset must be dropped, then a full pass
    * - R2-6
      - The two-level prefix table can't hold ordinary skewed codes in 64 entries, and JPEG XL
        fixes log_alpha_size at 15 for prefix codes.
      - medium
      - Prefix clusters get a fixed 64 entries holding a canonical code (per-length limits and
        the sorted symbols), searched in C4 to C7; prefix alphabets of at most 64 symbols.
-     - cases ``prefix`` (lengths up to 15, 64 symbols with unequal lengths),
-       ``flag_09_prefix_code``
+     - bench runs ``functional`` (case ``prefix``, lengths up to 15, 64 symbols with unequal
+       lengths) and ``flags`` (``flag_09_prefix_code``)
