@@ -40,6 +40,11 @@
    "port": "ref_clk",
    "period_ns": 26.04,
    "target_ns": 26.04
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
   }
  ],
  "reset": {
@@ -73,6 +78,7 @@
    "+test=reset_core",
    "+test=lock_glitch",
    "+test=registers",
+   "+test=test_mode",
    "+test=group256"
   ]
  },

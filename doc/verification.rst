@@ -99,18 +99,21 @@ reading) that each run covers.
        mid-pass.
      - DR-3 (L = 7)
    * - functional
-     - rANS at L = 5, 6, 7 and 8, prefix codes, LZ77 at distances 1, 2, 3 and 1,024, a coded tree
-       with entropy-coded context maps, a short mixed pass. The pass_done interrupt is checked, and
-       the last case has its codestream sent before START.
+     - rANS at L = 5, 6, 7 and 8, prefix codes, LZ77 at distances 1, 2, 3 and 1,024, every LZ77
+       special distance code at channel widths 20 and 2, a coded tree with entropy-coded context
+       maps, large samples into property 5 (\|W\|) with hybrid configs of bias 4 and 5 and
+       histogram shift 6, a short mixed pass. The pass_done interrupt is checked, and the last case
+       has its codestream sent before START.
      - DR-2, DR-3, DR-4, R2-6
    * - transforms
      - Every fixed predictor (predictor 13 at full row width), a frame coded wholly in the global
        section, a global palette, local RCTs and local palettes.
      - DR-1, DR-6, R2-1, R2-3, R2-4
    * - flags
-     - One case for each reason 1 to 14, a pass over 2,048 table entries and a window value above
-       65,535. Every second case leaves its flags in the FIFO until the end, where flag_pending and
-       its interrupt are checked.
+     - One case for each reason 1 to 14, a pass over 2,048 table entries, a window value above
+       65,535, a histogram shift of 14, and a pass of 35 groups whose group headers vary and whose
+       groups 32 to 34 are flagged. Every second case leaves its flags in the FIFO until the end,
+       where flag_pending and its interrupt are checked.
      - DR-3, DR-5, DR-15, R2-2, R2-3, R2-6
    * - backpressure
      - Random gaps on the codestream and random ``smp_tready``, on palette expansion and LZ77.
@@ -166,9 +169,9 @@ the testbench built on its own.
 run               result        simulated  wall       checks
 ================  ============  =========  =========  ======
 workload          BENCH PASS    166 us     2.1 s      7,186
-functional        BENCH PASS    443 us     3.2 s      6,641
+functional        BENCH PASS    551 us     4.2 s      9,385
 transforms        BENCH PASS    552 us     4.0 s      12,347
-flags             BENCH PASS    199 us     1.5 s      2,769
+flags             BENCH PASS    235 us     1.8 s      3,867
 backpressure      BENCH PASS    93 us      0.7 s      7,183
 dma_in_order      BENCH PASS    97 us      0.6 s      3,508
 reset_port        BENCH PASS    54 us      0.5 s      3,312
@@ -211,22 +214,59 @@ STATUS, CORE_SAMPLES and CORE_STATE are read at the end of each pass, ``reg_rdat
 outside an acknowledge, the reset runs check the ports in reset, and the register run reads
 every field and every unused bit back. A survivor is answered with a test, not an exclusion.
 
-The first step of the mutant check, every run on the RTL as the synthesis front end reads it,
-fails in the transforms and backpressure runs: in ``global_palette`` the colours expanded from
-the global palette have components 1 and 2 at 0, while the same RTL passes in the testbench
-build, with the infra or the kit model of the palette memory alike. The palette memory's
-read-modify-write in the merge unit is the place to look. With ``global_palette`` left out of
-those two runs, the check caught 25 of 30 mutants over all modules (26 needed) and 18 of 20 in
-control logic (14 needed). Two of the five survivors only keep a clock gate open (the test
-enable of lane 0's gate, and the merge unit's enable), which no port can show. The other three
-need streams that no case has yet: a histogram coding in the setup unit, a large west
-neighbour in a tree property on lane 0, and a hybrid-integer configuration on lane 1.
+Several cases were written for the survivors and coverage holes of an earlier sign-off run.
+Each spreads its groups over all three lanes, so the lane moves of a run can't take the
+stimulus away from the lane that a mutant sits in.
 
-Line coverage over all runs, before the lane moves were added, is 91.8% and branch coverage
-88.3%, against 90% each. Of the 218 missed branches, 130 lie in the symbol decoder, nearly all
-of them items of the LZ77 special distance table, which need a case that uses every special
-distance code. Most of the rest are error paths of the lane and the setup unit that no flag
-case reaches.
+================================  ==============================================================
+case                              stimulus
+================================  ==============================================================
+``wide_values``                   samples of -1,250 to -950 and 950 to 1,250 with a split on
+                                  property 5 at 1,200, so the negation of W matters in every
+                                  bit; hybrid configs (4, 0, 0) and (5, 0, 0) with tokens above
+                                  the split (bias 4 and 5); main distributions at histogram
+                                  shift 6
+``lz77_special``                  all 120 special distance codes in each 20 x 128 group, where
+                                  they give 120 different distances
+``lz77_narrow``                   special distance codes on a 2-wide channel, where dx + 2 dy is
+                                  0 or less and the distance is clamped to 1
+``many_groups``                   35 groups of 128 x 1 (the last 16 x 1), flags on groups 32,
+                                  33 and 34 (palette d_pred 14 and 15), and varied group headers:
+                                  three transforms, transform id 3, a WP header cut short,
+                                  non-default WP headers, palette d_pred 0, 5 and 13
+``flag_14_histogram_shift``       a distribution with histogram shift 14
+================================  ==============================================================
+
+The stream writer gained three options for them: a histogram shift below 13 (the counts are
+rounded to the bits that the shift keeps, and the omitted count takes the rest), copies asked for
+by distance code, and the two bad transform lists. The writer and the model still agree on
+every unflagged stream, which the generator checks.
+
+With these cases in the functional and flags runs, the sign-off run of coverage and mutants
+(``signoff run signoff/l3.toml --only coverage,mutants``) gave:
+
+================  =========================  ========  =================
+check             result                     bar       earlier run
+================  =========================  ========  =================
+lines             95.6% (3,412 of 3,570)     90%       above 90%
+branches          94.5% (1,768 of 1,870)     90%       88.1% (1,647)
+mutants, all      28 of 30 caught            26        24 of 30
+mutants, control  20 of 20 caught            14        18 of 20
+================  =========================  ========  =================
+
+The two survivors only keep a clock gate open: the test enable of lane 0's gate stuck at 1, and
+the merge unit's enable stuck at 1 through its busy term. No case has shown either at a port, and the
+check's equivalence proof did not finish for them. The configuration holds
+``scan_en`` at 0 as an inserted input, since scan is put in by the layout flow, but the check
+did not set the lane 0 mutant aside.
+
+Of the 102 branches still missed, most are error paths that no case reaches: histograms and
+prefix codes that break the format in ways the writer can't produce (repeated symbols, a sum
+above 4,096, an over-full code space), an RCT type above 41, a copy at the start of a stream,
+and LZ77 distances above 2,047, which the 256-sample group width keeps out of reach for special
+codes. The rest are the test-mode arms of the clock and reset muxes, which only the test_mode
+run drives (it is not among the runs that ``design.json`` gives the sign-off), and default arms
+of state machines.
 
 What is not covered
 -------------------
@@ -234,6 +274,8 @@ What is not covered
 - Scan shift: ``scan_en`` stays 0 and ``scan_out`` is not checked.
 - Three lanes: the testbench never overrides ``LANES``.
 - Flag FIFO overflow: no case has more than eight flags in a pass.
+- Malformed histograms and prefix codes beyond the bad shift and the cases of flag_14 and
+  flag_09, and LZ77 copies at the start of a stream or at a distance code above 2,166.
 - The flag_overflow interrupt enable, and IMAGE_SIZE or FRAME changed during a pass, whose
   outcome the interface leaves open.
 - A lock loss with the core clock running on: the glitch run stops the clock.

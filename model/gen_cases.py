@@ -205,7 +205,8 @@ def transform_text(transforms):
             text.append(f"RCT begin_c {t.begin_c} type {t.rct_type}")
         else:
             text.append(f"palette begin_c {t.begin_c} num_c {t.num_c} colours {t.nb_colours}"
-                        + (f" deltas {t.nb_deltas}" if t.nb_deltas else ""))
+                        + (f" deltas {t.nb_deltas}" if t.nb_deltas else "")
+                        + (f" d_pred {t.d_pred}" if t.d_pred else ""))
     return ", ".join(text)
 
 
@@ -692,6 +693,116 @@ def spec_window(frame, planes, main):
     return w.FrameSpec(frame, planes, w.leaf(1), w.CodeSpec(log_alpha_size=6), main, groups_on_lanes(frame))
 
 
+def case_wide_values():
+    rng = random.Random(1501)
+    frame = m.Frame(384, 6, 1, 16, 128)
+    plane = [[rng.randint(-1250, -950) if rng.random() < 0.8 else rng.randint(950, 1250)
+              for _ in range(frame.width)] for _ in range(frame.height)]
+    tree = w.split(5, 1200, w.leaf(1), w.split(7, 0, w.leaf(2, 3), w.leaf(2)))
+    main = w.CodeSpec(log_alpha_size=6, context_map=[0, 1, 1], configs=[(4, 0, 0), (5, 0, 0)], hist_shift=6)
+    spec = w.FrameSpec(frame, [plane], tree, w.CodeSpec(log_alpha_size=6), main,
+                       groups_on_lanes(frame, lanes=(0, 1, 2)))
+    return emit("wide_values", spec, """
+Large samples on every lane: values of -1,250 to -950 and 950 to 1,250, so |W|
+(property 5) is often between 1,024 and 1,199 for a negative W and the split at
+1,200 depends on every bit of the negation. Residuals of several hundred give
+tokens above the split of configs (4, 0, 0) and (5, 0, 0), whose extra-bit
+counts carry bias 4 and 5. The main code's distributions use histogram shift 6,
+so counts are coded with fewer bits than their logcounts.
+""", [])
+
+
+def planted_copies(rng, size, distances, filler_high=63):
+    """A value list of the given size with a copy planted at each distance of the list, random values between."""
+    values = [rng.randint(0, filler_high) for _ in range(max(distances) + 2)]
+    while len(values) < size:
+        for distance in rng.sample(distances, len(distances)):
+            for _ in range(rng.randint(3, 5)):
+                values.append(values[-distance])
+            values += [rng.randint(0, filler_high) for _ in range(rng.randint(1, 2))]
+    return values[:size]
+
+
+def lz77_code_case(name, frame, codes, seed, description):
+    rng = random.Random(seed)
+    main = w.CodeSpec(log_alpha_size=7, lz77=True, min_symbol=64, min_length=3, length_config=(2, 0, 0),
+                      context_map=[0, 1], configs=[(4, 2, 0), (4, 2, 0)], lz77_codes=codes, max_copy=64)
+    plane = blank(frame.width, frame.height)
+    groups = groups_on_lanes(frame, lanes=(1, 2, 0))
+    for group in groups:
+        x0, y0, width, height = frame.group_rect(group.group)
+        distances = [w.special_distance(c, width) for c in codes]
+        values = planted_copies(rng, width * height, distances)
+        items = w.find_copies([(0, v) for v in values], main, width)
+        used = {item[3] for item in items if item[0] == "copy"}
+        assert used == set(codes), f"{name}: group {group.group} leaves codes {sorted(set(codes) - used)} unused"
+        paste(plane, [[m.unpack_signed(v) for v in values[y * width:(y + 1) * width]] for y in range(height)], x0, y0)
+    spec = w.FrameSpec(frame, [plane], w.leaf(0), w.CodeSpec(log_alpha_size=6), main, groups)
+    return emit(name, spec, description, [])
+
+
+def case_lz77_special():
+    return lz77_code_case("lz77_special", m.Frame(20, 384, 1, 8, 128), list(range(120)), 1601, """
+Every LZ77 special distance code 0 to 119 in each of three 20 x 128 groups (one a
+lane). At width 20 the 120 codes give 120 different distances, 1 to 148. Values
+are random between planted copies of 3 to 5 values at each distance, and the
+writer codes each copy with the code of its distance (min_symbol 64,
+min_length 3).
+""")
+
+
+def case_lz77_narrow():
+    codes = [c for c, (dx, dy) in enumerate(m.SPECIAL_DISTANCES) if dy and dx + 2 * dy < 1] + [0, 1, 2, 5]
+    return lz77_code_case("lz77_narrow", m.Frame(2, 340, 1, 8, 128), codes, 1602, """
+Special distance codes on a 2-wide channel, where dx + 2 dy is 0 or negative for
+codes such as (-2, 1) and (-7, 3) and the distance is clamped to 1. Several codes
+then give the same distance, and the writer takes them in turn. Three groups of
+2 x 128, 2 x 128 and 2 x 84.
+""")
+
+
+def case_many_groups():
+    rng = random.Random(1701)
+    frame, planes = simple_frame(rng, 128 * 34 + 16, 1)
+    groups = groups_on_lanes(frame, lanes=(0, 1, 2))
+    groups[0].bad = "three_transforms"
+    groups[1].bad = "transform_id_3"
+    groups[2].wp_default = False
+    groups[2].truncate = 3
+    for index in (3, 4, 5, 9, 10, 11):
+        groups[index].wp_default = False
+    for index, d_pred in ((6, 13), (7, 0), (8, 5), (32, 14), (33, 15), (34, 14)):
+        x0, _, width, _ = frame.group_rect(index)
+        colours = sorted({v for v in planes[0][0][x0:x0 + width]})
+        groups[index].transforms = [m.Transform("palette", 0, num_c=1, nb_colours=len(colours), d_pred=d_pred)]
+        groups[index].local_palette = [[c] for c in colours]
+    return emit("many_groups", spec_plain(frame, planes, groups), """
+A 4,368 x 1 frame in 35 groups (34 of 128 x 1 and one of 16 x 1), so group
+indices reach bit 5. Groups 32 to 34 have a local palette with d_pred 14 or 15
+and are flagged with reason 14, one on each lane. Group headers vary: group 0
+has three transforms (reason 14), group 1 transform id 3 (reason 14), group 2 a
+non-default WP header cut short after three bytes (reason 12), groups 3, 4, 5
+and 9 to 11 non-default WP headers, groups 6 to 8 a local palette with d_pred 13,
+0 and 5.
+""", [12, 14], roundtrip=False)
+
+
+def spec_plain(frame, planes, groups):
+    return w.FrameSpec(frame, planes, w.leaf(5), w.CodeSpec(log_alpha_size=6), w.CodeSpec(log_alpha_size=6), groups)
+
+
+def case_histogram_shift():
+    rng = random.Random(1801)
+    frame, planes = simple_frame(rng, 136, 4)
+    main = w.CodeSpec(log_alpha_size=6, hist_shift=14)
+    return emit("flag_14_histogram_shift", w.FrameSpec(frame, planes, w.leaf(5), w.CodeSpec(log_alpha_size=6), main,
+                                                        groups_on_lanes(frame)), """
+The main code's first distribution gives histogram shift 14, above the largest
+shift 13, so the global section is flagged with reason 14 and both groups report
+reason 13.
+""", [14, 13], roundtrip=False)
+
+
 def generate(root=CASES):
     OUTPUT[0] = root
     stats = [case_small_mixed()]
@@ -701,6 +812,7 @@ def generate(root=CASES):
               case_coded_tree(), case_global_palette(), case_global_only(), case_local_transforms()]
     stats += case_flags()
     stats.append(case_window_value())
+    stats += [case_wide_values(), case_lz77_special(), case_lz77_narrow(), case_many_groups(), case_histogram_shift()]
     return stats
 
 

@@ -108,9 +108,11 @@ class CodeSpec:
     min_length: int = 3
     length_config: tuple = (0, 0, 0)
     lz77_distances: list = field(default_factory=list)
+    lz77_codes: list = field(default_factory=list)
     prefer_special: bool = True
     max_copy: int = 64
     hist_form: str = "auto"
+    hist_shift: int = 13
     rle: bool = False
     forced_counts: dict = field(default_factory=dict)
     forced_lengths: dict = field(default_factory=dict)
@@ -153,6 +155,24 @@ def normalize(histogram, log_alpha_size):
         donor = max(used, key=lambda s: counts[s])
         counts[donor] -= 1
         counts[largest] += 1
+    return counts
+
+
+def coarsen(counts, shift):
+    """Drops the low bits that a histogram shift below 13 does not code; the omitted count takes the rest."""
+    used = [s for s, c in enumerate(counts) if c]
+    if shift >= 13 or len(used) < 2:
+        return counts
+    logcounts = [c.bit_length() for c in counts]
+    omit = logcounts.index(max(logcounts))
+    counts = list(counts)
+    for position, count in enumerate(counts):
+        if position == omit or count < 2:
+            continue
+        log = logcounts[position] - 1
+        dropped = log - m.population_bits(log, shift)
+        counts[position] = count >> dropped << dropped
+    counts[omit] += 4096 - sum(counts)
     return counts
 
 
@@ -205,7 +225,8 @@ def build_code(spec, contexts, token_lists):
             size = spec.alphabet_sizes.get(cluster, max(len(lengths), (max(used) + 1) if used else 1))
             built.codes.append((size, lengths, used, cluster in spec.forced_lengths))
         else:
-            counts = spec.forced_counts.get(cluster) or normalize(histogram, spec.log_alpha_size)
+            counts = spec.forced_counts.get(cluster) or coarsen(normalize(histogram, spec.log_alpha_size),
+                                                                 spec.hist_shift)
             for s, c in enumerate(histogram):
                 assert not c or (s < len(counts) and counts[s]), f"symbol {s} has no frequency"
             built.counts.append(counts)
@@ -244,8 +265,12 @@ def write_ans_distribution(writer, counts, spec):
         writer.write_v8(len(counts) - 1)
         return
     writer.write(0, 2)
-    writer.write(0b111, 3)
-    writer.write(6, 3)
+    shift_code = spec.hist_shift + 1
+    log = shift_code.bit_length() - 1
+    writer.write((1 << log) - 1, log)
+    if log < 3:
+        writer.write(0, 1)
+    writer.write(shift_code - (1 << log), log)
     while len(counts) < 3:
         counts.append(0)
     writer.write_v8(len(counts) - 3)
@@ -281,7 +306,8 @@ def write_ans_distribution(writer, counts, spec):
         if position in covered or position == omit or count < 2:
             continue
         k = logcounts[position]
-        writer.write(count - (1 << (k - 1)), k - 1)
+        bitcount = m.population_bits(k - 1, spec.hist_shift)
+        writer.write((count - (1 << (k - 1))) >> (k - 1 - bitcount), bitcount)
 
 
 def repeat_codes(code, extra, count):
@@ -595,25 +621,41 @@ def distance_code(distance, dist_width, prefer_special):
     return distance + 119
 
 
+def special_distance(code, dist_width):
+    dx, dy = m.SPECIAL_DISTANCES[code]
+    return max(1, dx + dy * dist_width)
+
+
 def find_copies(values, spec, dist_width):
-    """Greedy copies at the spec's distances: list of (context, value) or ('copy', context, length, code)."""
+    """Greedy copies at the spec's distances: list of (context, value) or ('copy', context, length, code).
+
+    Copies may also be asked for by distance code (lz77_codes); among codes that give the same
+    longest copy, the least used one is taken, so every code of the list gets its turn.
+    """
     out = []
     position = 0
     raw = [v for _, v in values]
+    candidates = [(d, distance_code(d, dist_width, spec.prefer_special)) for d in spec.lz77_distances]
+    candidates += [(special_distance(c, dist_width) if c < 120 else c - 119, c) for c in spec.lz77_codes]
+    uses = {}
     while position < len(values):
         best = (0, 0)
-        for distance in spec.lz77_distances:
+        best_key = (0, 0)
+        for distance, code in candidates:
             if distance > position:
                 continue
             length = 0
             while (position + length < len(raw) and length < spec.max_copy
                    and raw[position + length] == raw[position + length - distance]):
                 length += 1
-            if length > best[0]:
-                best = (length, distance)
-        length, distance = best
+            key = (length, -uses.get(code, 0) if spec.lz77_codes else 0)
+            if length and key > best_key:
+                best = (length, code)
+                best_key = key
+        length, code = best
         if length >= spec.min_length:
-            out.append(("copy", values[position][0], length, distance_code(distance, dist_width, spec.prefer_special)))
+            out.append(("copy", values[position][0], length, code))
+            uses[code] = uses.get(code, 0) + 1
             position += length
         else:
             out.append(values[position])
@@ -789,6 +831,13 @@ def write_header(writer, header):
     if bad == "squeeze":
         writer.write_u32(m.U32_TRANSFORMS, 1)
         writer.write_u32(m.U32_TRANSFORM_ID, 2)
+        return
+    if bad == "three_transforms":
+        writer.write_u32(m.U32_TRANSFORMS, 3)
+        return
+    if bad == "transform_id_3":
+        writer.write_u32(m.U32_TRANSFORMS, 1)
+        writer.write_u32(m.U32_TRANSFORM_ID, 3)
         return
     transforms = header["transforms"]
     writer.write_u32(m.U32_TRANSFORMS, len(transforms))

@@ -1112,7 +1112,8 @@ module edec_tb;
       "functional": begin
         bring_up();
         options.irq = 1;
-        run_cases("rans_l5,rans_l6,rans_l7,rans_l8,prefix,lz77,coded_tree,small_mixed", options, 0, 2);
+        run_cases({"rans_l5,rans_l6,rans_l7,rans_l8,prefix,lz77,coded_tree,wide_values,lz77_special,",
+                   "lz77_narrow,small_mixed"}, options, 0, 2);
       end
       "transforms": begin
         bring_up();
@@ -1128,7 +1129,7 @@ module edec_tb;
                    "flag_05_tree_size,flag_06_table_size,flag_07_distance,flag_08_window_value,",
                    "flag_09_prefix_code,flag_10_sample_range,flag_11_meta_width,",
                    "flag_12_ended_early,flag_13_pass_failed,flag_14_unsupported,table_over,",
-                   "window_value"}, options, 0, 2);
+                   "window_value,many_groups,flag_14_histogram_shift"}, options, 0, 2);
       end
       "backpressure": begin
         bring_up();
