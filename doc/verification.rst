@@ -94,7 +94,7 @@ reading) that each run covers.
      - what it checks
      - review findings
    * - workload
-     - Eight 256 x 24 groups, two a lane, DMA following ``cs_req``, no back-pressure. Prints the
+     - Six 256 x 24 groups, two a lane, DMA following ``cs_req``, no back-pressure. Prints the
        throughput figures below, and checks STATUS, CORE_STATE (all lanes busy) and CORE_SAMPLES in
        mid-pass.
      - DR-3 (L = 7)
@@ -190,19 +190,20 @@ codestream arrived before START (stream 0 ended with reason 14) and the RTL was 
 Throughput
 ----------
 
-The workload run measures the sample rate over the cycles in which all four lanes are busy:
+The workload run measures the sample rate over the cycles in which every lane is busy:
 from the cycle in which the last lane sends its first group beat to the cycle in which the
 first lane ends its last group. Samples are counted at the sample port, and the rate is taken
-from core cycles at 850 MHz, so the figure does not depend on the simulator's clock.
+from core cycles at 850 MHz, so the figure does not depend on the simulator's clock. The figures
+below are from the sign-off command's bench run on commit cad70f1.
 
 ===================  ==================================================  ===================
 figure               meaning                                             workload run
 ===================  ==================================================  ===================
-``msps``             samples a microsecond in the window, at 850 MHz     308.99
-``lane_msps``        ``msps`` divided by four, the number of lanes       77.25 (goal 77.2)
-``cycles``           core cycles from START to the last output beat      138,849
-``window_start_ns``  simulation time at the start of the window          6,330.5
-``window_end_ns``    simulation time at its end, for the power run       165,238.7
+``msps``             samples a microsecond in the window, at 850 MHz     231.74
+``lane_msps``        ``msps`` divided by three, the number of lanes      77.25 (goal 77.2)
+``cycles``           core cycles from START to the last output beat      138,827
+``window_start_ns``  simulation time at the start of the window          6,328.1
+``window_end_ns``    simulation time at its end, for the power run       165,240
 ===================  ==================================================  ===================
 
 Mutants and coverage
@@ -272,7 +273,7 @@ What is not covered
 -------------------
 
 - Scan shift: ``scan_en`` stays 0 and ``scan_out`` is not checked.
-- Three lanes: the testbench never overrides ``LANES``.
+- Four lanes: the testbench never overrides ``LANES``, so only the built value of 3 is run.
 - Flag FIFO overflow: no case has more than eight flags in a pass.
 - Malformed histograms and prefix codes beyond the bad shift and the cases of flag_14 and
   flag_09, and LZ77 copies at the start of a stream or at a distance code above 2,166.
