@@ -203,7 +203,7 @@ figure               meaning                                             workloa
 ``lane_msps``        ``msps`` divided by three, the number of lanes      77.25 (goal 77.2)
 ``cycles``           core cycles from START to the last output beat      138,827
 ``window_start_ns``  simulation time at the start of the window          6,328.1
-``window_end_ns``    simulation time at its end, for the power run       165,240
+``window_end_ns``    simulation time at its end, for the power run       165,237.5
 ===================  ==================================================  ===================
 
 Mutants and coverage
