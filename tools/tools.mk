@@ -55,6 +55,15 @@ define run_equivalence
 	  tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 endef
 
+# The same check on a netlist with one gate changed must find a difference:
+# $(call run_equivalence_selftest,top,netlist,stages,outdir,rtl files)
+define run_equivalence_selftest
+	mkdir -p $(4)
+	python3 tests/netlist_mutant.py --port reg_ack $(2) $(4)/mutant.v
+	SLOW_LIBS="$(SLOW_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" PLL_LIB="$(PLL_LIB)" THREADS=$(THREADS) \
+	  EQUIVALENCE_EXPECT=difference tools/equivalence.sh $(1) $(4)/mutant.v $(3) $(4) $(5)
+endef
+
 # simulator hook of the unit benches
 SIMULATE := tools/simulate
 export SIMULATE
