@@ -24,28 +24,49 @@ PLACED_NETLIST := $(BUILD)/placed.v
 export BUILD PLL_LEF PLL_LIB FUNC_SDC SHIFT_SDC PLATFORM_DIR
 export SLOW_LIBS SRAM_LIBS THREADS
 
-.PHONY: all synth floorplan place early check-constraints check-flow check-floorplan equivalence picture clean
+.PHONY: all synth floorplan place early check-constraints check-flow check-floorplan equivalence equivalence-selftest picture clean
 all: place check-constraints check-flow check-floorplan equivalence
 
+# content stamps
+# A stage depends on a stamp of its own sources, never on the sources' dates: a fresh checkout dates every
+# file anew while build/ keeps its results. A stamp holds the sources' hashes and is rewritten only when they
+# change, so a stage reruns only when its inputs' content changed. Stages further down depend on the
+# results in build/, whose dates move only when a stage really reruns.
+STAMPS := $(BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha256
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sources of $* changed"; fi
+
+SOURCES_synth := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SOURCES_floorplan := flow/floorplan.tcl flow/settings.tcl flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
+SOURCES_scan_swap := flow/scan_swap.tcl flow/settings.tcl flow/read_design.tcl
+SOURCES_grid := flow/grid.tcl flow/settings.tcl flow/read_design.tcl
+SOURCES_place := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/read_design.tcl $(FUNC_SDC)
+SOURCES_picture := flow/picture.tcl
+
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call stamp,synth)
 	$(call run_synthesis,$(TOP),$(FUNC_SDC),$(BUILD)/synth,$(RTL_FILES))
 
 floorplan: $(GRID_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan)
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
+$(SCAN_DB): $(FLOORPLAN_DB) $(call stamp,scan_swap)
 	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/scan_swap.log)
-$(GRID_DB): $(SCAN_DB) flow/grid.tcl
+$(GRID_DB): $(SCAN_DB) $(call stamp,grid)
 	$(call run_layout,flow/grid.tcl,$(BUILD)/grid.log)
 
 place: $(PLACED_DEF)
-$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST): $(GRID_DB) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(GRID_DB) $(call stamp,place)
 	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
 
 picture: doc/layout_placed.png
-doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
-	$(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
+doc/layout_placed.png: $(PLACED_DEF) $(call stamp,picture)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=440 $(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
 
 early: $(PLACED_DEF)
 	signoff run signoff/edec.toml --early $(PLACED_DEF)
@@ -65,6 +86,10 @@ check-floorplan: $(PLACED_DEF)
 
 equivalence: $(PLACED_NETLIST)
 	$(call run_equivalence,$(TOP),$(PLACED_NETLIST),$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL_FILES))
+
+# the equivalence check on the placed netlist with the gate that drives reg_ack changed
+equivalence-selftest: $(PLACED_NETLIST)
+	$(call run_equivalence_selftest,$(TOP),$(PLACED_NETLIST),$(BUILD)/synth/stages,$(BUILD)/equivalence_selftest,$(RTL_FILES))
 
 clean:
 	rm -rf $(BUILD)

@@ -253,9 +253,13 @@ def check_design(design, macros, settings, check):
         return int(match.group(1)) if match else -1
 
     tables = {lane_of(name): (name, c) for name, c in components.items() if c["master"] == "fakeram7_2048x39"}
+    lanes = len(tables)
+    check.expect(sorted(tables) == list(range(lanes)) and lanes in (3, 4), "macros",
+                 "%d table macros, lanes %s" % (lanes, " ".join(str(lane) for lane in sorted(tables))))
+    # even lanes pair with the next one (R0 and MY), a lane left over at the east stands alone MY
+    table_orient = {lane: "N" if lane % 2 == 0 and lane + 1 < lanes else "FN" for lane in tables}
     for lane, (name, component) in sorted(tables.items()):
-        want = "FN" if lane % 2 else "N"
-        check.expect(component["orient"] == want and component["xy"][1] < 0.01 and component["status"] == "FIXED",
+        check.expect(component["orient"] == table_orient[lane] and component["xy"][1] < 0.01 and component["status"] == "FIXED",
                      "macros", "table of lane %d at (%.3f, %.3f) %s, %s" % (lane, component["xy"][0], component["xy"][1],
                                                                         component["orient"], component["status"]))
     if 0 in tables and 1 in tables:
@@ -263,8 +267,8 @@ def check_design(design, macros, settings, check):
         check.expect(abs(first["xy"][0] - settings["table_pair_x"]) < 0.06, "macros",
                      "lane 0 table starts at x = %.3f um" % first["xy"][0])
         gap = tables[1][1]["xy"][0] - box_of(first, macros)[2]
-        check.expect(0 <= gap < 0.06, "macros", "lanes 0 and 1 tables back to back, %.3f um apart" % gap)
-    small_orient = {0: "FN", 1: "N", 2: "FN", 3: "N"}
+        check.expect(settings["table_gap"] - 0.06 <= gap <= settings["table_gap"] + 0.06, "macros",
+                     "lanes 0 and 1 tables back to back, %.3f um apart" % gap)
     for name, component in sorted(components.items()):
         if component["master"] not in ("fakeram7_256x34", "fakeram_256x64"):
             continue
@@ -274,12 +278,40 @@ def check_design(design, macros, settings, check):
             check.expect(box[0] > width / 2 and box[1] > height / 2 and component["orient"] == "FN", "macros",
                          "palette %s at (%.3f, %.3f) %s" % (unescape(name), box[0], box[1], component["orient"]))
         else:
-            check.expect(component["orient"] == small_orient.get(lane, "N") and component["status"] == "FIXED", "macros",
+            # a lane's small macros face its logic, so they mirror its table
+            want = "FN" if table_orient.get(lane) == "N" else "N"
+            check.expect(component["orient"] == want and component["status"] == "FIXED", "macros",
                          "%s of lane %d %s" % (unescape(name), lane, component["orient"]))
     blocks = [(name, box_of(c, macros)) for name, c in components.items() if macros[c["master"]]["class"] == "BLOCK"]
     clashes = [(a[0], b[0]) for i, a in enumerate(blocks) for b in blocks[i + 1:] if overlaps(a[1], b[1])]
     outside = [name for name, box in blocks if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6]
     check.expect(not clashes and not outside, "macros", "%d macros, %d overlaps, %d outside the die" % (len(blocks), len(clashes), len(outside)))
+
+    # SRAMs on the grid where rows meet their pins' M4 tracks, and apart from each other
+    grid = settings["macro_grid_y"]
+    srams = [(name, box) for name, box in blocks if components[name]["master"].startswith("fakeram")]
+    off_grid = [name for name, box in srams if abs(box[1] / grid - round(box[1] / grid)) > 1e-4]
+    check.expect(not off_grid, "macros", "SRAMs off the %.2f um grid in y: %d%s" % (grid, len(off_grid),
+                 (", such as " + unescape(off_grid[0])) if off_grid else ""))
+    least = settings["table_gap"] - 0.06
+
+    def apart(a, b):
+        dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+        dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+        return max(dx, dy)
+    close = [(a[0], b[0], apart(a[1], b[1])) for i, a in enumerate(srams) for b in srams[i + 1:] if apart(a[1], b[1]) < least]
+    check.expect(not close, "macros", "SRAMs closer than %.2f um: %d%s" % (least, len(close),
+                 (", such as %s and %s, %.3f um" % (unescape(close[0][0]), unescape(close[0][1]), close[0][2])) if close else ""))
+
+    # north and south pins clear of the M5 straps, which reach the die edge with their via stacks
+    straps = [s for s in design["special"] if s[0] in ("VDD", "VSS") and s[1] == "M5" and s[5] - s[3] > s[4] - s[2]]
+    clearance = settings["pin_strap_clearance"] / 2
+    on_straps = [name for name, pin in design["pins"].items()
+                 if not pin["special"] and pin["xy"] and pin["layer"] == "M5"
+                 and (abs(pin["xy"][1] - die[3]) < 0.5 or abs(pin["xy"][1] - die[1]) < 0.5)
+                 and any(s[2] - clearance <= pin["xy"][0] <= s[4] + clearance and s[3] - 0.5 <= pin["xy"][1] <= s[5] + 0.5 for s in straps)]
+    check.expect(straps and not on_straps, "pins", "%d M5 straps, %d north or south pins within %.2f um of one%s"
+                 % (len(straps), len(on_straps), clearance, (", such as " + on_straps[0]) if on_straps else ""))
 
     check_chains(design, macros, settings, check)
 
@@ -343,7 +375,7 @@ def check_chains(design, macros, settings, check):
             master = components[component]["master"]
             if (pin == "SI" and component in scan_flops) or (pin == "D" and master.startswith("DLL")):
                 loads.append((component, pin))
-            elif depth < 6 and re.match(r"(BUF|HB|INV)", master) and pin == "A":
+            elif depth < 16 and re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
                 more_loads, more_ends = follow(net_of.get((component, "Y")), depth + 1)
                 loads += more_loads
                 ends += more_ends

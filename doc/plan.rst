@@ -234,30 +234,41 @@ Floorplan
 
 The outline is a rectangle whose height comes from a lane column and whose width comes from a
 starting utilization of 53%, where utilization is cell, SRAM and PLL area over the core area.
-With the plan's estimate of 7,500 um2 of standard cells with scan, the core needs
+The three-lane netlist has 13,068 um2 of standard cells once its flops are counted at their scan
+size, and its 13 SRAMs and the PLL take 16,120 um2, so the core needs
+(13,068 + 16,120) / 0.53 = 55,072 um2. A lane column stacks the 166.6 um table macro, its 18.4 um
+halo and the 60 um north band, which rounds up to 908 rows and a height of 245.16 um, and the width
+is then 55,072 / 245.16 = 224.64 um, an aspect of 1.09 inside the required 1.0 to 1.25 (run R02).
 
-  (7,500 + 20,060 + 900) / 0.53 = 53,700 um2.
-
-A lane column stacks a 166.6 um table macro, its halo and the north band of about 60 um, which
-gives a core of about 245 um in height and so 53,700 / 245 = 219 um in width (aspect 1.12,
-inside the required 1.0 to 1.25). A square of 231.7 um could not hold the table macro under the
-north band. The outline is fixed at RTL freeze from the real netlist's cell area.
+The floorplan script derives this outline from the netlist each time, so it holds for three or four
+lanes. A netlist too large for the column would make the width exceed the height, and the outline
+then becomes the larger of that square and the column's height. Every macro is found by its
+instance name (``g_lane[*]`` for the lanes), placed on the 0.054 um site grid in x, and on a
+multiple of 2.16 um in y, where the 0.27 um rows meet the 0.048 um M4 tracks of the SRAM pins.
 
 - The PLL sits at the southwest corner. A 10 um placement blockage surrounds it, and its
   abstract blocks M1 to M7 over its whole area. Its clock output pin is at its northeast corner.
   The test clock mux and the clock root buffer sit at (40, 40) um, just outside the blockage.
-- The lanes are four north-south columns, lane 0 in the west. Each table macro stands on the
+- The lanes are three north-south columns, lane 0 in the west. Each table macro stands on the
   south edge with its pins facing its own lane's logic. Lanes 0 and 1 put their table macros
-  back to back (R0 and MY) starting at x = 50 um, so that no read pin faces the keep-out. Lanes
-  2 and 3 do the same.
-- Each lane's three small macros are stacked at the south end of its column, pins toward the
-  logic. Lane 0's sit above the register file.
+  back to back (R0 and MY) starting at x = 50 um, so that no read pin faces the keep-out, with
+  1.08 um between their backs for M4 spacing. Lane 2's table stands alone at x = 148.1 um, MY,
+  with its logic to the east. Lane 0's logic has the 50 um west of its table, and lanes 1 and 2
+  each get a 56.3 um strip beside their table's pins. With four lanes, lanes 2 and 3 form a
+  second pair in the same way.
+- Each lane's three small macros are stacked at the south end of its column, at the far side of
+  its strip with their pins toward the logic, so they mirror their table's orientation. Lane 0's
+  sit on the west edge above the register file. A stack that does not stand on the die edge keeps
+  1.08 um from its neighbour, and stacked macros are 2.16 um apart, so the router can reach
+  every pin.
 - A band of about 60 um along the north holds the ingest unit under the codestream pins (north,
   middle), the setup unit beside it, and the merge unit and palette memory in the northeast
   under the sample pins (east, upper half).
+- North and south pins keep 0.3 um clear of the M5 straps, because a pin over a strap shorts to
+  it, or to the via stack that joins it to the rail at the die edge.
 - The register port, ``ref_clk``, ``clk_core_out``, ``rst_n`` and the test controls are on the
-  west edge from y = 40 to 90 um, and the register file sits beside them. The scan ports are on
-  the south edge, east of the blockage.
+  west edge from y = 40 to 90 um, and the register file sits beside them. The scan inputs are on
+  the south edge in lane 1's strip and the scan outputs in the last lane's.
 - Signals use M1 to M7; M8 and M9 carry power.
 
 Clock tree

@@ -26,29 +26,36 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds eco views backend-checks check-clock check-slvt check-keepout check-ir check-selftest
+.PHONY: cts route finish gds eco views signoff picture-routed backend-checks check-clock check-slvt check-keepout check-ir check-selftest
+
+# sources of each stage, stamped by content as in the Makefile
+SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
+SOURCES_route := flow/route.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
+SOURCES_finish := flow/finish.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
+SOURCES_gds := flow/merge_gds.py $(PLL_LEF)
+SOURCES_eco := flow/eco.tcl $(BACKEND_READ) $(FUNC_SDC)
 
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACE_DB) flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC)
+$(CTS_DB) $(BACKEND)/cts.def &: $(PLACE_DB) $(call stamp,cts)
 	mkdir -p $(BACKEND)
 	$(call run_layout,flow/cts.tcl,$(BACKEND)/cts.log)
 
 route: $(ROUTE_DB)
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_READ)
+$(ROUTE_DB): $(CTS_DB) $(call stamp,route)
 	$(call run_layout,flow/route.tcl,$(BACKEND)/route.log)
 
 finish: $(FINAL_DB)
-$(FINAL_DB) $(FINAL_DEF) $(BACKEND)/final.v $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef: $(ROUTE_DB) flow/finish.tcl $(BACKEND_READ)
+$(FINAL_DB) $(FINAL_DEF) $(BACKEND)/final.v $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef &: $(ROUTE_DB) $(call stamp,finish)
 	$(call run_layout,flow/finish.tcl,$(BACKEND)/finish.log)
 
 gds: $(FINAL_GDS)
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(call stamp,gds)
 	klayout -zz -r flow/merge_gds.py -rd design=$(FINAL_DEF) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd black_boxes="fakeram* edec_pll" -rd out=$@ \
 	  > $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
 
 eco: $(ECO_DB)
-$(ECO_DB): $(FINAL_DB) flow/eco.tcl $(BACKEND_READ) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(ECO_DB): $(FINAL_DB) $(call stamp,eco) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	$(call run_layout,flow/eco.tcl,$(BACKEND)/eco.log)
 
 # one session a corner for the timing models
@@ -60,6 +67,22 @@ views: $(FINAL_DB)
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_typical.log)
 	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_fast.spef \
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_fast.log)
+
+picture-routed: doc/layout_routed.png
+doc/layout_routed.png: $(FINAL_DEF) $(call stamp,picture)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=360 $(call run_picture,flow/picture.tcl,$(BACKEND)/picture.log)
+
+# sign-off
+# The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
+# skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files and the floorplan. Every
+# check runs even when one before it fails, and the target fails if any did.
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef $(PLACED_DEF)
+	@status=0; \
+	signoff run -j $(THREADS) signoff/edec.toml || status=1; \
+	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # project checks
 # CHECK_DB and the parasitics default to the final layout; CHECK_DB=$(CTS_DB) CHECK_SPEF= reads the tree

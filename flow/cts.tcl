@@ -227,11 +227,15 @@ foreach group [concat $lanes north] {
 }
 
 # clk_core_out gets a buffer of its own at the root, so the port's load stays off the trunk.
-set port_net [add_buffer clk_core_out_buffer $trunk_buffer $root_net [list [expr {$root_x - 2.0}] $root_y]]
+# The root net carries the port's name from synthesis; it is renamed first, because a netlist read from the
+# DEF would otherwise join the mux output and the buffer output into one net of the port's name.
 set port [$block findBTerm clk_core_out]
 if {$port eq "NULL" || [$port getNet] ne $root_net} { error "cts: clk_core_out is not on the root net [$root_net getName]" }
+if {[$root_net getName] eq [$port getName]} { $root_net rename clk_core_root_in }
+set port_net [add_buffer clk_core_out_buffer $trunk_buffer $root_net [list [expr {$root_x - 2.0}] $root_y]]
 $port disconnect
 $port connect $port_net
+$port_net rename clk_core_out
 
 # legal places for the new buffers, which then stay where the plan puts them
 detailed_placement

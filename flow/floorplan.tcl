@@ -38,24 +38,31 @@ foreach inst [$block getInsts] {
 set core_height [expr {ceil(($table_height + $table_halo + $north_band) / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {max($core_area / $core_height, $core_height / $aspect_max)}]
-# A netlist too large for the column's height grows the outline as a square, the nearest shape that the aspect
-# limits allow.
+# A netlist too large for the column's height grows the outline to a square, the nearest shape that the aspect
+# limits allow, and never below the column's height.
 if {$core_width > $core_height / $aspect_min} {
-    set core_height [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
+    set core_height [expr {ceil(max(sqrt($core_area), $core_height) / $row_height) * $row_height}]
     set core_width $core_height
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# The east pins on M4 keep half a micron from the via stacks under the last pair of M5 straps.
+while {fmod($core_width - $strap_m5_offset, $strap_m5_pitch) < 2 * $strap_m5_width + $strap_m5_spacing + 0.5} {
+    set core_width [expr {$core_width + $site_width}]
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# macros by kind
-proc macros_of {master_name} {
+# macros by instance name
+proc macros_named {patterns} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { lappend found $inst; break }
+        }
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
@@ -64,20 +71,23 @@ proc lane_of {inst} {
     return -1
 }
 proc place_macro_at {inst x y orient {snap ceil}} {
-    set x [expr {[::tcl::mathfunc::$snap [expr {$x / $::site_width}]] * $::site_width}]
-    set y [expr {round($y / $::row_height) * $::row_height}]
+    set x [expr {max(0.0, [::tcl::mathfunc::$snap [expr {$x / $::site_width - 1e-9}]] * $::site_width)}]
+    set y [expr {max(0.0, [::tcl::mathfunc::$snap [expr {$y / $::macro_grid_y - 1e-9}]] * $::macro_grid_y)}]
     $inst setOrient $orient
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus FIRM
     puts [format "  %-40s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+    return [list $x $y]
 }
 proc width_of {inst} { return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDefUnits])}] }
 proc height_of {inst} { return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])}] }
 
-set plls [macros_of edec_pll]
-set tables [macros_of fakeram7_2048x39]
+set plls [macros_named $pll_instance]
+set tables [macros_named $table_macros]
 set lanes [llength $tables]
-if {[llength $plls] != 1 || $lanes < 3} { error "floorplan: expected one PLL and three or four table macros, found [llength $plls] and $lanes" }
+if {[llength $plls] != 1 || $lanes < 3 || $lanes > 4} {
+    error "floorplan: expected one PLL and three or four table macros, found [llength $plls] and $lanes"
+}
 puts "macros:"
 
 # PLL in the southwest corner
@@ -85,50 +95,66 @@ place_macro_at [lindex $plls 0] $pll_x $pll_y R0
 set keepout_x [expr {ceil(($pll_x + [width_of [lindex $plls 0]] + $pll_keepout) / $site_width) * $site_width}]
 set keepout_y [expr {ceil(($pll_y + [height_of [lindex $plls 0]] + $pll_keepout) / $row_height) * $row_height}]
 
-# table pairs back to back: even lanes R0 with pins west, odd lanes MY with pins east
+# table macros on the south edge
+# Lanes pair up from x = 50 um, the even lane R0 with its pins west and the odd one MY with its pins east, a
+# small gap between their backs. A lane left over at the east stands alone, MY. Every lane east of x = 50
+# gets a logic strip of the same width beside its table's pins.
 set table_width [width_of [lindex $tables 0]]
-set strips [expr {$lanes == 4 ? 3 : 2}]
-set strip [expr {($core_width - $table_pair_x - $lanes * $table_width) / $strips}]
-set table_x(0) $table_pair_x
-set table_x(1) [expr {$table_pair_x + $table_width}]
-set table_x(2) [expr {$table_x(1) + $table_width + 2 * $strip}]
-set table_x(3) [expr {$table_x(2) + $table_width}]
+set strip [expr {($core_width - $table_pair_x - $lanes * $table_width - ($lanes / 2) * $table_gap) / ($lanes - 1)}]
+set x $table_pair_x
 foreach table $tables {
     set lane [lane_of $table]
     if {$lane < 0 || $lane >= $lanes} { error "floorplan: no lane number in [$table getName]" }
-    place_macro_at $table $table_x($lane) 0.0 [expr {$lane % 2 ? "MY" : "R0"}]
+}
+foreach table [lsort -command {apply {{a b} {expr {[lane_of $a] - [lane_of $b]}}}} $tables] {
+    set lane [lane_of $table]
+    set paired_west [expr {$lane % 2 == 0 && $lane + 1 < $lanes}]
+    if {$lane > 0} {
+        set x [expr {$x + ($lane % 2 ? $table_gap : ($paired_west ? 2 : 1) * $strip)}]
+    }
+    set table_orient($lane) [expr {$paired_west ? "R0" : "MY"}]
+    lassign [place_macro_at $table $x 0.0 $table_orient($lane)] table_x($lane)
+    set x [expr {$table_x($lane) + $table_width}]
+
+    # the lane's logic strip, on the side of the table's pins
+    if {$lane == 0} {
+        set strip_box($lane) [list 0.0 $table_x($lane)]
+    } elseif {$table_orient($lane) eq "R0"} {
+        set strip_box($lane) [list [expr {$table_x($lane) - $strip}] $table_x($lane)]
+    } else {
+        set strip_box($lane) [list $x [expr {min($x + $strip, $core_width)}]]
+    }
 }
 
-# small macros of each lane, stacked from the south, pins toward the lane's logic
-# Lane 0 stacks on the west edge above the register file; lanes 1 and 2 stack back to back in the middle of
-# their shared channel, and lane 3 on the east edge, so that no stack faces a table's pins.
-set channel_middle [expr {$table_x(1) + $table_width + $strip}]
+# small macros of each lane, stacked from the south at the far side of its strip, pins toward the logic
+# Lane 0 stacks on the west edge above the register file. A stack that does not stand on the die edge keeps a
+# gap to its neighbour, for M4 spacing and the router's access to the pins.
 set stack_y(0) [expr {[lindex $west_pin_span 1] + $macro_gap}]
-foreach lane {1 2 3} { set stack_y($lane) 0.0 }
-set small {}
-foreach master {fakeram7_256x34 fakeram_256x64} { set small [concat $small [macros_of $master]] }
-set palette {}
-foreach inst $small {
+for {set lane 1} {$lane < $lanes} {incr lane} { set stack_y($lane) 0.0 }
+foreach inst [macros_named $stack_macros] {
     set lane [lane_of $inst]
-    if {$lane < 0} { lappend palette $inst; continue }
+    if {$lane < 0 || $lane >= $lanes} { error "floorplan: no lane number in [$inst getName]" }
     set width [width_of $inst]
-    if {$lane == 0} {
-        set x 0.0; set orient MY
-    } elseif {$lane == 1} {
-        set x [expr {floor(($channel_middle - $width) / $site_width) * $site_width}]; set orient R0
-    } elseif {$lane == 2} {
-        set x $channel_middle; set orient MY
+    lassign $strip_box($lane) strip_west strip_east
+    if {$table_orient($lane) eq "R0"} {
+        set x [expr {$strip_west < 0.01 ? 0.0 : $strip_west + $table_gap}]
+        set stack_orient MY
+        set snap ceil
     } else {
-        set x [expr {floor(($core_width - $width) / $site_width) * $site_width}]; set orient R0
+        set x [expr {$strip_east > $core_width - 0.01 ? $core_width - $width : $strip_east - $table_gap - $width}]
+        set stack_orient R0
+        set snap floor
     }
-    place_macro_at $inst $x $stack_y($lane) $orient
-    set stack_y($lane) [expr {$stack_y($lane) + [height_of $inst] + $macro_gap}]
+    lassign [place_macro_at $inst $x $stack_y($lane) $stack_orient $snap] stack_x($lane) y
+    set stack_y($lane) [expr {$y + [height_of $inst] + $macro_gap}]
 }
 
 # palette in the northeast, under the sample pins and beside the merge unit
+set palette [macros_named $palette_macro]
 if {[llength $palette] != 1} { error "floorplan: expected one palette macro, found [llength $palette]" }
 set palette [lindex $palette 0]
-place_macro_at $palette [expr {$core_width - 30.0 - [width_of $palette]}] [expr {$core_height - [height_of $palette]}] MY
+place_macro_at $palette [expr {$core_width - $palette_east_margin - [width_of $palette]}] \
+    [expr {$core_height - [height_of $palette]}] MY floor
 
 # PLL keep-out: no rows, a placement blockage, and no signal routing over the PLL
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
@@ -185,15 +211,26 @@ proc ports_like {patterns} {
 set north_from [expr {$core_width * (1 - $north_pin_share) / 2}]
 set north_to [expr {$core_width * (1 + $north_pin_share) / 2}]
 set east_from [expr {$core_height * $east_pin_from_share + 10.0}]
-set scan_in_from [expr {$table_x(1) + $table_width + 1.0}]
-set scan_out_to [expr {$table_x(2) - 1.0}]
+set last [expr {$lanes - 1}]
+set scan_in_span [list [expr {$table_x(1) + $table_width + 2.0}] [expr {$stack_x(1) - 2.0}]]
+set scan_out_span [list [expr {$table_x($last) + $table_width + 2.0}] [expr {$stack_x($last) - 2.0}]]
 set_io_pin_constraint -pin_names [ports_like {cs_*}] -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names [ports_like {smp_*}] -region right:$east_from-[expr {$core_height - 2.0}]
 set_io_pin_constraint -pin_names [ports_like {reg_* ref_clk clk_core_out rst_n scan_clk test_mode scan_en}] \
     -region left:[lindex $west_pin_span 0]-[lindex $west_pin_span 1]
-set_io_pin_constraint -pin_names [ports_like {scan_in*}] -region bottom:$scan_in_from-[expr {$channel_middle - 18.0}]
-set_io_pin_constraint -pin_names [ports_like {scan_out*}] -region bottom:[expr {$channel_middle + 18.0}]-$scan_out_to
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+set_io_pin_constraint -pin_names [ports_like {scan_in*}] -region bottom:[join $scan_in_span -]
+set_io_pin_constraint -pin_names [ports_like {scan_out*}] -region bottom:[join $scan_out_span -]
+
+# North and south pins stay off the M5 straps, and off the via stacks that join the straps to the rails at
+# the die edge; a pin there shorts to them.
+set strap_pair [expr {2 * $strap_m5_width + $strap_m5_spacing}]
+set strap_excludes {}
+for {set x $strap_m5_offset} {$x < $core_width} {set x [expr {$x + $strap_m5_pitch}]} {
+    set from [format %.3f [expr {max(0.0, $x - $pin_strap_clearance)}]]
+    set to [format %.3f [expr {min($core_width, $x + $strap_pair + $pin_strap_clearance)}]]
+    lappend strap_excludes -exclude top:$from-$to -exclude bottom:$from-$to
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144 {*}$strap_excludes
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_design_area

@@ -1,4 +1,4 @@
-# Picture of the placed design for the documents; openroad's batch renderer draws it
+# Picture of a layout for the documents; openroad's batch renderer draws it
 source flow/read_design.tcl
-read_def $build/placed.def
-save_image -width 440 doc/layout_placed.png
+read_def $env(PICTURE_DEF)
+save_image -width $env(PICTURE_WIDTH) $env(PICTURE_OUT)

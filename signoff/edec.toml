@@ -36,15 +36,14 @@ sdc = ["constraints/edec_func.sdc"]
 name = "shift"
 sdc = ["constraints/edec_shift.sdc"]
 
-# Bumps: each digital rail on a 50 um grid over its M9 straps (for the 265 um outline), and the PLL's supply
-# on two of its own, over its keep-out.
+# Bumps: each digital rail on a 50 um grid over its M9 straps (for the 224.6 x 245.2 um outline of three
+# lanes), and the PLL's supply on two of its own, over its keep-out.
 [power]
 sources.VDD = [
     ["M9", 45.0, 25.0], ["M9", 45.0, 75.0], ["M9", 45.0, 125.0], ["M9", 45.0, 175.0], ["M9", 45.0, 225.0],
     ["M9", 95.0, 25.0], ["M9", 95.0, 75.0], ["M9", 95.0, 125.0], ["M9", 95.0, 175.0], ["M9", 95.0, 225.0],
     ["M9", 145.0, 25.0], ["M9", 145.0, 75.0], ["M9", 145.0, 125.0], ["M9", 145.0, 175.0], ["M9", 145.0, 225.0],
     ["M9", 195.0, 25.0], ["M9", 195.0, 75.0], ["M9", 195.0, 125.0], ["M9", 195.0, 175.0], ["M9", 195.0, 225.0],
-    ["M9", 245.0, 25.0], ["M9", 245.0, 75.0], ["M9", 245.0, 125.0], ["M9", 245.0, 175.0], ["M9", 245.0, 225.0],
 ]
 sources.VSS = [
     ["M9", 70.0, 25.0], ["M9", 70.0, 75.0], ["M9", 70.0, 125.0], ["M9", 70.0, 175.0], ["M9", 70.0, 225.0],
@@ -53,6 +52,12 @@ sources.VSS = [
     ["M9", 220.0, 25.0], ["M9", 220.0, 75.0], ["M9", 220.0, 125.0], ["M9", 220.0, 175.0], ["M9", 220.0, 225.0],
 ]
 sources.VDDPLL = [["M9", 5.0, 35.0], ["M9", 25.0, 35.0]]
+
+# Scan puts one lockup latch where a chain passes from the register file's tree to the core's.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of the scan chain that crosses from the register file's clock tree to the core's, put in by the layout flow's scan stitching"
 
 [[inserted]]
 hold = { scan_en = 0 }
