@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Slack is at the slow
+corner for setup and the worse of the two corners for hold; figures before the tree are on ideal
+clocks. Area is the design area that the layout tool reports (standard cells and macros), or
+synthesis's area for R01.
+
+=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
+run    state                                   stage reached  WNS (ps)   TNS    hold WNS   overflow  DRC    area (um2)
+=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
+R01    0eec6fb, four and three lanes           synthesis      -36 (est)  --     --         --        --     27,718
+R02    0eec6fb with the three-lane floorplan   placement      +50.2      0      -9.0       --        --     29,527
+R03    as R02                                  GDS            +49.3      0      +5.0       0         0      29,978
+R04    R03 with the root net renamed          sign-off       +61.6      0      -64.6      --        see R04  29,978
+=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
+
+R04's figures are sign-off's on extracted wires: setup in the functional mode, hold over both
+modes (the miss is in shift). R01 gives the three-lane figures; the four-lane synthesis had 107,411 cells and 35,407 um2. R03's
+DRC column is the detailed router's count; the sign-off decks' figures are in R04.
