@@ -42,7 +42,13 @@ Every failing item stands in ``signoff/pending`` with its figure. The project's 
 final layout passed: clock insertion 318.8 ps and skew 42.6 ps at the slow corner (R03), SLVT
 0.91%, no cell or signal wire in the PLL keep-out, and all 50 floorplan items.
 
-What is still open: at 16:10 UTC the run had not finished. Power had passed, and IR drop, DRC,
-routing, timing (clocks and port skew), mutants and the gate-level simulations were still running,
-so their items, the verdict and ``make check-ir`` (which reads the run's IR files) are not in this
-record or in ``signoff/pending`` yet.
+The run was ended at 16:10 UTC, after power had passed and before IR drop, DRC, routing, the
+clock and port-skew checks, the constraint checks, mutants and the gate-level simulations had
+reported. It gave no verdict and no IR files, so ``make check-ir`` has not run. A second run
+limited to the layout checks (``signoff run -j 4 signoff/edec.toml --only
+drc,routing,macros,grid --out build/signoff/layout``) on the same layout passed grid (9 of 9
+items), macros (19 of 19) and routing (6 of 6: no router marker, open, short or wire outside the
+die). Its DRC had not reported when this record was written.
+
+Not run yet on this layout: IR drop, DRC, the clock and constraint checks, gate-level
+simulation, the RTL check, mutants, and a whole run to its verdict.

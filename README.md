@@ -30,7 +30,7 @@ views are estimates.
 | SLVT share | at most 25% | 0.91% | R03 |
 | static IR drop on VDD, VSS, VDDPLL | at most 2% each | not measured yet | open |
 | PLL keep-out: no cell within 10 um, no signal wire over it | clean | clean | R03 |
-| DRC and LVS | clean | LVS passes; DRC not reported yet | R04, open |
+| DRC and LVS | clean | LVS passes; routing, macros and grid checks pass; DRC not reported yet | R04, open |
 | clock-domain crossings | clean | fails on the reset into two clock-gate enables | R04, open |
 | slew, capacitance, port buffers | within limits | 24 pins over the slew limit (370 ps against 320), 46 ports unbuffered | R04, open |
 | outline aspect | 1.0 to 1.25 | 224.64 x 245.16 um, 1.09 | R02 |
@@ -45,7 +45,8 @@ views are estimates.
 The design is **not signed off**. The first whole sign-off run on the routed design (R04)
 met setup and hold in the functional mode at every corner, and passed LVS, equivalence,
 structure, placement, coverage and power, but it was cut short before IR, DRC, routing, the
-clock and constraint checks, gate-level simulation and mutants reported, and it failed the
+clock and constraint checks, gate-level simulation and mutants reported (a later run of the
+layout checks alone passed routing, macros and grid), and it failed the
 items listed in `signoff/pending` with their figures: the reset crossing into the setup and
 merge clock-gate enables (an RTL fix), slow-corner slew on one inverter, unbuffered ports and
 shift-mode hold.
