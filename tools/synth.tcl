@@ -22,8 +22,8 @@ read_rtl -top $top -arrays registers {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# The test clock muxes and the clock gates are kit cells behind wrappers; an always-enabled gate would be dropped.
-foreach wrapper {edec_clock_gate edec_clock_mux} {
+# The test clock and reset muxes and the clock gates are kit cells behind wrappers; an always-enabled gate would be dropped.
+foreach wrapper {edec_clock_gate edec_clock_mux edec_reset_mux} {
     set_dont_touch [get_cells -hierarchical -filter "ref_name == $wrapper"]
 }
 
