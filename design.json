@@ -19,6 +19,7 @@
   "rtl/edec_lane_walker.sv",
   "rtl/edec_merge.sv",
   "rtl/edec_regs.sv",
+  "rtl/edec_reset_mux.sv",
   "rtl/edec_reset_sync.sv",
   "rtl/edec_setup.sv",
   "rtl/edec_setup_alias.sv",

@@ -386,7 +386,8 @@ module edec_merge
 
   assign smp_tdata = out_beat.data;
   assign smp_tkeep = out_beat.keep;
-  assign smp_tlast = out_beat.last;
+  // The beat register has no reset, so TLAST is qualified to stay known while no beat is offered.
+  assign smp_tlast = out_beat.last & out_valid;
   assign smp_tuser = out_beat.user;
   assign smp_tvalid = out_valid & ~rst;
 

@@ -20,7 +20,7 @@ fi
 # Lint of the top with everything below it, for both lane counts. Errors anywhere fail, and so
 # do warnings in the files of the top-level infrastructure.
 rtl="rtl/edec_pkg.sv $(ls rtl/*.sv | grep -v edec_pkg.sv)"
-infra="edec\.sv|edec_ingest|edec_merge|edec_regs|edec_clocking|edec_sync2|edec_reset_sync|edec_clock_mux|edec_clock_gate|edec_sram_"
+infra="edec\.sv|edec_ingest|edec_merge|edec_regs|edec_clocking|edec_sync2|edec_reset_sync|edec_reset_mux|edec_clock_mux|edec_clock_gate|edec_sram_"
 for lanes in 4 3; do
   log="$build/lint_$lanes.log"
   verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module edec \
@@ -71,7 +71,7 @@ run tb_ingest tb_ingest_3 rtl/edec_pkg.sv rtl/edec_ingest.sv tests/unit/infra/tb
   tests/unit/infra/tb_ingest_3.sv
 run tb_merge tb_merge rtl/edec_pkg.sv rtl/edec_sram_256x64.sv tb/models/fakeram_256x64.v \
   rtl/edec_merge.sv tests/unit/infra/tb_merge.sv
-run tb_clocking tb_clocking rtl/edec_sync2.sv rtl/edec_reset_sync.sv rtl/edec_clock_mux.sv \
+run tb_clocking tb_clocking rtl/edec_sync2.sv rtl/edec_reset_mux.sv rtl/edec_reset_sync.sv rtl/edec_clock_mux.sv \
   rtl/edec_clocking.sv tb/models/edec_pll_model.sv tests/unit/infra/tb_clocking.sv "$kit_cells"
 run tb_top_smoke tb_top_smoke $rtl $models "$kit_cells" tests/unit/infra/tb_top_smoke.sv
 
