@@ -14,6 +14,7 @@ export BACKEND FAST_LIBS PLL_LIB_SLOW PLL_LIB_FAST ECO_SPEF_SLOW ECO_SPEF_FAST
 
 BACKEND_READ := flow/read_corners.tcl flow/settings.tcl
 CTS_DB := $(BACKEND)/cts.odb
+HOLD_SHIFT_DB := $(BACKEND)/hold_shift.odb
 ROUTE_DB := $(BACKEND)/route.odb
 FINAL_DB := $(BACKEND)/final.odb
 FINAL_DEF := $(BACKEND)/final.def
@@ -26,10 +27,11 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route finish gds eco views signoff picture-routed backend-checks check-clock check-slvt check-keepout check-ir check-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff picture-routed backend-checks check-clock check-slvt check-keepout check-ir check-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
+SOURCES_hold_shift := flow/hold_shift.tcl $(BACKEND_READ) $(SHIFT_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_route := flow/route.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_finish := flow/finish.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_gds := flow/merge_gds.py $(PLL_LEF)
@@ -40,8 +42,12 @@ $(CTS_DB) $(BACKEND)/cts.def &: $(PLACE_DB) $(call stamp,cts)
 	mkdir -p $(BACKEND)
 	$(call run_layout,flow/cts.tcl,$(BACKEND)/cts.log)
 
+hold-shift: $(HOLD_SHIFT_DB)
+$(HOLD_SHIFT_DB): $(CTS_DB) $(call stamp,hold_shift)
+	$(call run_layout,flow/hold_shift.tcl,$(BACKEND)/hold_shift.log)
+
 route: $(ROUTE_DB)
-$(ROUTE_DB): $(CTS_DB) $(call stamp,route)
+$(ROUTE_DB): $(HOLD_SHIFT_DB) $(call stamp,route)
 	$(call run_layout,flow/route.tcl,$(BACKEND)/route.log)
 
 finish: $(FINAL_DB)
@@ -79,7 +85,7 @@ doc/layout_routed.png: $(FINAL_DEF) $(call stamp,picture)
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef $(PLACED_DEF)
 	@status=0; \
 	signoff run -j $(THREADS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan; do \
+	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -436,7 +436,9 @@ estimate_parasitics -placement
 report_stage "after the tree"
 
 # timing repair at both corners
-repair_design
+# Sign-off's extraction gave one long net 16% more slew than the flow's estimate, so repair keeps a fifth
+# of each slew limit in hand.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -6,6 +6,12 @@ read_sdc_strict $env(FUNC_SDC)
 source $platform/setRC.tcl
 # SLVT is kept for the clock tree, so that it stays under a quarter of the cells.
 set_dont_use {*_SL *x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* DHL* DLL*}
+
+# The test reset muxes stay the cells that synthesis kept, so that case analysis on test_mode cuts the reset
+# pin's path around its synchronizers.
+set reset_muxes [get_cells -hierarchical *u_reset_mux.u_*]
+if {[llength $reset_muxes] == 0} { error "place: no test reset mux found" }
+set_dont_touch $reset_muxes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, for the scan order
@@ -13,6 +19,17 @@ global_placement -density 0.62 -skip_io
 source flow/scan_stitch.tcl
 # The chains' first SI pins hang on scan_in alone, and no flop loads SI while scan_en is held at 0.
 stop_on_unconstrained {*/SI}
+
+# port buffers
+# Every switching port meets a buffer of its own. The clock ports are left to the tree, and buffer_ports
+# skips the inputs held by case analysis, which get theirs one at a time.
+set clock_port_nets [get_nets {clk_core_out ref_clk scan_clk}]
+set_dont_touch $clock_port_nets
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch $clock_port_nets
+foreach port {test_mode scan_en} {
+    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_input -net_name ${port}_buffered
+}
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density 0.62

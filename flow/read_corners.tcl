@@ -35,6 +35,7 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
     report_checks -path_delay min -group_path_count 5 -format end
-    report_clock_latency -clock clk_core
-    report_clock_skew -clock clk_core
+    set main_clock [expr {[llength [get_clocks -quiet clk_core]] ? "clk_core" : "scan_clk"}]
+    report_clock_latency -clock $main_clock
+    report_clock_skew -clock $main_clock
 }

@@ -1,6 +1,6 @@
 # Routing of edec: global route, repair on its wires, then detailed route once the global route is clean
 source flow/read_corners.tcl
-read_db $backend/cts.odb
+read_db $backend/hold_shift.odb
 set ::clock_tree_built 1
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -28,7 +28,7 @@ report_stage "global route"
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
