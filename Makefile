@@ -96,6 +96,7 @@ clean:
 
 # clock tree, routing, finishing and hand-off views
 -include flow/backend.mk
+include checks/netlist_sims.mk
 
 # unit benches of the RTL units
 .PHONY: unit
