@@ -94,7 +94,9 @@ def read_def(path):
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if match:
-            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+            # a routed DEF follows the connections with wires, whose points look alike
+            connections = match.group(2).split("+", 1)[0]
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     for entry in (section.group(1) if section else "").split(";"):
@@ -157,8 +159,9 @@ def check_design(design, macros, settings, check):
     check.expect(settings["aspect_min"] - 1e-3 <= aspect <= settings["aspect_max"] + 1e-3, "outline",
                  "%.3f x %.3f um, aspect %.3f" % (width, height, aspect))
 
-    # utilization: cells, taps and macros over the core
-    area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in components.values())
+    # utilization: cells, taps and macros over the core, without the fill of a finished layout
+    area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in components.values()
+               if not c["master"].startswith("FILLER"))
     utilization = area / (width * height)
     low, high = settings["utilization"] - 0.05, settings["utilization"] + 0.12
     check.expect(low <= utilization <= high, "utilization", "%.1f%% placed (floorplan aim %.0f%%, window %.0f%% to %.0f%%)"

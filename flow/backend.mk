@@ -27,7 +27,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff picture-routed backend-checks check-clock check-slvt check-keepout check-ir check-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff picture-routed backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -85,7 +85,7 @@ doc/layout_routed.png: $(FINAL_DEF) $(call stamp,picture)
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef $(PLACED_DEF)
 	@status=0; \
 	signoff run -j $(THREADS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -120,6 +120,12 @@ check-slvt: $(CHECK_DEF)
 check-keepout: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
 	python3 checks/pll_keepout.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/pll_keepout.txt
+
+# the floorplan and scan check of the placed design, on the finished layout
+check-floorplan-routed: $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	  --report $(CHECKS)/floorplan_check_routed.txt
 
 check-ir:
 	mkdir -p $(CHECKS)
