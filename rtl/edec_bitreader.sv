@@ -132,8 +132,10 @@ module edec_bitreader (
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       fill <= 4'd0;
-      in_ready <= 1'b0;
-      in_room4 <= 1'b0;
+      // An empty FIFO has room. The lane's clock gate closes as the reset ends, so no later edge
+      // would set these flags before the first beat or START.
+      in_ready <= 1'b1;
+      in_room4 <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;

@@ -4,6 +4,8 @@
 module tb_top_smoke;
   import edec_pkg::*;
 
+  localparam int unsigned LANES = 3;
+
   logic [127:0] cs_tdata = '0;
   logic [15:0]  cs_tkeep = '0;
   logic         cs_tlast = 1'b0;
@@ -34,7 +36,9 @@ module tb_top_smoke;
 
   always #13.02 ref_clk = ~ref_clk;
 
-  edec dut (
+  edec #(
+    .LANES(LANES)
+  ) dut (
     .cs_tdata(cs_tdata),
     .cs_tkeep(cs_tkeep),
     .cs_tlast(cs_tlast),
@@ -121,7 +125,7 @@ module tb_top_smoke;
     end while (value[2]);
     @(posedge clk_core_out);
     #0.1;
-    check(cs_tready === 1'b1 && cs_req === 4'hf && smp_tvalid === 1'b0, $sformatf("core released (cs_tready %b, cs_req %b, smp_tvalid %b)", cs_tready, cs_req, smp_tvalid));
+    check(cs_tready === 1'b1 && cs_req === 4'((1 << LANES) - 1) && smp_tvalid === 1'b0, $sformatf("core released (cs_tready %b, cs_req %b, smp_tvalid %b)", cs_tready, cs_req, smp_tvalid));
     access(1'b0, REG_CORE_STATE, 0, value);
     check(value == 32'd0, "CORE_STATE idle");
     access(1'b0, REG_STATUS, 0, value);
