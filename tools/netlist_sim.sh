@@ -37,6 +37,11 @@ cell_models() {
     done > "$1/cells/asap7_$vt.v"
     echo "-v $1/cells/asap7_$vt.v"
   done
+  # Taps of a placed netlist have no model and no pins; each gets an empty module.
+  for vt in R L SL; do
+    echo "module TAPCELL_ASAP7_75t_$vt; endmodule"
+  done > "$1/cells/asap7_taps.v"
+  echo "-v $1/cells/asap7_taps.v"
 }
 
 # simulate DIR TOP FILELIST: the simulator's log in DIR/sim.log, its exit status in sim_status
