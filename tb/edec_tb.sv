@@ -391,8 +391,7 @@ module edec_tb;
       fork
         feed_pass(options.mode);
       join_none
-      repeat (4)
-        @(negedge ref_clk);
+      wait_early_beats();
     end
     write_start();
     pass_start_cycle = core_cycles;
@@ -407,6 +406,20 @@ module edec_tb;
       join_none
     end
     started = 1;
+  endtask
+
+  // The lane FIFOs have room before START, so at least the first chunk must be taken within 64
+  // reference cycles. START follows no sooner than 4 cycles after the feed starts.
+  task automatic wait_early_beats();
+    int wanted;
+    wanted = u_cs.first_chunk_beats();
+    for (int i = 0; i < 64 && (i < 4 || u_cs.fed_beats < wanted); i++)
+      @(negedge ref_clk);
+    check_count++;
+    if (u_cs.fed_beats < wanted)
+      fail($sformatf("case %s: %0d of the first chunk's %0d beats taken before START (cs_req %b)",
+                     case_name, u_cs.fed_beats, wanted, cs_req));
+    note($sformatf("case %s: %0d input beats taken before START", case_name, u_cs.fed_beats));
   endtask
 
   task automatic feed_pass(int mode);
@@ -765,10 +778,12 @@ module edec_tb;
     expect_equal("STATUS after a core reset", 64'(status[7:0]), 64'(8'h01));
   endtask
 
+  // The case's beats are offered before START, so they find the FIFOs as the reset left them.
   task automatic rerun_small(int rotation);
     pass_options_t options;
     bit passed;
     options = plain_options();
+    options.early_dma = 1;
     lane_rotation = rotation;
     wait_stale();
     run_case(small_case, options, passed);

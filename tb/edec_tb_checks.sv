@@ -132,4 +132,22 @@ module edec_tb_checks
     in_reset |-> !(cs_tvalid && cs_tready))
     else fail("codestream transfer while the core is in reset");
 
+  // The FIFOs are empty after every reset, so cs_req must show room on every lane in the first
+  // cycle in which cs_tready reads 1.
+  bit leaving_reset = 1'b1;
+
+  always @(posedge in_reset)
+    leaving_reset = 1'b1;
+
+  always @(negedge clk_core_out)
+    if (in_reset)
+      leaving_reset = 1'b1;
+    else if (leaving_reset && cs_tready === 1'b1) begin
+      leaving_reset = 1'b0;
+      check_count++;
+      if (cs_req !== 4'((1 << LANES) - 1))
+        fail($sformatf("cs_req %b in the first cycle with cs_tready 1 after a reset, expected %b",
+                       cs_req, 4'((1 << LANES) - 1)));
+    end
+
 endmodule

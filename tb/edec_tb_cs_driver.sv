@@ -196,6 +196,18 @@ module edec_tb_cs_driver
     complete = 1;
   endtask
 
+  // beats of the loaded case's first chunk
+  function automatic int first_chunk_beats();
+    int lane;
+    int beats;
+    lane = int'(in_dest(case_input[0]));
+    beats = 0;
+    for (int i = 0; i < input_count && beats < CHUNK_BEATS; i++)
+      if (int'(in_dest(case_input[i])) == lane)
+        beats++;
+    return beats;
+  endfunction
+
   // Beats held on the port across a reset: each must wait while tready is 0 and be taken
   // once the port leaves reset.
   task automatic present(logic [151:0] beat, output bit taken);
