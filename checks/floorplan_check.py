@@ -409,6 +409,9 @@ def check_chains(design, macros, settings, check):
                 break
             component, pin = loads[0]
             if pin == "D":
+                if last and sync_pattern.search(unescape(last)):
+                    problems.append("chain %d feeds the lockup latch %s from the synchronizer flop %s"
+                                    % (index, unescape(component), unescape(last)))
                 latch_pending = True
                 net = net_of.get((component, "Q"))
                 continue

@@ -79,6 +79,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [linsert [lreplace $members $k $k] end $moved]
     }
 
+    # nor does one feed a lockup latch, where the chain leaves its clock tree
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        set domain [lindex $members $i-1 5]
+        if {[lindex $members $i 5] eq $domain} continue
+        set k [expr {$i - 1}]
+        while {$k >= 0 && [lindex $members $k 5] eq $domain && [regexp -- $synchronizer_pattern [[lindex $members $k 4] getName]]} {
+            incr k -1
+        }
+        if {$k < 0 || [lindex $members $k 5] ne $domain} { error "scan stitch: chain $chain has no plain flop before its lockup latch" }
+        if {$k != $i - 1} {
+            set plain [lindex $members $k]
+            set members [lreplace $members $k $k [lindex $members $i-1]]
+            set members [lreplace $members $i-1 $i-1 $plain]
+        }
+    }
+
     set from_net [port_net "scan_in\[$chain\]"]
     set previous ""
     foreach member $members {
