@@ -1,7 +1,7 @@
 # Gate-level simulations of the routed netlist: scan shift through every chain, and control outputs
 # known after reset. Results and logs go to build/sims.
 
-SIM_NETLIST ?= build/backend/final.v
+SIM_NETLIST ?= build/backend/eco.v
 SIMS := build/sims
 NETLIST_SIM := tools/netlist_sim.sh
 SIM_THREADS ?= $(or $(THREADS),4)

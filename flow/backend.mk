@@ -8,9 +8,7 @@ PLL_LIB_SLOW ?= views/edec_pll/edec_pll_ss.lib
 PLL_LIB_FAST ?= views/edec_pll/edec_pll_ff.lib
 PLL_LIB_TYPICAL ?= views/edec_pll/edec_pll_tt.lib
 SIGNOFF_OUT ?= build/signoff/edec
-ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
-export BACKEND FAST_LIBS PLL_LIB_SLOW PLL_LIB_FAST ECO_SPEF_SLOW ECO_SPEF_FAST
+export BACKEND FAST_LIBS PLL_LIB_SLOW PLL_LIB_FAST
 
 BACKEND_READ := flow/read_corners.tcl flow/settings.tcl
 CTS_DB := $(BACKEND)/cts.odb
@@ -18,8 +16,12 @@ HOLD_SHIFT_DB := $(BACKEND)/hold_shift.odb
 ROUTE_DB := $(BACKEND)/route.odb
 FINAL_DB := $(BACKEND)/final.odb
 FINAL_DEF := $(BACKEND)/final.def
-FINAL_GDS := $(BACKEND)/final.gds
-ECO_DB := $(BACKEND)/eco.odb
+ECO_FUNC := $(BACKEND)/eco_func
+# The hand-off is the layout after the ECO rounds: its database, DEF, GDS, netlist and parasitics.
+HANDOFF := $(BACKEND)/eco
+HANDOFF_DB := $(HANDOFF).odb
+HANDOFF_DEF := $(HANDOFF).def
+HANDOFF_GDS := $(HANDOFF).gds
 
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -35,7 +37,7 @@ SOURCES_hold_shift := flow/hold_shift.tcl $(BACKEND_READ) $(SHIFT_SDC) $(PLL_LIB
 SOURCES_route := flow/route.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_finish := flow/finish.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_gds := flow/merge_gds.py $(PLL_LEF)
-SOURCES_eco := flow/eco.tcl $(BACKEND_READ) $(FUNC_SDC)
+SOURCES_eco := flow/eco.tcl $(BACKEND_READ) $(FUNC_SDC) $(SHIFT_SDC)
 
 cts: $(CTS_DB)
 $(CTS_DB) $(BACKEND)/cts.def &: $(PLACE_DB) $(call stamp,cts)
@@ -54,35 +56,41 @@ finish: $(FINAL_DB)
 $(FINAL_DB) $(FINAL_DEF) $(BACKEND)/final.v $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef &: $(ROUTE_DB) $(call stamp,finish)
 	$(call run_layout,flow/finish.tcl,$(BACKEND)/finish.log)
 
-gds: $(FINAL_GDS)
-$(FINAL_GDS): $(FINAL_DEF) $(call stamp,gds)
-	klayout -zz -r flow/merge_gds.py -rd design=$(FINAL_DEF) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+gds: $(HANDOFF_GDS)
+$(HANDOFF_GDS): $(HANDOFF_DEF) $(call stamp,gds)
+	klayout -zz -r flow/merge_gds.py -rd design=$(HANDOFF_DEF) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd black_boxes="fakeram* edec_pll" -rd out=$@ \
 	  > $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
 
-eco: $(ECO_DB)
-$(ECO_DB): $(FINAL_DB) $(call stamp,eco) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
-	$(call run_layout,flow/eco.tcl,$(BACKEND)/eco.log)
+# ECO rounds on the routed layout, one mode a session, on the flow's own extraction: the functional round
+# buffers the ports that repair left bare and the nets held by case analysis, the shift round repairs hold.
+eco: $(HANDOFF_DB)
+$(ECO_FUNC).odb $(ECO_FUNC)_slow.spef $(ECO_FUNC)_fast.spef &: $(FINAL_DB) $(call stamp,eco)
+	ECO_MODE=func ECO_IN=$(FINAL_DB) ECO_OUT=$(ECO_FUNC) ECO_SPEF_SLOW=$(BACKEND)/final_slow.spef \
+	  ECO_SPEF_FAST=$(BACKEND)/final_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_func.log)
+$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF).v $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef &: $(ECO_FUNC).odb $(call stamp,eco)
+	ECO_MODE=shift ECO_IN=$(ECO_FUNC).odb ECO_OUT=$(HANDOFF) ECO_SPEF_SLOW=$(ECO_FUNC)_slow.spef \
+	  ECO_SPEF_FAST=$(ECO_FUNC)_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_shift.log)
 
 # one session a corner for the timing models
-views: $(FINAL_DB)
+views: $(HANDOFF_DB)
 	@echo "views: slow, typical and fast sessions, logs in $(BACKEND)/views_*.log"
-	@VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_slow.spef \
+	@VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF)_slow.spef \
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_slow.log)
-	@VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_slow.spef \
+	@VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF)_slow.spef \
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_typical.log)
-	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(BACKEND)/final_fast.spef \
+	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF)_fast.spef \
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_fast.log)
 
 picture-routed: doc/layout_routed.png
-doc/layout_routed.png: $(FINAL_DEF) $(call stamp,picture)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=360 $(call run_picture,flow/picture.tcl,$(BACKEND)/picture.log)
+doc/layout_routed.png: $(HANDOFF_DEF) $(call stamp,picture)
+	PICTURE_DEF=$(HANDOFF_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=360 $(call run_picture,flow/picture.tcl,$(BACKEND)/picture.log)
 
 # sign-off
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
 # skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files and the floorplan. Every
 # check runs even when one before it fails, and the target fails if any did.
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(BACKEND)/final_slow.spef $(BACKEND)/final_fast.spef $(PLACED_DEF)
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF)
 	@status=0; \
 	signoff run -j $(THREADS) signoff/edec.toml || status=1; \
 	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
@@ -93,10 +101,10 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(BACKEND)/final_slow.spef $(BACKEND)/final_f
 # project checks
 # CHECK_DB and the parasitics default to the final layout; CHECK_DB=$(CTS_DB) CHECK_SPEF= reads the tree
 # stage on placement estimates.
-CHECK_DB ?= $(FINAL_DB)
-CHECK_DEF ?= $(FINAL_DEF)
-CHECK_SPEF_SLOW ?= $(BACKEND)/final_slow.spef
-CHECK_SPEF_FAST ?= $(BACKEND)/final_fast.spef
+CHECK_DB ?= $(HANDOFF_DB)
+CHECK_DEF ?= $(HANDOFF_DEF)
+CHECK_SPEF_SLOW ?= $(HANDOFF)_slow.spef
+CHECK_SPEF_FAST ?= $(HANDOFF)_fast.spef
 CHECKS := $(BACKEND)/checks
 
 backend-checks: check-selftest check-clock check-slvt check-keepout check-ir
@@ -122,9 +130,9 @@ check-keepout: $(CHECK_DEF)
 	python3 checks/pll_keepout.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/pll_keepout.txt
 
 # the floorplan and scan check of the placed design, on the finished layout
-check-floorplan-routed: $(FINAL_DEF)
+check-floorplan-routed: $(HANDOFF_DEF)
 	mkdir -p $(CHECKS)
-	python3 checks/floorplan_check.py --def $(FINAL_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	python3 checks/floorplan_check.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
 	  --report $(CHECKS)/floorplan_check_routed.txt
 
 check-ir:

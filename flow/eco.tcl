@@ -1,17 +1,20 @@
-# Timing ECO on the routed edec: repair against the sign-off run's parasitics, then reroute what changed
+# ECO on the routed edec in one mode: repair on extracted parasitics, then reroute what changed
+# One session reads one mode's constraints: the functional round comes first, then the shift round on its
+# result.
 source flow/read_corners.tcl
-read_db $backend/final.odb
+set mode $env(ECO_MODE)
+read_db $env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc $env(FUNC_SDC)
+read_sdc [dict get [list func $env(FUNC_SDC) shift $env(SHIFT_SDC)] $mode]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# the sign-off run's own extraction, one file a corner
+# extracted parasitics, one file a corner
 foreach {corner path} [list slow $env(ECO_SPEF_SLOW) fast $env(ECO_SPEF_FAST)] {
-    if {![file exists $path]} { error "eco: no parasitics $path from the sign-off run" }
+    if {![file exists $path]} { error "eco: no parasitics $path" }
     read_spef -corner $corner $path
 }
-report_stage "before the ECO"
+report_stage "$mode, before the ECO"
 
 # state before the edits
 # Cells that stand now are locked around legalization, so only new and resized cells move. Each net's pins
@@ -38,8 +41,28 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 0
+if {$mode eq "func"} {
+    # Repair moved the rst_n port's loads back onto its net, and the clock ports were kept free for the
+    # tree, so each of them gets its buffer here, beside the port.
+    foreach port {rst_n ref_clk scan_clk} {
+        set net [[$block findBTerm $port] getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set cell [expr {$port eq "rst_n" ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_SL"}]
+        insert_buffer -net $port -buffer_cell $cell -buffer_name ${port}_port -net_name ${port}_buffered
+    }
+    # The timer gives a net held by case analysis no slew, so repair left test_mode's 19 loads on one
+    # buffer, which sign-off reads at 357 ps. The test inputs are freed while repair buffers for slew.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -case_ports -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -hold -hold_margin 0 -hold_missed_only
+} else {
+    # Shift paths are timed only here, and sign-off's extraction read them up to 14 ps worse than the
+    # flow's estimate after the tree.
+    repair_timing -hold -hold_margin 10 -hold_missed_only
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -62,19 +85,21 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $backend/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $env(ECO_OUT)_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 puts "eco detailed route: [detailed_route_num_drvs] violations"
 
 # fill, final files and parasitics as after routing
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-write_db $backend/eco.odb
-write_def $backend/eco.def
-write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $backend/eco.v
+set out $env(ECO_OUT)
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
-    write_spef $backend/eco_$corner.spef
-    read_spef -corner $corner $backend/eco_$corner.spef
+    write_spef ${out}_$corner.spef
+    read_spef -corner $corner ${out}_$corner.spef
 }
-report_stage "after the ECO"
+report_stage "$mode, after the ECO"
+report_check_types -max_slew -max_capacitance -violators

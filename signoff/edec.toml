@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/edec.v"
-def = "build/backend/final.def"
-gds = "build/backend/final.gds"
+def = "build/backend/eco.def"
+gds = "build/backend/eco.gds"
 
 [[macro]]
 name = "fakeram7_256x34"
