@@ -145,3 +145,19 @@ fast        16,900    221.0 / 30.3 ps     183.4 ps            213.0 / 29.6 ps
 The routed tree keeps 31 ps of margin on insertion and 37 ps on skew at the slow corner. The
 latest sink is a register of lane 0's row buffer (``g_lane[0].u_lane.u_loop.u_rows.ahead[10]``) at
 every corner.
+
+The same tree stage built the layout that sign-off read in run R08 (frozen RTL, port buffers and
+the ECO rounds; 94,913 standard cells, 16,902 clock sinks). Balancing there took nine changes in
+four passes against a target of 277.2 ps. The clock check on that hand-off layout, routed and
+extracted:
+
+==========  ========  ================  ===============  =========
+corner      sinks     earliest          latest           skew
+==========  ========  ================  ===============  =========
+slow        16,902    267.0 ps          303.4 ps         36.4 ps
+typical     16,902    208.2 ps          237.2 ps         28.9 ps
+fast        16,902    176.8 ps          201.9 ps         25.1 ps
+==========  ========  ================  ===============  =========
+
+The latest sink is now lane 0's table macro clock at every corner, and SLVT is 3,134 of the
+94,913 standard cells (3.30%).

@@ -234,11 +234,12 @@ Floorplan
 
 The outline is a rectangle whose height comes from a lane column and whose width comes from a
 starting utilization of 53%, where utilization is cell, SRAM and PLL area over the core area.
-The three-lane netlist has 13,068 um2 of standard cells once its flops are counted at their scan
+The three-lane netlist has 13,105 um2 of standard cells once its flops are counted at their scan
 size, and its 13 SRAMs and the PLL take 16,120 um2, so the core needs
-(13,068 + 16,120) / 0.53 = 55,072 um2. A lane column stacks the 166.6 um table macro, its 18.4 um
+(13,105 + 16,120) / 0.53 = 55,142 um2. A lane column stacks the 166.6 um table macro, its 18.4 um
 halo and the 60 um north band, which rounds up to 908 rows and a height of 245.16 um, and the width
-is then 55,072 / 245.16 = 224.64 um, an aspect of 1.09 inside the required 1.0 to 1.25 (run R02).
+is then 55,142 / 245.16 = 224.92 um, rounded up to 4,166 sites of 0.054 um, or 224.96 um. The
+aspect is 1.09, inside the required 1.0 to 1.25 (run R07).
 
 The floorplan script derives this outline from the netlist each time, so it holds for three or four
 lanes. A netlist too large for the column would make the width exceed the height, and the outline
@@ -270,6 +271,31 @@ multiple of 2.16 um in y, where the 0.27 um rows meet the 0.048 um M4 tracks of 
   west edge from y = 40 to 90 um, and the register file sits beside them. The scan inputs are on
   the south edge in lane 1's strip and the scan outputs in the last lane's.
 - Signals use M1 to M7; M8 and M9 carry power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b7f1c0f. Its netlist from synthesis has 85,199 cells, 17,247 of
+them registers, and the outline that 53% utilization gives is 224.96 x 245.16 um with an
+aspect of 1.09, derived as in the floorplan section above (run R07). The last changes before the
+freeze each came from a report or a failing test:
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+test reset mux kept as kit cells       the sign-off crossing check found the reset pin past its
+(``edec_reset_mux``)                   synchronizers, because synthesis had merged the bypass mux
+                                       into the logic behind it (R04)
+second stage in the reset              the same check found the first stage feeding all copies
+synchronizers                          of the last stage (R05)
+``smp_tlast`` qualified with its       the four-state reset simulation found it unknown after
+valid flag                             reset (R05)
+bit reader FIFO flags reset to 1       the top-level smoke bench found ``cs_req`` at 0 after
+                                       bring-up, against the interface document (R05)
+=====================================  ==========================================================
+
+A later RTL change needs a reason from a report, a review or a failing test, and it is listed
+here with that reason.
 
 Clock tree
 ----------

@@ -73,6 +73,11 @@ the agents:
   after it falls.
 - ``cs_tready``, ``cs_req`` and ``smp_tvalid`` are 0 while the logic behind them is in reset,
   checked on both clocks and 1 ns after ``rst_n`` falls, and no codestream beat is taken then.
+- In the first core cycle after a reset in which ``cs_tready`` reads 1, ``cs_req`` shows room
+  on every lane, because the FIFOs are empty. Where a case is offered before START (the small
+  reruns after a reset, and the last case of several runs), START waits until the first chunk
+  has been taken. These checks came in after the bit reader's FIFO flags were found closed after
+  reset by a unit bench, and every run fails on the RTL from before that fix.
 
 Each run ends with ``BENCH PASS`` only when no check failed and at least one check ran. A
 watchdog ends every run (4 ms of simulated time by default), and a pass fails when neither
@@ -244,7 +249,7 @@ by distance code, and the two bad transform lists. The writer and the model stil
 every unflagged stream, which the generator checks.
 
 With these cases in the functional and flags runs, the sign-off run of coverage and mutants
-(``signoff run signoff/l3.toml --only coverage,mutants``) gave:
+(``signoff run signoff/edec.toml --only coverage,mutants``) gave:
 
 ================  =========================  ========  =================
 check             result                     bar       earlier run
@@ -269,10 +274,33 @@ codes. The rest are the test-mode arms of the clock and reset muxes, which only 
 run drives (it is not among the runs that ``design.json`` gives the sign-off), and default arms
 of state machines.
 
+Netlist simulations
+-------------------
+
+Two short benches run on the netlist of the layout flow with the kit's cell models and no
+delays (``make check-scan`` and ``make check-reset-x``, on the routed netlist by default and on
+the placed one in CI). The scan bench first traces every chain in the netlist, from
+``scan_in[k]`` through each flop's SI and QN, buffers, inverters and the lockup latch to
+``scan_out[k]``, and fails on a broken, forked or looping chain or a scan flop on no chain. It
+then holds ``test_mode`` and ``scan_en`` at 1 and shifts a walking one, a walking zero,
+alternating bits and a pseudo-random tail through all 16 chains at once, and checks that each
+``scan_out`` gives the pattern back after exactly the chain's length, with the polarity that the
+trace predicts. The reset bench starts from X, holds ``rst_n`` low for 16 reference cycles,
+brings the PLL up and releases the core reset, and checks ``cs_tready``, ``cs_req``,
+``smp_tvalid``, ``smp_tlast``, ``reg_ack`` and ``reg_irq`` for X or Z at five points up to
+2.5 us after the release, and that ``clk_core_out`` toggles. It runs on the RTL too.
+
+Each bench is seen to fail on bad inputs (``make check-scan-selftest`` and
+``check-reset-x-selftest``): a moved SI pin, an open scan clock and a chain map one flop too
+long for the scan bench, and an open ``reg_ack`` driver for the reset bench. The reset bench
+found ``smp_tlast`` unknown after reset, which the RTL then corrected (see RTL freeze in the
+specification).
+
 What is not covered
 -------------------
 
-- Scan shift: ``scan_en`` stays 0 and ``scan_out`` is not checked.
+- Scan capture, and shift timing: the scan bench has no delays, and shift-mode hold rests on
+  the sign-off timing alone.
 - Four lanes: the testbench never overrides ``LANES``, so only the built value of 3 is run.
 - Flag FIFO overflow: no case has more than eight flags in a pass.
 - Malformed histograms and prefix codes beyond the bad shift and the cases of flag_14 and
