@@ -49,7 +49,7 @@ module edec_tb;
   logic reg_irq;
   logic ref_clk;
   logic clk_core_out;
-  logic rst_n;
+  logic rst_n = 1'b1;
   logic scan_clk;
   logic test_mode;
   logic scan_en;
@@ -1107,6 +1107,10 @@ module edec_tb;
     test_mode = test_name == "test_mode";
     scan_en = 1'b0;
     scan_in = '0;
+    // The netlist's flops take an asynchronous reset on its edge, so from a random start a reset held
+    // from time zero would reach none of them. The pin starts high and falls 1 ns in.
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     note($sformatf("test %s, seed %0d, ref_clk period %0.2f ns", test_name, seed, ref_period_ns));
 
