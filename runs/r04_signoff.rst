@@ -1,7 +1,7 @@
 R04: first whole sign-off run of the routed three-lane design
 =============================================================
 
-We ran the whole sign-off command on R03's layout (``signoff run -j 4 signoff/edec.toml``, log in
+The whole sign-off command ran on R03's layout (``signoff run -j 4 signoff/edec.toml``, log in
 ``build/signoff_full.log``, reports in ``build/signoff/edec``), then the project's own checks on
 the same layout (``make check-selftest check-clock check-slvt check-keepout check-floorplan``, and
 ``make check-ir`` on the run's IR files).
@@ -52,3 +52,11 @@ die). Its DRC had not reported when this record was written.
 
 Not run yet on this layout: IR drop, DRC, the clock and constraint checks, gate-level
 simulation, the RTL check, mutants, and a whole run to its verdict.
+
+Later, a run of DRC alone on the same layout (``--only drc --out build/signoff/drc_r03``, 6
+jobs, 27 minutes) passed: 3 of 3 items, on 115 of the die's 575 windows of 10 um, with 67,747
+markers in the 15 rules that stock blocks break too and that the check does not judge.
+
+The diagnosis of the reset crossing above was incomplete. The 2,213 more faults that the
+message counted were registers that the reset pin reached past its synchronizers, through the
+test-mode bypass mux that synthesis had merged into the logic; R05 records the cause and the fix.

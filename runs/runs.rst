@@ -13,8 +13,14 @@ R01    0eec6fb, four and three lanes           synthesis      -36 (est)  --     
 R02    0eec6fb with the three-lane floorplan   placement      +50.2      0      -9.0       --        --     29,527
 R03    as R02                                  GDS            +49.3      0      +5.0       0         0      29,978
 R04    R03 with the root net renamed          sign-off       +61.6      0      -64.6      --        see R04  29,978
+R05    2c4f881, reset muxes kept               crossings      +103.4     0      +7.4       0         0      29,999
+R06    b7f1c0f, bit reader fixed               crossings      +27.2      0      +4.9       0         0      30,030
+R07    75d22ef, scan stitching fixed           sign-off       +104.2     0      -6.7       0         0      29,996
+R08    7ead735, ECO rounds                     sign-off       +104.2     0      +0.6       0         0        29,997
 =====  ======================================  =============  =========  =====  =========  ========  =====  ==========
 
-R04's figures are sign-off's on extracted wires: setup in the functional mode, hold over both
-modes (the miss is in shift). R01 gives the three-lane figures; the four-lane synthesis had 107,411 cells and 35,407 um2. R03's
+R04, R07 and R08's figures are sign-off's on extracted wires: setup in the functional mode, hold
+over both modes. R05 and R06 give the flow's own figures at the finishing stage; their whole runs
+were stopped early, once a crossing or bench failure had shown that the layout would be built
+again (``runs/r05_r08_closure.rst`` records R05 to R08). R01 gives the three-lane figures; the four-lane synthesis had 107,411 cells and 35,407 um2. R03's
 DRC column is the detailed router's count; the sign-off decks' figures are in R04.
