@@ -16,7 +16,8 @@ design is flat in ASAP7, with 13 SRAMs and the PLL as a black box.
 Figures come from run R08 unless another run is named, recorded in `runs/`. R08 is the whole
 sign-off run (`signoff run -j 4 signoff/edec.toml --record`) on the hand-off layout built by
 `make gds` at commit 7ead735, whose RTL is the frozen RTL of commit b7f1c0f and whose bench is
-that of commit 43fd756; later commits change only documents and the records. Figures that rest
+that of commit 43fd756. Commit fac7776 then gave the bench's `rst_n` a falling edge (see Status);
+the other later commits change only documents and the records. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run |
