@@ -49,5 +49,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
 
-layout.write(out)
+# No dates in the library and cell headers, so that the same layout gives the same bytes on every build.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"merge_gds: wrote {out} with top cell {top.name}")
