@@ -398,6 +398,14 @@ long for the scan bench, and an open ``reg_ack`` driver for the reset bench. The
 found ``smp_tlast`` unknown after reset, which the RTL then corrected (see RTL freeze in the
 specification).
 
+Sign-off's gate-level check runs the twelve bench runs on the synthesized and on the final
+netlist, each from random register values (seeds 1, 2 and 3) and from all ones. It failed three
+times on the bench, each time on a check that judged the ports before ``rst_n`` had first fallen:
+R08 (``rst_n`` low from time zero, so the flop models never saw a reset edge; it now falls 1 ns
+in), R14 (the first-cycle ``cs_req`` check) and R16 (the sample monitor took a beat that
+``smp_tvalid`` showed at 0.0 ns from seed 3, in 13 of 24 items). Both checks now wait for the first
+fall of ``rst_n``. In R17 and R18 all 24 items passed, every run from every start.
+
 Check against the reference encoder
 -----------------------------------
 
@@ -510,7 +518,13 @@ Nine of these files are testbench cases, written by ``model/gen_libjxl_cases.py`
 ``jxl_rct19``, ``jxl_tree``, ``jxl_rgb16``, ``jxl_groups`` and ``jxl_groups_palette`` (three
 groups of 128), and ``jxl_flag_property`` (reason 2) and ``jxl_flag_prefix`` (reason 9).
 ``test_libjxl.py`` regenerates them and fails if a file differs, so it needs the same cjxl
-version. ``signoff run signoff/edec.toml --only bench --out build/signoff/bench_jxl -j 4`` passed
+version. One case is the exception: on a second machine with the same cjxl v0.11.2 (which reports
+its vector targets as AVX2, SSE4 and SSE2), effort 1 wrote ``jxl_flag_prefix``'s global section in
+459 bytes where the machine that made the committed case wrote 475. For that case alone the test
+lets the stream files (``input.hex``, ``counts.hex`` and ``case.txt``) differ and warns, while the
+register writes, the expected samples and the flags, which the model computes from the fresh
+stream, must still equal the committed files; with a committed ``expect.hex`` changed by one digit
+it fails. The committed stream is the one that the bench runs. ``signoff run signoff/edec.toml --only bench --out build/signoff/bench_jxl -j 4`` passed
 16 of 16 items with them, at 19.7 s of simulation for the twelve runs (16.5 s before), the
 functional run taking 975 us of simulated time instead of 551 us. In the simulator
 (``tools/simulate``, seed 1) the whole functional run passed too, with 20,196 checks and no

@@ -7,6 +7,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import warnings
 from dataclasses import dataclass
 
 import pytest
@@ -205,6 +206,15 @@ def test_damaged_group_does_not_pass(folder):
     assert firmware.check_file(damaged, IMAGES["grey_smooth_300x270"].planes).status != "pass"
 
 
+# Cases whose stream the encoder was seen to write differently on two machines with the same cjxl
+# version. jxl_flag_prefix is encoded at effort 1, the encoder's fast lossless path: the machine that
+# wrote the committed case gave a global section of 475 bytes, a later machine 459. For these the
+# stream files (input.hex, its count in counts.hex, and case.txt, which gives the sizes) may differ,
+# but the register writes, the expected samples and the flags, which the model computes from the
+# fresh stream, must equal the committed ones, and the difference is reported as a warning.
+HOST_DEPENDENT = {"jxl_flag_prefix": {"input.hex", "counts.hex", "case.txt"}}
+
+
 def test_cases_regenerate_identically(tmp_path):
     assert gen_libjxl_cases.encoder_version() == gen_libjxl_cases.ENCODER, "another cjxl version"
     written = gen_libjxl_cases.generate(str(tmp_path))
@@ -215,7 +225,11 @@ def test_cases_regenerate_identically(tmp_path):
         assert files == sorted(os.listdir(os.path.join(gen_cases.CASES, name))), name
         _, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(gen_cases.CASES, name), files,
                                                shallow=False)
-        assert not mismatch and not errors, f"{name}: {mismatch + errors}"
+        allowed = HOST_DEPENDENT.get(name, set())
+        assert not errors and not set(mismatch) - allowed, f"{name}: {mismatch + errors}"
+        if mismatch:
+            warnings.warn(f"{name}: this machine's encoder wrote another stream ({', '.join(mismatch)}); "
+                          f"the register writes, expected samples and flags are equal to the committed case")
 
 
 def table():
