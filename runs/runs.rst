@@ -6,25 +6,30 @@ corner for setup and the worse of the two corners for hold; figures before the t
 clocks. Area is the design area that the layout tool reports (standard cells and macros), or
 synthesis's area for R01.
 
-=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
-run    state                                   stage reached  WNS (ps)   TNS    hold WNS   overflow  DRC    area (um2)
-=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
-R01    0eec6fb, four and three lanes           synthesis      -36 (est)  --     --         --        --     27,718
-R02    0eec6fb with the three-lane floorplan   placement      +50.2      0      -9.0       --        --     29,527
-R03    as R02                                  GDS            +49.3      0      +5.0       0         0      29,978
-R04    R03 with the root net renamed          sign-off       +61.6      0      -64.6      --        see R04  29,978
-R05    2c4f881, reset muxes kept               crossings      +103.4     0      +7.4       0         0      29,999
-R06    b7f1c0f, bit reader fixed               crossings      +27.2      0      +4.9       0         0      30,030
-R07    75d22ef, scan stitching fixed           sign-off       +104.2     0      -6.7       0         0      29,996
-R08    7ead735, ECO rounds                     sign-off       +104.2     0      +0.6       0         0        29,997
-R14    078fd82+, new grid, element names      ECO            +42.1      0      +8.2       0         0      --
-R15    2004220, R14 rebuilt from a checkout    sign-off       +50.2      0      +7.8       0         --     --
-R16    ffd5256, array names of the RTL check   sign-off       +35.2      0      +3.7       0         see R16  --
-=====  ======================================  =============  =========  =====  =========  ========  =====  ==========
+===  ======================================  =============  =========  ===  ========  ========  =======  ==========
+run  state                                   stage reached  WNS (ps)   TNS  hold WNS  overflow  DRC      area (um2)
+===  ======================================  =============  =========  ===  ========  ========  =======  ==========
+R01  0eec6fb, four and three lanes           synthesis      -36 (est)  --   --        --        --       27,718
+R02  0eec6fb with the three-lane floorplan   placement      +50.2      0    -9.0      --        --       29,527
+R03  as R02                                  GDS            +49.3      0    +5.0      0         0        29,978
+R04  R03 with the root net renamed           sign-off       +61.6      0    -64.6     --        see R04  29,978
+R05  2c4f881, reset muxes kept               crossings      +103.4     0    +7.4      0         0        29,999
+R06  b7f1c0f, bit reader fixed               crossings      +27.2      0    +4.9      0         0        30,030
+R07  75d22ef, scan stitching fixed           sign-off       +104.2     0    -6.7      0         0        29,996
+R08  7ead735, ECO rounds                     sign-off       +104.2     0    +0.6      0         0        29,997
+R14  078fd82+, new grid, element names       ECO            +42.1      0    +8.2      0         0        --
+R15  2004220, R14 rebuilt from a checkout    sign-off       +50.2      0    +7.8      0         --       --
+R16  ffd5256, array names of the RTL check   sign-off       +35.2      0    +3.7      0         see R16  --
+R17  359fd40, sample monitor mended          sign-off       +35.2      0    +3.7      0         0        --
+R18  7f6c4e5, pending row taken out          sign-off       +35.2      0    +3.7      0         0        --
+R19  7f6c4e5, release, new machine           sign-off       +35.2      0    +3.7      0         0        --
+===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
+R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
+``--record`` (R18 ended SIGNOFF PASS and ``runs/signoff.csv`` is its record), R19 the release run.
 R09 to R16 are recorded in ``runs/r09_r16_closure.rst``: R11 to R14 are layouts judged by an IR
 estimate, R14's figures are the flow's own after the ECO rounds, R15 was stopped after 15 checks had
-passed, and R16 is the whole run that ``runs/signoff.csv`` records. R04, R07 and R08's figures are
+passed, and R16 is the whole run that recorded the same figures before R18. R04, R07 and R08's figures are
 sign-off's on extracted wires: setup in the functional mode, hold
 over both modes. R05 and R06 give the flow's own figures at the finishing stage; their whole runs
 were stopped early, once a crossing or bench failure had shown that the layout would be built
