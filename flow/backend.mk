@@ -119,6 +119,9 @@ check-clock: $(CHECK_DB)
 	  CHECK_OUT=$(CHECKS)/arrivals_fast.tsv $(call run_layout,checks/clock_arrivals.tcl,$(CHECKS)/arrivals_fast.log)
 	python3 checks/clock_tree.py --corners slow,typical,fast --report $(CHECKS)/clock_tree.txt \
 	  $(CHECKS)/arrivals_slow.tsv $(CHECKS)/arrivals_typical.tsv $(CHECKS)/arrivals_fast.tsv
+	for corner in slow typical fast; do \
+	  python3 checks/clock_groups.py $(CHECKS)/arrivals_$$corner.tsv > $(CHECKS)/clock_groups_$$corner.txt || exit 1; \
+	done
 
 check-slvt: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
@@ -144,5 +147,6 @@ check-selftest:
 	python3 checks/slvt_share.py --self-test
 	python3 checks/pll_keepout.py --self-test
 	python3 checks/ir_drop.py --self-test
+	python3 checks/clock_groups.py --self-test
 
 include flow/pictures.mk
