@@ -28,7 +28,7 @@ arms                   3 x BUFx16f (SLVT)    west over lane 0, east between lane
 clock gates            5 x ICGx2 (SLVT)      on their group's arm, each at the centre of its
                                              own registers
 taps                   one BUFx16f (SLVT)    on the group's arm, at the centre of the group's
-                       for each group with   sinks (lanes 0 and 1 and the north band in R08)
+                       for each group with   sinks (each lane and the north band in R20)
                        free-running
                        registers
 lower tree             BUFx8 to BUFx16f      built by the tree builder below each gate and
@@ -79,8 +79,8 @@ only, and the leaf nets use the signal layers M2 to M7. The tree builder adds no
 where most of the leaf length lies, instead of the platform's default for clock wires, which is
 almost three times the resistance.
 
-Sign-off's routing check held the nets of the rule to the LEF's spacing, not to the rule's
-doubled spacing (R08), so the double spacing itself was not checked there.
+Sign-off's routing check holds the nets of the rule to the LEF's spacing, not to the rule's
+doubled spacing, so the double spacing itself is not checked there.
 
 Balancing
 ---------
@@ -105,23 +105,27 @@ through the same five cells above its lower tree, the east arm stands between th
 sinks, so the extra distance to the northeast lies in the trunk and arm wires that every path
 shares. What is left is the lower trees' own difference, which the balancing above takes up.
 
-In R08 the northeast is therefore not late. The latest sinks are lane 0's, in the southwest,
-and above all its SRAMs, which sit one leaf buffer below their registers. Mean and latest
-arrival by group at the slow corner, from R08's arrival tables (``make check-clock``, late
-arrivals with the 5% derate):
+The northeast is therefore not late. The latest sinks are lane 0's, in the southwest, whose
+tree lies farthest from its tap. Mean and latest arrival by group at the slow corner, from the
+arrival tables of the hand-off layout (``make check-clock``, late arrivals with the 5% derate,
+grouped by ``checks/clock_groups.py``):
 
 =====================  ======  ==========  ==========  =====
 group                  sinks   mean        latest      run
 =====================  ======  ==========  ==========  =====
-lane 0                 4,363   288.9 ps    303.4 ps    R08
-lane 1                 4,234   284.6 ps    294.3 ps    R08
-lane 2                 4,234   282.1 ps    293.2 ps    R08
-merge unit             1,138   281.2 ps    291.9 ps    R08
-setup unit             2,090   278.7 ps    281.1 ps    R08
-ingest unit            603     273.1 ps    274.4 ps    R08
-register file (core)   227     272.6 ps    289.6 ps    R08
-all sinks              16,902  283.5 ps    303.4 ps    R08
+lane 0                 4,363   309.3 ps    322.8 ps    R20
+lane 1                 4,234   290.9 ps    301.2 ps    R20
+lane 2                 4,234   290.5 ps    308.0 ps    R20
+merge unit             1,138   279.5 ps    308.6 ps    R20
+setup unit             2,090   284.2 ps    287.2 ps    R20
+ingest unit            603     293.7 ps    295.1 ps    R20
+register file (core)   227     293.3 ps    294.2 ps    R20
+clocking unit          13      291.5 ps    293.6 ps    R20
+all sinks              16,902  294.1 ps    322.8 ps    R20
 =====================  ======  ==========  ==========  =====
+
+Lane 0's mean lies 15 ps after the mean of all sinks, because the balancing below only delays
+early trees and brings nothing forward.
 
 The port edge
 ~~~~~~~~~~~~~
@@ -137,14 +141,15 @@ land close to the mean without a tree of their own. Sign-off checks them in its 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` (at sign-off's  265.4 ps    208.6 ps    178.6 ps    R08
-reference register, the one nearest it)
-farthest of the 569 port registers from it   12.8 ps     10.7 ps     9.8 ps      R08
+mean arrival of ``clk_core`` at the 569      273.5 ps    215.1 ps    184.5 ps    R20
+port registers (sign-off's clocks check)
+farthest of the 569 port registers from it   15.4 ps     11.2 ps     9.6 ps      R20
 ===========================================  ==========  ==========  ==========  =====
 
 From the same arrival tables as above, at the slow corner, the codestream port's capture and
-flow-control flops arrive 9.6 to 11.2 ps before the mean of all sinks and the sample port's
-output flops 0.6 to 4.6 ps before it (R08).
+flow-control flops arrive within 2.6 ps of the mean of all sinks and the sample port's output and
+skid flops 11.5 to 16.9 ps before it (R20). The farthest port register at SS and TT is a sample
+output flop (``u_merge.smp_tdata[74]``).
 
 ``clk_core_out`` leaves through its own buffer at the root, so it does not carry the tree's
 insertion. The chip adds the neighbours' insertion from that pin so that their registers see the
@@ -170,31 +175,23 @@ the spread inside a tree (20 to 30 ps) and the SRAM leaves.
 As built
 --------
 
-The hand-off layout of R08 (frozen RTL, port buffers and the ECO rounds; 94,913 standard cells)
-has 16,902 sinks on ``clk_core``. Balancing took nine changes in four passes against a target of
-277.2 ps. The clock check on that layout, routed and extracted:
+The hand-off layout (frozen RTL, port buffers and the ECO rounds; 93,517 standard cells) has
+16,902 sinks on ``clk_core``. Balancing took 21 changes in five passes against a target of
+278.5 ps: 16 delay buffers and five macros fed one level further up. The clock check on that
+layout, routed and extracted:
 
 ==========  ========  ==========  ==========  =========  =====
 corner      sinks     earliest    latest      skew       run
 ==========  ========  ==========  ==========  =========  =====
-slow        16,902    267.0 ps    303.4 ps    36.4 ps    R08
-typical     16,902    208.2 ps    237.2 ps    28.9 ps    R08
-fast        16,902    176.8 ps    201.9 ps    25.1 ps    R08
-slow        16,902    276.6 ps    322.8 ps    46.3 ps    R16
-typical     16,902    215.9 ps    254.5 ps    38.6 ps    R16
-fast        16,902    183.6 ps    219.0 ps    35.3 ps    R16
+slow        16,902    276.6 ps    322.8 ps    46.3 ps    R20
+typical     16,902    215.9 ps    254.5 ps    38.6 ps    R20
+fast        16,902    183.6 ps    219.0 ps    35.3 ps    R20
 ==========  ========  ==========  ==========  =========  =====
 
-On R16's layout (the new power grid, array names of the RTL check, 93,517 standard cells) the
-latest sink is a register of lane 0's header parser (``consume_bits[3]``) and the earliest lane 0's
-table macro clock, at every corner. The tree keeps 27 ps of margin on insertion and 34 ps on skew
-at the slow corner there, and the SLVT share is 0.92% (863 cells), since repair after the tree now
-has less to do. The R08 rows below and the SLVT table describe R08's layout.
-
-The latest sink is lane 0's table macro clock at every corner, and the earliest a register of
-the register file's core side (``u_regs.groups_y[9]`` slow, ``u_regs.image_width[6]`` typical and
-fast). The tree keeps 47 ps of margin on insertion and 44 ps on skew at the slow corner. The
-first tree, on the three-lane placement before the RTL freeze, is in the record of run R03.
+The latest sink is a register of lane 0's header parser (``consume_bits[3]``) and the earliest
+lane 0's table macro clock, at every corner. The tree keeps 27 ps of margin on insertion and 34 ps
+on skew at the slow corner. The first tree, on the three-lane placement before the RTL freeze, is
+in the record of run R03.
 
 SLVT
 ~~~~
@@ -207,12 +204,12 @@ well.
 =============================================  ===============  =====
 figure                                         value            run
 =============================================  ===============  =====
-SLVT cells, of all standard cells              3,134 of 94,913  R08
-                                               (3.30%)
-clock tree buffers among them (builder 817,    848              R08
-SRAM leaves 13, delay 9, trunk, arms, taps
-and port 9), besides the mux and 5 gates
+SLVT cells, of all standard cells              863 of 93,517    R20
+                                               (0.92%)
+clock tree buffers among them (builder 810,    849              R20
+SRAM leaves 13, delay 16, trunk, arms, taps
+and port 10), besides the mux and 5 gates
 =============================================  ===============  =====
 
-The rest of the SLVT cells were chosen by the repair after the tree. The cap is 25%
-(``make check-slvt``). The tree's cells were counted in R08's netlist by their instance names.
+The other eight SLVT cells were chosen by the repair after the tree. The cap is 25%
+(``make check-slvt``). The tree's cells were counted in the hand-off DEF by their instance names.

@@ -9,9 +9,11 @@ core clock exists. This note covers what the chip must provide around the block:
 and their budgets, supplies and bumps, the PLL, the firmware sequence and scan test. The ports
 and registers are specified in "Interface".
 
-Figures name the run that made them. R08 is the last whole sign-off run. The power grid and bump
-pads described here are those of the next layout, so the IR figures of R08 belong to the grid
-before it (one M9 strap under each bump column).
+Figures name the run that made them. They describe the hand-off layout of release 1.0, signed off
+in R18 and rebuilt byte for byte in R19. R20 measured it again for these notes, on a rebuild of the
+same layout (hand-off DEF SHA-256 2f0d7072...): a sign-off run of the slack, clocks, power and IR
+checks (``signoff run signoff/edec.toml --only slack,clocks,ir,power``), and the project's clock,
+scan, SLVT and keep-out checks (``make check-clock check-scan check-slvt check-keepout``).
 
 Pins
 ----
@@ -98,19 +100,29 @@ The arrivals that the chip must match, and the port timing at sign-off:
 ================================================  ==========  ==========  ==========  =====
 figure                                            SS          TT          FF          run
 ================================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at its registers,    265.4 ps    208.6 ps    178.6 ps    R08
-from the PLL pin
-farthest of the 569 registers on core port        12.8 ps     10.7 ps     9.8 ps      R08
-paths from that mean (at most 30 ps)
-mean arrival of ``ref_clk`` at its registers,     216.0 ps    166.5 ps    139.7 ps    R08
-from the port
-output setup slack (``smp_tvalid``)               +188.7 ps   +296.6 ps   +357.8 ps   R08
-output hold slack (``cs_req[1]``)                 +128.7 ps   +83.7 ps    +57.7 ps    R08
-worst functional hold (``cs_tdata[86]`` into its  --          --          +3.2 ps     R08
-capture flop)
+mean arrival of ``clk_core`` at its port          273.5 ps    215.1 ps    184.5 ps    R20
+registers, from the PLL pin
+farthest of the 569 registers on core port        15.4 ps     11.2 ps     9.6 ps      R20
+paths from that mean (at most 58.8 ps)
+mean arrival of ``ref_clk`` at its 338 port       201.3 ps    154.8 ps    129.6 ps    R20
+registers, from the port
+farthest of those from their mean (at most        3.3 ps      3.0 ps      2.6 ps      R20
+1,302 ps)
+output setup slack (``cs_req[3]``)                +199.3 ps   +305.0 ps   +365.3 ps   R20
+output hold slack (``smp_tdata[3]`` at SS and     +132.1 ps   +84.8 ps    +56.6 ps    R20
+TT, ``smp_tuser[26]`` at FF)
+worst functional hold                             +32.5 ps    +17.8 ps    +3.7 ps     R20
 ================================================  ==========  ==========  ==========  =====
 
-The timing models of R08 (``make views``) carry arcs for the register port alone. The stream
+The worst functional hold at FF is an input path, ``cs_tdata[53]`` into its capture flop
+``u_ingest.capture[53]``, so a codestream source must not change ``cs_t*`` earlier than the mean
+arrival. At SS and TT the worst hold lies inside lane 2's sample loop. The farthest port register
+is a sample output flop (``u_merge.smp_tdata[74]`` at SS and TT). At SS the sample port's output and
+skid flops arrive 11.5 to 16.9 ps before the mean of all sinks, and the codestream port's capture and
+flow-control flops within 2.6 ps of it (``make check-clock``, R20).
+
+The timing models of the hand-off (``make views``, committed in ``views/edec/``) carry arcs for the
+register port alone. The stream
 ports and ``clk_core_out`` have none, because ``clk_core`` starts at the PLL pin inside the block
 and no port reaches it, so the chip times the stream ports against the budgets above rather than
 against the models.
@@ -175,15 +187,17 @@ at the typical corner. The block is flat, so the whole 2% is this level's.
 ======  ================  ===================================================  =====
 rail    drop              worst point                                          run
 ======  ================  ===================================================  =====
-VDD     4.00% (28.0 mV)   lane 2's row macro, southeast corner (220.5,         R08
-                          21.2) um
-VSS     24.64% (172 mV)   the PLL (15, 15) um                                  R08
-VDDPLL  4.09% (28.7 mV)   the PLL (15, 15) um                                  R08
+VDD     0.98% (6.83 mV)   lane 0's row macro, at its west edge (4.47,          R20
+                          114.05) um
+VSS     1.50% (10.47 mV)  lane 0's row macro, at its west edge (4.47,          R20
+                          113.66) um
+VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R20
 ======  ================  ===================================================  =====
 
-In R08 the PLL's ground reached the core through one M8 strap at y = 20 um, far from every VSS
-bump, and the IR analysis fed each bump at one point of a single M9 strap, which gave these
-failures. The grid and pads above are the fix, and the next whole run gives their figures.
+These figures take the workload's power at the typical corner, with the SRAMs and the PLL at the
+specification's fixed figures and each supply fed at the bump points above. The worst points lie
+at lane 0's row macro on the die's west edge, 40 um from the nearest VDD bump column (x = 45 um)
+and 65 um from the nearest VSS column.
 
 PLL
 ---
@@ -192,14 +206,13 @@ The PLL is a 30 x 30 um black box at (0, 0), with its signal inputs on its north
 ``clk_out`` and ``lock`` on its east edge (M4, ``clk_out`` at the northeast corner, y = 29 um).
 No standard cell may stand within 10 um of it (a placement blockage), and no signal wire may
 cross it (routing obstructions on M1 to M7 over its area). ``make check-keepout`` found neither
-in R08. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
+in R20. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
 asynchronous.
 
 ``VDDPLL`` runs at the core voltage (0.63, 0.70 and 0.77 V at SS, TT and FF in its views). The
 clock team's data sheet gives 4 mW, its typical figure, which we use at every corner (about
 5.7 mA at 0.7 V). Sign-off adds that 4 mW to the macro's power from the specification's limits,
-so the PLL's Liberty views now carry no leakage. In R08 they still held the 4 mW as well, and the
-PLL was counted at 8 mW.
+so the PLL's Liberty views carry no leakage and the PLL is counted once.
 
 We wrote the PLL's views ourselves from the clock team's data sheet, and none of them comes from
 a layout. ``views/edec_pll/make_views.py`` writes the abstract and the Liberty models, and the
@@ -232,15 +245,16 @@ what their Liberty views and the specification's limits state (3 mW for each 204
 =====================================  ========  =====
 group                                  power     run
 =====================================  ========  =====
-clock tree                             7.4 mW    R08
-registers                              13.9 mW   R08
-logic                                  1.2 mW    R08
-macros (13 SRAMs and the PLL)          61.2 mW   R08
-total                                  83.7 mW   R08
+clock network                          7.60 mW   R20
+registers                              13.93 mW  R20
+logic                                  1.06 mW   R20
+macros (13 SRAMs and the PLL)          57.16 mW  R20
+total                                  79.74 mW  R20
 =====================================  ========  =====
 
-R08 counted the PLL at 8 mW, its Liberty leakage and the limits' figure both, so its total
-holds the PLL's 4 mW twice. The next whole run counts it once.
+The macros' figure holds the specification's fixed figures (28.0 mW, the PLL's 4 mW among them)
+and what the SRAM models' Liberty charges on every edge of their clock pins. Leakage is 1.72 mW
+of the total, and the workload run lasts 165.7 us (R20).
 
 Firmware sequence
 -----------------
@@ -391,25 +405,25 @@ bit.
 =======  =========  ===================  ==============================================  =====
 chains   flops      ``scan_out``         notes                                           run
 =======  =========  ===================  ==============================================  =====
-0        1,077      inverted             348 flops on ``ref_clk``, the lockup latch and  R08
+0        1,077      inverted             348 flops on ``ref_clk``, the lockup latch and  R20
                                          729 core flops
-1 to 7   1,077      inverted                                                             R08
-8 to 15  1,076      as shifted in                                                        R08
+1 to 7   1,077      inverted                                                             R20
+8 to 15  1,076      as shifted in                                                        R20
 =======  =========  ===================  ==============================================  =====
 
-The 16 chains hold 17,224 scan flops (R08). Shift timing and the scan ports at sign-off:
+The 16 chains hold 17,224 scan flops (R20). Shift timing and the scan ports at sign-off:
 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-shift hold slack                             +22.7 ps    +7.4 ps     +0.6 ps     R08
-shift setup slack                            +4,763 ps   +4,841 ps   +4,881 ps   R08
-mean arrival of ``scan_clk``, from the port  296.5 ps    231.6 ps    197.1 ps    R08
-farthest of the 32 scan port registers from  76.1 ps     61.8 ps     54.5 ps     R08
+shift hold slack                             +32.5 ps    +17.8 ps    +7.7 ps     R20
+shift setup slack                            +4,820 ps   +4,884 ps   +4,912 ps   R20
+mean arrival of ``scan_clk``, from the port  304.1 ps    237.7 ps    202.8 ps    R20
+farthest of the 32 scan port registers from  95.5 ps     77.0 ps     68.2 ps     R20
 that mean (at most 500 ps)
 ===========================================  ==========  ==========  ==========  =====
 
-``make check-scan`` ran 1,206 shifts through all 16 chains of R08's netlist without delays and
+``make check-scan`` ran 1,206 shifts through all 16 chains of the hand-off netlist (R20) without delays and
 found no miss. Capture is timed in no mode of its own (the constraints cover the functional mode
 and shift), and no simulation with delays has run. Its setup is far inside the functional
 mode's, but hold between the register file's tree and the core's, which the functional mode

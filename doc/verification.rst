@@ -195,8 +195,8 @@ unchanged. In the simulator (``tools/simulate``, seed 1) all twelve runs pass wi
 change, test_mode with 406 checks.
 
 All twelve runs also pass in the simulator's four-state mode, one after another in about 90 s
-(``tools/bench_four_state.sh``, a CI step). In R08's time the bench failed there at time zero with
-``cs_tready`` and ``cs_req`` unknown, because ``rst_n`` was low from the start; it now falls 1 ns in.
+(``tools/bench_four_state.sh``, a CI step). ``rst_n`` falls 1 ns in rather than being low from time
+zero, so that the flop models see a reset edge and ``cs_tready`` and ``cs_req`` are known after it.
 The first-cycle ``cs_req`` check judges nothing before ``rst_n`` has first fallen, since a netlist
 run from random register values can show ``cs_tready`` 1 at 0.0 ns (R14's gate-level run, seed 3).
 With the bit reader's FIFO flags reset to 0 again, the four-state workload run fails with ``cs_req``
@@ -275,8 +275,8 @@ mutants, all      28 of 30 caught            26        24 of 30
 mutants, control  20 of 20 caught            14        18 of 20
 ================  =========================  ========  =================
 
-The whole sign-off run R08 caught 27 of 30 and 20 of 20, and left three survivors, numbered as
-in its ``mutants.csv``:
+Before the test described next, three mutants of the draw survived, numbered as in the check's
+``mutants.csv``:
 
 ======  ==========================================================  ===============================
 number  mutant                                                      answer
@@ -365,8 +365,9 @@ items below them::
   all:     93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
 
-Mutant 28 failed the test_mode run there. The draw is the same as R08's, since the RTL has not
-changed.
+Mutant 28 failed the test_mode run there. The draw is the same in every run since RTL freeze,
+since the RTL has not changed, and the whole run R18 gave the same result: 28 of 30 and 20 of 20,
+with survivors 21 and 26.
 
 Of the 102 branches still missed, most are error paths that no case reaches: histograms and
 prefix codes that break the format in ways the writer can't produce (repeated symbols, a sum
@@ -399,12 +400,12 @@ found ``smp_tlast`` unknown after reset, which the RTL then corrected (see RTL f
 specification).
 
 Sign-off's gate-level check runs the twelve bench runs on the synthesized and on the final
-netlist, each from random register values (seeds 1, 2 and 3) and from all ones. It failed three
-times on the bench, each time on a check that judged the ports before ``rst_n`` had first fallen:
-R08 (``rst_n`` low from time zero, so the flop models never saw a reset edge; it now falls 1 ns
-in), R14 (the first-cycle ``cs_req`` check) and R16 (the sample monitor took a beat that
-``smp_tvalid`` showed at 0.0 ns from seed 3, in 13 of 24 items). Both checks now wait for the first
-fall of ``rst_n``. In R17 and R18 all 24 items passed, every run from every start.
+netlist, each from random register values (seeds 1, 2 and 3) and from all ones. A netlist run
+from random values can show any port value before the first reset, so the bench's first-cycle
+``cs_req`` check and its sample monitor judge nothing before ``rst_n`` has first fallen, and
+``rst_n`` falls 1 ns in so that the flop models see a reset edge. In R18 and R19 all 24 items
+passed, every run from every start. The failures that led to these rules are in the run records
+(R08, R14 and R16).
 
 Check against the reference encoder
 -----------------------------------

@@ -23,9 +23,11 @@ R16  ffd5256, array names of the RTL check   sign-off       +35.2      0    +3.7
 R17  359fd40, sample monitor mended          sign-off       +35.2      0    +3.7      0         0        --
 R18  7f6c4e5, pending row taken out          sign-off       +35.2      0    +3.7      0         0        --
 R19  7f6c4e5, release, new machine           sign-off       +35.2      0    +3.7      0         0        --
+R20  e29f1dd, release layout measured again  sign-off part  +35.2      0    +3.7      --        --       --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
-R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
+R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
+on the released layout, for the hand-off notes. R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
 ``--record`` (R18 ended SIGNOFF PASS and ``runs/signoff.csv`` is its record), R19 the release run.
 R09 to R16 are recorded in ``runs/r09_r16_closure.rst``: R11 to R14 are layouts judged by an IR
 estimate, R14's figures are the flow's own after the ECO rounds, R15 was stopped after 15 checks had
