@@ -12,6 +12,15 @@ installed machine, which rebuilt the layout from synthesis on and then ran
 own faults). R19 ended SIGNOFF PASS with 30 checks passed, the five faults among them, and lock,
 frozen, antenna and levels not applicable.
 
+Version 1.0.1
+-------------
+
+Version 1.0.1 changes documents only. The integration notes and the clock tree document, which an
+integrator times the block from, now give the figures of the released layout, measured again in
+R20 on a rebuild of it (``runs/r20_handoff.rst``), where they still gave those of an earlier
+layout. The corrected notes are in commit a75b514. The layout, the views and ``runs/signoff.csv``
+are those of 1.0, unchanged.
+
 Contents
 --------
 

@@ -137,6 +137,11 @@ inside the block, so the timing models carry arcs for the register port alone, a
 `cs_*` and `smp_*` against the budgets in `doc/integration.rst`. The PLL's views in
 `views/edec_pll/` were written by us from the clock team's data sheet.
 
+The hand-off notes, `doc/integration.rst` (pins, clocks, port budgets, supplies and bumps, IR drop,
+power, firmware sequence, scan) and `doc/clock_tree.rst` (the tree as built), describe the released
+layout with figures measured on it in R20 (`runs/r20_handoff.rst`). Commit a75b514 holds them, and
+release 1.0.1 in `doc/release.rst` names it; the layout is that of 1.0.
+
 ## Layout of the repository
 
 | folder | content |
