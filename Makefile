@@ -106,3 +106,31 @@ unit:
 	tests/unit/symdec/run.sh
 	tests/unit/setup/run.sh
 	tests/unit/lane/run.sh
+
+# power of a sign-off run by part, unit and SRAM, the workload's SRAM and register activity on the
+# RTL, and the budget of clock gating
+POWER_RUN ?= build/signoff/edec
+POWER_REGISTERS ?= $(BUILD)/synth/registers.txt
+POWER_NETLIST ?= build/backend/eco.v
+POWER_SPLIT := build/power_split
+POWER_ACTIVITY := build/power_activity
+
+.PHONY: power-split power-split-selftest
+power-split:
+	sh tools/power_activity.sh $(POWER_REGISTERS) $(POWER_ACTIVITY)
+	mkdir -p $(POWER_SPLIT)
+	POWER_DIR=$(POWER_RUN)/power SPLIT_DIR=$(POWER_SPLIT) \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit checks/power_split.tcl > $(POWER_SPLIT)/split.log 2>&1 \
+	  && grep "SPLIT FINISHED" $(POWER_SPLIT)/split.log || { tail -20 $(POWER_SPLIT)/split.log; exit 1; }
+	python3 checks/power_budget.py --split $(POWER_SPLIT) --activity $(POWER_ACTIVITY) --report $(POWER_RUN)/report.json \
+	  --registers $(POWER_REGISTERS) --netlist $(POWER_NETLIST) --out $(POWER_SPLIT)/tables.rst
+
+# The budget must refuse a split that has lost the third lane's instances.
+power-split-selftest:
+	mkdir -p $(POWER_SPLIT)/selftest
+	grep -v '^g_lane\[2\]' $(POWER_SPLIT)/instances.tsv > $(POWER_SPLIT)/selftest/instances.tsv
+	cp $(POWER_SPLIT)/clock_pins.tsv $(POWER_SPLIT)/selftest/
+	python3 checks/power_budget.py --split $(POWER_SPLIT)/selftest --activity $(POWER_ACTIVITY) --report $(POWER_RUN)/report.json \
+	  --registers $(POWER_REGISTERS) --netlist $(POWER_NETLIST) --out $(POWER_SPLIT)/selftest/tables.rst; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "power budget selftest: the bad split was refused"; \
+	  else echo "power budget selftest: FAIL, exit $$status on a split without the third lane"; exit 1; fi
