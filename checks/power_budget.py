@@ -200,8 +200,8 @@ def mw(value):
     return f"{value:.3f}"
 
 
-def pct(value):
-    return f"{100 * value:.1f}%"
+def pct(value, digits=1):
+    return f"{100 * value:.{digits}f}%"
 
 
 def main():
@@ -275,13 +275,12 @@ def budget(args):
 
     # register holds
     rows = []
-    by_register_unit = defaultdict(lambda: defaultdict(float))
     for key, value in sorted(measured["run"][4].items()):
         window_value = measured["window"][4][key]
-        rows.append([key[0], key[1], key[2], value["bits"], pct(window_value["held"]), pct(value["held"]),
-                     pct(value["ticks"]), pct(value["held_ticking"])])
+        rows.append([key[0], key[1], key[2], value["bits"], pct(window_value["held"], 2), pct(value["held"], 2),
+                     pct(value["ticks"]), pct(value["held_ticking"], 2)])
     out += ["Register bits held (next value equal to the current one), as shares of bit-cycles", "",
-            rst_table(["unit", "clock gate", "bits", "count", "held, window", "held, run", "gate open, run",
+            rst_table(["unit", "clock gate", "enable", "bits", "held, window", "held, run", "gate open, run",
                        "held while clocked, run"], rows)]
 
     # savings
