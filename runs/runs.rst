@@ -35,3 +35,7 @@ over both modes. R05 and R06 give the flow's own figures at the finishing stage;
 were stopped early, once a crossing or bench failure had shown that the layout would be built
 again (``runs/r05_r08_closure.rst`` records R05 to R08). R01 gives the three-lane figures; the four-lane synthesis had 107,411 cells and 35,407 um2. R03's
 DRC column is the detailed router's count; the sign-off decks' figures are in R04.
+
+R20 is a partial sign-off run (slack, clocks, IR drop and power) on the release layout of 7f6c4e5.
+Its power, 79.74 mW, is split by part and unit in ``runs/r20_power_split.rst``, with the budget of
+clock gating for the next release.
