@@ -25,6 +25,15 @@ read_rtl -top $top -arrays bits {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Clock gating by the kit's ICGx1, which the dont-use list bars from everything else. Each gate takes at
+# most SYNTH_GATE_MAX_BITS registers, about a leaf cluster of the tree, so that the layout can hang it where
+# a leaf buffer would stand. Crossings, reset copies and the port registers stay on free clocks.
+if {[info exists env(SYNTH_GATE_CELL)] && $env(SYNTH_GATE_CELL) ne ""} {
+    set gating [list -cells $env(SYNTH_GATE_CELL) -min_bits $env(SYNTH_GATE_MIN_BITS) -max_bits $env(SYNTH_GATE_MAX_BITS)]
+    if {[string trim $env(SYNTH_GATE_EXCEPT)] ne ""} { lappend gating -except $env(SYNTH_GATE_EXCEPT) }
+    set_clock_gating {*}$gating
+}
+
 # The test clock and reset muxes and the clock gates are kit cells behind wrappers; an always-enabled gate would be dropped.
 foreach wrapper {edec_clock_gate edec_clock_mux edec_reset_mux} {
     set_dont_touch [get_cells -hierarchical -filter "ref_name == $wrapper"]

@@ -20,13 +20,19 @@ SLOW_LIBS := $(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(SLOW_LIBS_SLVT)
 SRAM_LIBS := $(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram_256x64.lib
 
 # Flops with Q only (DFFHQx4, DFFLQx4) have no scan twin. SLVT is kept for the clock tree, and the
-# platform's thin cells (x1p, xp) are barred as in its own flow.
-SYNTH_DONT_USE := DFFHQx4* DFFLQx4* DFFLQN* SDF* ICG* DLL* DHL* *_SL *x1p*_ASAP7* *xp*_ASAP7*
+# platform's thin cells (x1p, xp) are barred as in its own flow. Of the clock gates only the RVT ICGx1 is
+# free, as the gate of clock gating; the tree stage sizes each gate up.
+SYNTH_DONT_USE := DFFHQx4* DFFLQx4* DFFLQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L \
+                  DLL* DHL* *_SL *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_GATE_CELL ?= ICGx1_ASAP7_75t_R
+SYNTH_GATE_MIN_BITS ?= 4
+SYNTH_GATE_MAX_BITS ?= 24
+SYNTH_GATE_EXCEPT ?= u_clocking.* u_regs.* *sync* *toggle* u_ingest.capture* u_ingest.skid* u_merge.out_* u_merge.skid_*
 SYNTH_EFFORT ?= medium
 
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_MACRO_LIBS = $(SRAM_LIBS) $(PLL_LIB)
-export SYNTH_DONT_USE
+export SYNTH_DONT_USE SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_MAX_BITS SYNTH_GATE_EXCEPT
 export SYNTH_EFFORT
 export SYNTH_THREADS = $(THREADS)
 export TMPDIR = /tmp
