@@ -43,16 +43,34 @@ proc to_slvt {inst} {
     $inst swapMaster $twin
 }
 to_slvt $mux
-# Each gate drives the root of a tree of several thousand registers across its lane, so the x1 cell of the
-# wrapper becomes the x2 of the same function.
+# clock gates
+# A unit gate of the RTL hangs on an arm and drives the tree of a whole lane or unit, so its x1 cell becomes
+# the x2 of the same function. Every other gate, of synthesis or of an SRAM wrapper, drives a leaf cluster or
+# one macro with no tree of its own. The tree builder takes it as a sink and balances the time behind it
+# against the registers beside it, so the gate stands where a leaf buffer would and adds no level.
+proc drives_macro_alone {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[$iterm getInst] isBlock]} { return 0 }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
 set gates {}
+set leaf_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match *clock_gate.u_icg [$inst getName]] && ![drives_macro_alone $inst]} {
         $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
         lappend gates $inst
+    } else {
+        lappend leaf_gates $inst
     }
 }
-puts "clock gates: [llength $gates]"
+puts "clock gates: [llength $gates] on the arms, [llength $leaf_gates] at the leaves"
 
 # SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, clocked well before the registers, so their
@@ -64,6 +82,8 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
         lappend srams [list $iterm [$net getName]]
         $iterm disconnect
     }
@@ -110,7 +130,10 @@ foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $mux} continue
     set group [lane_of [$inst getName]]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {$inst in $leaf_gates} {
+        set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+        set group [lane_of [[lindex $sinks 0] getName]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
     } else {
         set sinks [list $inst]
@@ -207,7 +230,7 @@ foreach group [concat $lanes north] {
     set free_pins {}
     foreach iterm $group_pins($group) {
         set gate [$iterm getInst]
-        if {[string match ICG* [[$gate getMaster] getName]]} {
+        if {$gate in $gates} {
             $iterm disconnect
             $iterm connect $feed($group)
             lassign [centre_of [sinks_below [[$gate findITerm GCLK] getNet]]] x y
@@ -236,6 +259,72 @@ set port_net [add_buffer clk_core_out_buffer $trunk_buffer $root_net [list [expr
 $port disconnect
 $port connect $port_net
 $port_net rename clk_core_out
+
+# leaf gates: size, place and clone
+# A gate whose registers spread over more than a leaf cluster's diameter is cloned, one copy for each
+# cluster, with the same enables. Each gate then stands at the centre of its registers, or beside its
+# macro's clock pin.
+proc split_sinks {sinks limit} {
+    set xs [lmap sink $sinks { lindex [centre_of [list $sink]] 0 }]
+    set ys [lmap sink $sinks { lindex [centre_of [list $sink]] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width <= $limit && $height <= $limit) || [llength $sinks] < 2} { return [list $sinks] }
+    set keyed {}
+    foreach sink $sinks x $xs y $ys { lappend keyed [list [expr {$width > $height ? $x : $y}] $sink] }
+    set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+proc size_gate {gate loads} {
+    set master [expr {$loads > 12 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+    $gate swapMaster [[ord::get_db] findMaster $master]
+}
+set gate_cluster_diameter 40.0
+set clones 0
+set all_leaf_gates {}
+foreach gate $leaf_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {[drives_macro_alone $gate]} {
+        foreach iterm [$gated getITerms] {
+            if {[[$iterm getInst] isBlock]} { lassign [$iterm getAvgXY] found pin_x pin_y }
+        }
+        size_gate $gate 1
+        $gate setLocation $pin_x $pin_y
+        lappend all_leaf_gates $gate
+        continue
+    }
+    set sinks [sinks_below $gated]
+    set clusters [split_sinks $sinks $gate_cluster_diameter]
+    foreach cluster $clusters index [lsearch -all $clusters *] {
+        set copy $gate
+        if {$index > 0} {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+            $net setSigType CLOCK
+            foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            [$copy findITerm GCLK] connect $net
+            [$copy findITerm VDD] connect [$block findNet VDD]
+            [$copy findITerm VSS] connect [$block findNet VSS]
+            foreach sink $cluster {
+                foreach iterm [$sink getITerms] {
+                    if {[$iterm getNet] eq $gated} {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+            }
+            incr clones
+        }
+        size_gate $copy [llength $cluster]
+        lassign [centre_of $cluster] x y
+        $copy setLocation [um $x] [um $y]
+        $copy setPlacementStatus PLACED
+        lappend all_leaf_gates $copy
+    }
+}
+puts "leaf gates: [llength $all_leaf_gates], $clones of them clones"
 
 # legal places for the new buffers, which then stay where the plan puts them
 detailed_placement
@@ -328,6 +417,7 @@ foreach entry $srams {
     puts [format "  %-40s leaf beside its pin, fed from %s" [[$iterm getInst] getName] [$parent getName]]
     incr sram_index
 }
+
 detailed_placement
 
 # balance of the trees below the taps
@@ -354,8 +444,15 @@ proc tree_root_of {iterm roots} {
     set net [$iterm getNet]
     while {$net ne "NULL" && $net ni $roots} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
-        set net [[[$driver getInst] findITerm A] getNet]
+        if {$driver eq "NULL"} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } else {
+            return ""
+        }
     }
     return $net
 }
@@ -413,6 +510,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         } elseif {$late - $target > 25.0} {
             set buffer [[$leaf getFirstOutput] getInst]
             set input [$buffer findITerm A]
+            if {$input eq "NULL"} { set input [$buffer findITerm CLK] }
             set parent [[$input getNet] getFirstOutput]
             if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
             set upper [[[$parent getInst] findITerm A] getNet]

@@ -37,4 +37,27 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops swapped, [llength $kept] sequential cells without a scan twin"
 foreach line $kept { puts "  not scanned: $line" }
 
+# clock gates on scan_en
+# Synthesis ties the test enable of its own gates low. Shift must clock every scan flop, so each gate takes
+# scan_en as the gates of the RTL do, and a tie cell left without a load goes.
+set gates_moved 0
+set gates_total 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates_total
+    set pin [$inst findITerm SE]
+    set old_net [$pin getNet]
+    if {$old_net eq $scan_enable} continue
+    $pin disconnect
+    $pin connect $scan_enable
+    incr gates_moved
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set tie [[lindex [$old_net getITerms] 0] getInst]
+        if {![string match TIE* [[$tie getMaster] getName]]} { error "scan swap: [$tie getName] drives the test enable of [$inst getName]" }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "scan swap: $gates_total clock gates, $gates_moved of them moved onto scan_en"
+
 write_db $build/scan_swap.odb
