@@ -29,7 +29,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -92,7 +92,7 @@ SIGNOFF_ARGS ?=
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -133,6 +133,15 @@ check-floorplan-routed: $(HANDOFF_DEF)
 	mkdir -p $(CHECKS)
 	python3 checks/floorplan_check.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
 	  --report $(CHECKS)/floorplan_check_routed.txt
+
+# every SRAM clocked through its own wrapper's gate, on the hand-off netlist
+check-sram-gates: $(HANDOFF).v
+	mkdir -p $(CHECKS)
+	python3 checks/sram_clock_gates.py --netlist $(HANDOFF).v --report $(CHECKS)/sram_clock_gates.txt
+
+# the same check on a copy with one macro hung beside its gate must fail
+check-sram-gates-selftest: $(HANDOFF).v
+	python3 checks/sram_clock_gates.py --netlist $(HANDOFF).v --self-test
 
 check-ir:
 	mkdir -p $(CHECKS)
