@@ -264,13 +264,13 @@ module edec
     .in_room4(in_room4)
   );
 
-  // setup unit, clocked while a pass starts, while it works and while its last writes leave
-  assign setup_clock_enable = rst_center | pass_start | setup_active | bc_tree_we | bc_table_we
-                              | bc_cfg_we;
+  // setup unit, clocked in reset, while a pass starts, while it works and while its last writes leave
+  assign setup_clock_enable = pass_start | setup_active | bc_tree_we | bc_table_we | bc_cfg_we;
 
   edec_clock_gate u_setup_clock_gate (
     .clk(clk_core),
     .enable(setup_clock_enable),
+    .reset(rst_center),
     .scan_enable(scan_en),
     .gated_clk(clk_setup)
   );
@@ -406,12 +406,13 @@ module edec
     );
   end
 
-  // merge unit, clocked while it holds or is offered a beat
-  assign merge_clock_enable = rst_core[RESET_EAST] | pass_start | merge_busy;
+  // merge unit, clocked in reset and while it holds or is offered a beat
+  assign merge_clock_enable = pass_start | merge_busy;
 
   edec_clock_gate u_merge_clock_gate (
     .clk(clk_core),
     .enable(merge_clock_enable),
+    .reset(rst_core[RESET_EAST]),
     .scan_enable(scan_en),
     .gated_clk(clk_merge)
   );
@@ -421,6 +422,7 @@ module edec
   ) u_merge (
     .clk(clk_merge),
     .rst(rst_core[RESET_EAST]),
+    .scan_enable(scan_en),
     .lane_valid(out_valid),
     .lane_ready(out_ready),
     .lane_data(out_data),

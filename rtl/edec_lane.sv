@@ -114,7 +114,7 @@ module edec_lane (
   logic       drained;
 
   assign broadcast_in = bc_tree_we | bc_table_we | bc_cfg_we;
-  assign clock_enable = rst | in_valid | broadcast_in | broadcast_held | setup_active | pass_start | busy
+  assign clock_enable = in_valid | broadcast_in | broadcast_held | setup_active | pass_start | busy
                       | sec_active | out_valid | pal_wr_valid | (linger != 5'd0);
 
   // The bit reader's FIFO can still hold the next section when the lane
@@ -134,9 +134,22 @@ module edec_lane (
   edec_clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
+    .reset(rst),
     .scan_enable(scan_enable),
     .gated_clk(lane_clk)
   );
+
+  // The setup unit may reach the table and tree memories of lane 0 in any cycle from the one
+  // after the start of a pass until the cycle after it ends, so the memory gates take this flop.
+  logic setup_phase;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      setup_phase <= 1'b0;
+    end else begin
+      setup_phase <= pass_start | setup_active;
+    end
+  end
 
   // broadcast, second register stage
   logic        tree_we_q;
@@ -209,10 +222,13 @@ module edec_lane (
   logic        sym_request;
   logic [4:0]  sym_cluster;
   logic [8:0]  longest_row;
+  logic        sym_may_request;
 
   edec_symdec u_symdec (
     .clk(lane_clk),
     .rst(rst),
+    .scan_enable(scan_enable),
+    .start_possible(sym_may_request | setup_phase),
     .lane_start(sym_request | command),
     .lane_op(command ? command_op : 2'd0),
     .lane_cluster(sym_cluster),
@@ -248,6 +264,7 @@ module edec_lane (
   // only before the lane decodes, the setup port's ahead of the broadcast.
   logic        walking;
   logic        node_read;
+  logic        node_may_read;
   logic [7:0]  node_addr;
   logic [33:0] node_data;
   logic        tree_ce;
@@ -283,8 +300,15 @@ module edec_lane (
   end
   assign setup_tree_rdata = node_data;
 
+  // The setup port gets the tree memory only while nothing else uses it.
+  tree_setup_alone: assert property (@(posedge lane_clk) disable iff (rst)
+    setup_owns |-> !walking && !tree_we_q);
+
   edec_sram_256x34 u_tree (
     .clk(lane_clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(node_may_read | tree_we_q | setup_phase),
     .ce(tree_ce),
     .we(tree_we),
     .addr(tree_addr),
@@ -406,6 +430,7 @@ module edec_lane (
   logic               hold;
   logic               room;
   logic               loop_running;
+  logic               row_clock_enable;
   logic               row_ce;
   logic               row_we;
   logic [7:0]         row_addr;
@@ -437,14 +462,17 @@ module edec_lane (
     .root_data(root_data),
     .walking(walking),
     .node_read(node_read),
+    .node_may_read(node_may_read),
     .node_addr(node_addr),
     .node_data(node_data),
+    .row_clock_enable(row_clock_enable),
     .row_ce(row_ce),
     .row_we(row_we),
     .row_addr(row_addr),
     .row_wdata(row_wdata),
     .row_rdata(row_rdata),
     .sym_request(sym_request),
+    .sym_may_request(sym_may_request),
     .sym_cluster(sym_cluster),
     .sym_ready(sd_ready),
     .sym_valid(sd_done),
@@ -462,6 +490,9 @@ module edec_lane (
 
   edec_sram_256x34 u_rows (
     .clk(lane_clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(row_clock_enable),
     .ce(row_ce),
     .we(row_we),
     .addr(row_addr),

@@ -23,8 +23,10 @@ module edec_lane_loop (
   input  logic [33:0]        root_data,
   output logic               walking,
   output logic               node_read,
+  output logic               node_may_read,
   output logic [7:0]         node_addr,
   input  logic [33:0]        node_data,
+  output logic               row_clock_enable,
   output logic               row_ce,
   output logic               row_we,
   output logic [7:0]         row_addr,
@@ -33,6 +35,7 @@ module edec_lane_loop (
 
   // symbol decoder
   output logic               sym_request,
+  output logic               sym_may_request,
   output logic [4:0]         sym_cluster,
   input  logic               sym_ready,
   input  logic               sym_valid,
@@ -62,6 +65,7 @@ module edec_lane_loop (
   endfunction
 
   logic               walk_start;
+  logic               leaf_possible;
   logic               leaf_valid;
   logic [29:0]        leaf_data;
   logic               property_fault;
@@ -166,6 +170,7 @@ module edec_lane_loop (
   end
 
   assign sym_request = running & ((leaf_valid & ~leaf_fault) | request_pending);
+  assign sym_may_request = leaf_possible | request_pending;
   assign sym_cluster = request_pending ? cluster : leaf_data[29:25];
 
   // unpack and scale
@@ -313,6 +318,7 @@ module edec_lane_loop (
     .north_east(north_east),
     .north_north(north_north),
     .north_east_east(north_east_east),
+    .row_clock_enable(row_clock_enable),
     .row_ce(row_ce),
     .row_we(row_we),
     .row_addr(row_addr),
@@ -348,10 +354,13 @@ module edec_lane_loop (
     .rst(rst),
     .root_we(root_we),
     .root_data(root_data),
+    .start_next(issue),
     .start(walk_start),
     .active(walking),
     .properties(properties),
     .node_read(node_read),
+    .may_read(node_may_read),
+    .may_leaf(leaf_possible),
     .node_addr(node_addr),
     .node_data(node_data),
     .leaf_valid(leaf_valid),

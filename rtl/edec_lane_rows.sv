@@ -29,6 +29,7 @@ module edec_lane_rows (
   output logic signed [16:0] north_east,
   output logic signed [16:0] north_north,
   output logic signed [16:0] north_east_east,
+  output logic               row_clock_enable,
   output logic               row_ce,
   output logic               row_we,
   output logic        [7:0]  row_addr,
@@ -133,6 +134,11 @@ module edec_lane_rows (
     end
   end
 
+  // The word at x+2 is read only where that column has a row above, and the edge rules ignore
+  // ahead elsewhere, so a word that no read delivered is never used.
+  ahead_read: assert property (@(posedge clk) disable iff (rst)
+    fetched && east_east_inside && !y_zero |-> $past(row_ce && !row_we));
+
   always_ff @(posedge clk) begin
     if (fetched) begin
       ahead <= row_rdata;
@@ -210,6 +216,7 @@ module edec_lane_rows (
   // after the shift, the finished sample is W and its N is NW
   assign write_addr = x_zero ? 8'(width - 9'd1) : x - 8'd1;
   assign row_ce = write_pending | (fetch & east_east_inside & ~y_zero);
+  assign row_clock_enable = write_pending | fetch;
   assign row_we = write_pending;
   assign row_addr = write_pending ? write_addr : x + 8'd2;
   assign row_wdata = {left, top_left};

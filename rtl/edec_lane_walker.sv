@@ -9,10 +9,13 @@ module edec_lane_walker (
   input  logic         rst,
   input  logic         root_we,
   input  logic [33:0]  root_data,
+  input  logic         start_next,
   input  logic         start,
   input  logic [314:0] properties,
   output logic         active,
   output logic         node_read,
+  output logic         may_read,
+  output logic         may_leaf,
   output logic [7:0]   node_addr,
   input  logic [33:0]  node_data,
   output logic         leaf_valid,
@@ -22,6 +25,9 @@ module edec_lane_walker (
 
   logic [33:0] root;
   logic        walking;
+  logic        first_read;
+  logic        first_leaf;
+  logic        root_leaf;
 
   always_ff @(posedge clk) begin
     if (root_we) begin
@@ -72,5 +78,23 @@ module edec_lane_walker (
       walking <= node_read;
     end
   end
+
+  // Registered supersets of node_read and leaf_valid for the memory clock gates. A start reads
+  // the memory unless the root is a leaf, and every cycle of a walk after the first may read it
+  // or find the leaf there.
+  assign root_leaf = root_we ? root_data[33] : root[33];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_read <= 1'b0;
+      first_leaf <= 1'b0;
+    end else begin
+      first_read <= start_next & ~root_leaf;
+      first_leaf <= start_next & root_leaf;
+    end
+  end
+
+  assign may_read = first_read | walking;
+  assign may_leaf = first_leaf | walking;
 
 endmodule

@@ -13,6 +13,7 @@ module edec_merge
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_enable,
 
   input  logic [LANES-1:0]        lane_valid,
   output logic [LANES-1:0]        lane_ready,
@@ -108,6 +109,7 @@ module edec_merge
   logic [15:0]             rmw_value;
   logic [63:0]             rmw_word;
   logic                    rmw_accept;
+  logic                    rmw_access;
 
   // palette SRAM
   logic                    palette_ce;
@@ -314,6 +316,15 @@ module edec_merge
     end
   end
 
+  // the read-modify-write reaches the palette in its read and write states
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_access <= 1'b0;
+    end else begin
+      rmw_access <= ((rmw_state == RMW_IDLE) & rmw_accept) | (rmw_state == RMW_MERGE);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rmw_accept) begin
       rmw_index <= pal_wr_index;
@@ -337,6 +348,9 @@ module edec_merge
 
   edec_sram_256x64 u_palette (
     .clk(clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(exp_active | rmw_access),
     .ce(palette_ce),
     .we(palette_we),
     .addr(palette_addr),
@@ -390,6 +404,16 @@ module edec_merge
   assign smp_tlast = out_beat.last & out_valid;
   assign smp_tuser = out_beat.user;
   assign smp_tvalid = out_valid & ~rst;
+
+  // palette read data is taken only in the cycle after a read, and by one reader at a time
+  palette_even_read: assert property (@(posedge clk) disable iff (rst)
+    exp_active && (exp_state == EXP_CAPTURE_EVEN) |-> $past(palette_ce && !palette_we));
+  palette_odd_read: assert property (@(posedge clk) disable iff (rst)
+    exp_push && exp_odd_valid |-> $past(palette_ce && !palette_we));
+  palette_merge_read: assert property (@(posedge clk) disable iff (rst)
+    (rmw_state == RMW_MERGE) |-> $past(palette_ce && !palette_we));
+  palette_one_user: assert property (@(posedge clk) disable iff (rst)
+    !(exp_active && (rmw_state != RMW_IDLE)));
 
   assign stream_end = end_q;
   assign sample_count = samples_q;

@@ -1269,6 +1269,10 @@ module edec_setup
     tree_read_data <= setup_tree_rdata;
   end
 
+  // The tree word is taken LATENCY cycles after its read, two cycles after the read reached lane 0.
+  tree_patch_read: assert property (@(posedge clk) disable iff (rst)
+    (state == PATCH_WAIT) && patch_pipe[LATENCY-1] |-> $past(setup_tree_ce, 2));
+
   assign setup_table_we = 1'b0;
   assign setup_table_wdata = '0;
 

@@ -8,6 +8,10 @@
 module edec_symdec (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_enable,
+
+  // a registered superset of the cycles in which a start may come
+  input  logic        start_possible,
 
   // lane command port
   input  logic        lane_start,
@@ -116,6 +120,8 @@ module edec_symdec (
   logic [10:0] first_addr;
   logic [10:0] select_addr;
   logic [10:0] slot_addr;
+  logic        table_step;
+  logic        copy_step;
 
   // ANS fields
   logic [7:0]  bucket_index;
@@ -384,8 +390,24 @@ module edec_symdec (
   assign table_wdata = bc_table_we ? bc_table_data : setup_table_wdata;
   assign setup_table_rdata = table_rdata;
 
+  // Beside a start, the table is read in the steps that table_step announces a cycle ahead.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_step <= 1'b0;
+      copy_step <= 1'b0;
+    end else begin
+      table_step <= (accept && (start_op == OP_VALUE)) || (step == S_READ) || (step == S_COPY)
+                    || ((step == S_BITS) && value_final && length_reg_flag)
+                    || ((step == S_SELECT) && use_prefix);
+      copy_step <= (step == S_LOAD);
+    end
+  end
+
   edec_sram_2048x39 u_table (
     .clk(clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(start_possible || table_step || bc_table_we),
     .ce(table_ce),
     .we(table_we),
     .addr(table_addr),
@@ -636,6 +658,9 @@ module edec_symdec (
   edec_symdec_window u_window (
     .clk(clk),
     .rst(rst),
+    .scan_enable(scan_enable),
+    .start_possible(start_possible),
+    .copy_step(copy_step),
     .clear(step == S_INIT),
     .copy_load(copy_load),
     .copy_distance(clamped_reg),
@@ -647,6 +672,19 @@ module edec_symdec (
     .append_value(value[15:0]),
     .decoded_count(decoded_count)
   );
+
+  // Table and window data are taken only in the cycle after the read that fetched them, and a
+  // read of the setup unit finds the port free.
+  table_first_read: assert property (@(posedge clk) disable iff (rst)
+    (step == S_SELECT) && !copying |-> $past(decoder_read));
+  table_select_read: assert property (@(posedge clk) disable iff (rst)
+    (step == S_MULTIPLY) && !copying |-> $past(decoder_read));
+  table_slot_read: assert property (@(posedge clk) disable iff (rst)
+    (step == S_ADD) && use_prefix && !copying |-> $past(decoder_read));
+  table_setup_alone: assert property (@(posedge clk) disable iff (rst)
+    setup_active && setup_table_ce |-> !decoder_read && !bc_table_we);
+  window_copy_read: assert property (@(posedge clk) disable iff (rst)
+    (step == S_SELECT) && copying |-> $past(issue_copy));
 
   // sequencer
   always_ff @(posedge clk) begin

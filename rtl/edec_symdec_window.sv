@@ -8,6 +8,9 @@
 module edec_symdec_window (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_enable,
+  input  logic        start_possible,
+  input  logic        copy_step,
 
   input  logic        clear,
   input  logic        copy_load,
@@ -42,6 +45,7 @@ module edec_symdec_window (
   logic [15:0] held_value;
 
   logic        memory_ce;
+  logic        copy_running;
   logic [7:0]  memory_address;
   logic [63:0] memory_rdata;
 
@@ -80,17 +84,20 @@ module edec_symdec_window (
     end
   end
 
-  // copy position and length
+  // copy position and length, with copy_running a flop copy of copy_active for the clock gate
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       copy_position <= 10'd0;
       copy_remaining <= 24'd0;
+      copy_running <= 1'b0;
     end else if (copy_load) begin
       copy_position <= write_position - copy_distance;
       copy_remaining <= copy_length;
+      copy_running <= copy_length != 24'd0;
     end else if (advance) begin
       copy_position <= copy_position + 10'd1;
       copy_remaining <= copy_remaining - {23'd0, copy_active};
+      copy_running <= copy_remaining > 24'd1;
     end
   end
 
@@ -131,8 +138,12 @@ module edec_symdec_window (
   assign memory_ce = memory_read || memory_write;
   assign memory_address = memory_read ? copy_position[9:2] : pending_address;
 
+  // A copy read comes with a start while a copy runs, or in the copy step.
   edec_sram_256x64 u_memory (
     .clk(clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(pending_valid | copy_step | (copy_running & start_possible)),
     .ce(memory_ce),
     .we(memory_write),
     .addr(memory_address),

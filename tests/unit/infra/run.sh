@@ -26,7 +26,8 @@ for lanes in 4 3; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module edec \
     -GLANES=$lanes $rtl views/edec_pll/edec_pll.v tb/models/fakeram7_256x34.v \
     tb/models/fakeram7_2048x39.v tb/models/fakeram_256x64.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
-    $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$log" 2>&1
+    $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > "$log" 2>&1
   if ! grep -q "^%" "$log" && ! [ -s "$log" ]; then
     echo "lint LANES=$lanes: pass"
   elif grep "^%" "$log" | grep -v "%Error: Exiting" | grep -q "^%Error" \
@@ -40,7 +41,8 @@ done
 
 kit_cells="-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
 -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v
--v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 models="tb/models/edec_pll_model.sv tb/models/fakeram7_256x34.v tb/models/fakeram7_2048x39.v
 tb/models/fakeram_256x64.v"
 
@@ -69,8 +71,8 @@ run tb_regs tb_regs rtl/edec_pkg.sv rtl/edec_sync2.sv rtl/edec_regs.sv tests/uni
 run tb_ingest tb_ingest rtl/edec_pkg.sv rtl/edec_ingest.sv tests/unit/infra/tb_ingest.sv
 run tb_ingest tb_ingest_3 rtl/edec_pkg.sv rtl/edec_ingest.sv tests/unit/infra/tb_ingest.sv \
   tests/unit/infra/tb_ingest_3.sv
-run tb_merge tb_merge rtl/edec_pkg.sv rtl/edec_sram_256x64.sv tb/models/fakeram_256x64.v \
-  rtl/edec_merge.sv tests/unit/infra/tb_merge.sv
+run tb_merge tb_merge rtl/edec_pkg.sv rtl/edec_clock_gate.sv rtl/edec_sram_256x64.sv tb/models/fakeram_256x64.v \
+  rtl/edec_merge.sv tests/unit/infra/tb_merge.sv "$kit_cells"
 run tb_clocking tb_clocking rtl/edec_sync2.sv rtl/edec_reset_mux.sv rtl/edec_reset_sync.sv rtl/edec_clock_mux.sv \
   rtl/edec_clocking.sv tb/models/edec_pll_model.sv tests/unit/infra/tb_clocking.sv "$kit_cells"
 run tb_top_smoke tb_top_smoke $rtl $models "$kit_cells" tests/unit/infra/tb_top_smoke.sv

@@ -57,6 +57,7 @@ module tb_merge;
   ) dut (
     .clk(clk),
     .rst(rst),
+    .scan_enable(1'b0),
     .lane_valid(lane_valid),
     .lane_ready(lane_ready),
     .lane_data(lane_data),

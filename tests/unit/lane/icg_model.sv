@@ -1,4 +1,4 @@
-// Behavioural stand-in for the kit's clock gate cell in unit simulations
+// Behavioural stand-ins for the kit's clock gate and OR cells in unit simulations
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -15,5 +15,15 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
 
 endmodule

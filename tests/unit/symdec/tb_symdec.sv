@@ -48,6 +48,9 @@ module tb_symdec;
   logic [10:0]  bc_table_addr;
   logic [38:0]  bc_table_data;
   logic         setup_table_ce;
+  logic         scan_enable = 1'b0;
+  // The bench may start a command in any cycle, so the memory gates must allow one in every cycle.
+  logic         start_possible = 1'b1;
   logic         setup_table_we;
   logic [10:0]  setup_table_addr;
   logic [38:0]  setup_table_wdata;
