@@ -273,6 +273,17 @@ module edec_lane_channels (
   // first one larger than a group. Empty channels are skipped everywhere.
   logic [ENTRIES-1:0] coded_now;
   logic [2:0]         scan;
+  logic [7:0]         scan_coded;
+  logic [7:0][8:0]    scan_width;
+
+  // the coded flags and widths as seen by scan, which has codes for eight entries
+  always_comb begin
+    scan_coded = 8'(coded);
+    scan_width = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      scan_width[i] = list[i][8:0];
+    end
+  end
 
   always_comb begin
     logic stopped;
@@ -416,8 +427,8 @@ module edec_lane_channels (
           end
           LONGEST: begin
             scan <= scan + 3'd1;
-            if (coded[scan] && list[scan][8:0] > longest_row) begin
-              longest_row <= list[scan][8:0];
+            if (scan_coded[scan] && scan_width[scan] > longest_row) begin
+              longest_row <= scan_width[scan];
             end
             if (scan == 3'(ENTRIES - 1)) begin
               state <= IDLE;

@@ -209,6 +209,10 @@ module edec_lane_loop (
 
   // sample
   logic signed [22:0] sum;
+  logic [223:0]       channel_slots;
+
+  // The channel indexes have codes for eight entries, of which the table fills six.
+  assign channel_slots = 224'(channel_table);
 
   assign sum = 23'(residual) + 23'(offset_q) + 23'(prediction);
   assign range_fault = overflow | (sum > 23'sd65535) | (sum < -23'sd65536);
@@ -217,10 +221,10 @@ module edec_lane_loop (
   assign advance = c10 & ~range_fault & ~colour_fault;
   assign sample_valid = advance;
   assign sample_last = last_in_channel;
-  assign sample_entry = channel_table[28*channel_index +: 28];
+  assign sample_entry = channel_slots[28*channel_index +: 28];
   assign sample_channel = channel_index;
-  assign rows_width = begin_stream ? channel_table[28*first_index +: 9] : channel_table[28*next_index +: 9];
-  assign rows_height = begin_stream ? channel_table[28*first_index + 9 +: 9] : channel_table[28*next_index + 9 +: 9];
+  assign rows_width = begin_stream ? channel_slots[28*first_index +: 9] : channel_slots[28*next_index +: 9];
+  assign rows_height = begin_stream ? channel_slots[28*first_index + 9 +: 9] : channel_slots[28*next_index + 9 +: 9];
   assign rows_load = begin_stream | (advance & last_in_channel & more_channels);
 
   always_comb begin

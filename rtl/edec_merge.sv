@@ -43,6 +43,7 @@ module edec_merge
 );
 
   localparam int unsigned LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int unsigned SLOTS = 2 ** LANE_BITS;
 
   typedef struct packed {
     logic [3:0]   count;
@@ -72,6 +73,12 @@ module edec_merge
   logic [LANES-1:0][15:0]  hold_keep;
   logic [LANES-1:0]        hold_last;
   logic [LANES-1:0][39:0]  hold_user;
+
+  // the holding registers as seen by exp_lane, which has codes for SLOTS lanes
+  logic [SLOTS-1:0][127:0] slot_data;
+  logic [SLOTS-1:0][15:0]  slot_keep;
+  logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0][39:0]  slot_user;
 
   // arbitration
   logic [LANE_BITS-1:0]    rr_last;
@@ -207,16 +214,22 @@ module edec_merge
                        keep: hold_keep[pick], data: hold_data[pick]};
 
   // palette expansion
+  // Codes of exp_lane past the last lane read zeros, although pick never gives them.
+  assign slot_data = (SLOTS * 128)'(hold_data);
+  assign slot_keep = (SLOTS * 16)'(hold_keep);
+  assign slot_last = SLOTS'(hold_last);
+  assign slot_user = (SLOTS * 40)'(hold_user);
+
   always_comb begin
     exp_indices = 4'd0;
     for (int k = 0; k < 8; k++) begin
-      exp_indices = exp_indices + {3'd0, hold_keep[exp_lane][2 * k]};
+      exp_indices = exp_indices + {3'd0, slot_keep[exp_lane][2 * k]};
     end
   end
 
   assign exp_odd_valid = {exp_pair, 1'b1} < exp_indices[2:0] || exp_indices[3];
   assign exp_more = ({1'b0, exp_pair, 1'b0} + 4'd2) < exp_indices;
-  assign exp_user = hold_user[exp_lane][29:0];
+  assign exp_user = slot_user[exp_lane][29:0];
   assign exp_colour_count = (exp_user[USER_PARAM_LSB +: 6] > 6'd4) ? 3'd4
                             : exp_user[USER_PARAM_LSB +: 3];
 
@@ -236,11 +249,11 @@ module edec_merge
 
   always_comb begin
     if (exp_state == EXP_PUSH) begin
-      exp_address = hold_data[exp_lane][{exp_pair + 2'd1, 5'd0} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair + 2'd1, 5'd0} +: 8];
     end else if (exp_state == EXP_READ_EVEN) begin
-      exp_address = hold_data[exp_lane][{exp_pair, 5'd0} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair, 5'd0} +: 8];
     end else begin
-      exp_address = hold_data[exp_lane][{exp_pair, 5'd16} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair, 5'd16} +: 8];
     end
   end
 
@@ -256,7 +269,7 @@ module edec_merge
       end
     end
     exp_beat.keep = exp_component_keep;
-    exp_beat.last = hold_last[exp_lane] & ~exp_more;
+    exp_beat.last = slot_last[exp_lane] & ~exp_more;
     exp_beat.user = {8'd0, 2'b00, exp_user[29:0]};
     exp_beat.count = {1'b0, exp_colour_count} + (exp_odd_valid ? {1'b0, exp_colour_count} : 4'd0);
   end

@@ -73,7 +73,7 @@ module edec_setup_prefix #(
 
   // code lengths of the symbols
   logic [63:0][3:0] lengths;
-  logic [15:1][6:0] counts;
+  logic [15:0][6:0] counts;
   logic [6:0]  symbol;
   logic [5:0]  single_symbol;
 
@@ -87,8 +87,8 @@ module edec_setup_prefix #(
   logic [4:0]  cl_index;
   logic [17:0][2:0] cl_lengths;
   logic [17:0][4:0] cl_codes;
-  logic [5:1][4:0] cl_next;
-  logic [5:1][4:0] cl_count;
+  logic [7:0][4:0] cl_next;
+  logic [7:0][4:0] cl_count;
   logic signed [6:0] cl_space;
   logic [4:0]  cl_nonzero;
   logic [4:0]  cl_single;
@@ -596,7 +596,7 @@ module edec_setup_prefix #(
 
         // first canonical code of each length, then one symbol a cycle
         CL_FIRST: begin
-          cl_next[cl_index] <= (cl_next[cl_index - 5'd1] + cl_count[cl_index - 5'd1]) << 1;
+          cl_next[3'(cl_index)] <= (cl_next[3'(cl_index - 5'd1)] + cl_count[3'(cl_index - 5'd1)]) << 1;
           cl_index <= cl_index + 5'd1;
           if (cl_index == 5'd5) begin
             cl_index <= '0;
