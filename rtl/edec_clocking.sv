@@ -47,6 +47,12 @@ module edec_clocking #(
 
   assign reset_pin = ~rst_n;
 
+  // test_mode turns the clock muxes and also stops the PLL, and the two ways can race to a pulse
+  // on the core clock. The tester changes it only with rst_n low, where every register either is
+  // held in reset or takes its reset value on such a pulse.
+  test_mode_static: assert property (@(posedge ref_clk) rst_n |-> $stable(test_mode))
+    else $error("test_mode changed outside reset");
+
   // test clock muxes
   edec_clock_mux u_core_clock_mux (
     .clk_functional(pll_clk),

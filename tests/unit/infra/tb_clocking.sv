@@ -176,9 +176,14 @@ module tb_clocking;
     #1;
     check(!lock_status && !lock_lost_status, "PLL off without lock_lost");
 
-    // test mode: both domains on scan_clk, resets from rst_n, PLL held off
+    // test mode: both domains on scan_clk, resets from rst_n, PLL held off. The tester changes
+    // test_mode only with rst_n low.
+    rst_n = 1'b0;
+    @(posedge ref_clk);
     test_mode = 1'b1;
     pll_enable <= 1'b1;
+    @(posedge ref_clk);
+    rst_n = 1'b1;
     #1;
     check(rst_core == '0 && !rst_reg, "test mode resets follow rst_n");
     @(posedge scan_clk);
@@ -190,8 +195,12 @@ module tb_clocking;
     rst_n = 1'b1;
     #3000;
     check(!lock_status, "PLL held off in test mode");
+    rst_n = 1'b0;
+    @(posedge ref_clk);
     test_mode = 1'b0;
     pll_enable <= 1'b0;
+    @(posedge ref_clk);
+    rst_n = 1'b1;
 
     // rst_n in mid-operation resets both domains at once
     #200;
