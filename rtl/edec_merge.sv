@@ -13,6 +13,7 @@ module edec_merge
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_enable,
 
   input  logic [LANES-1:0]        lane_valid,
   output logic [LANES-1:0]        lane_ready,
@@ -42,6 +43,7 @@ module edec_merge
 );
 
   localparam int unsigned LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int unsigned SLOTS = 2 ** LANE_BITS;
 
   typedef struct packed {
     logic [3:0]   count;
@@ -71,6 +73,12 @@ module edec_merge
   logic [LANES-1:0][15:0]  hold_keep;
   logic [LANES-1:0]        hold_last;
   logic [LANES-1:0][39:0]  hold_user;
+
+  // the holding registers as seen by exp_lane, which has codes for SLOTS lanes
+  logic [SLOTS-1:0][127:0] slot_data;
+  logic [SLOTS-1:0][15:0]  slot_keep;
+  logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0][39:0]  slot_user;
 
   // arbitration
   logic [LANE_BITS-1:0]    rr_last;
@@ -108,6 +116,7 @@ module edec_merge
   logic [15:0]             rmw_value;
   logic [63:0]             rmw_word;
   logic                    rmw_accept;
+  logic                    rmw_access;
 
   // palette SRAM
   logic                    palette_ce;
@@ -205,16 +214,22 @@ module edec_merge
                        keep: hold_keep[pick], data: hold_data[pick]};
 
   // palette expansion
+  // Codes of exp_lane past the last lane read zeros, although pick never gives them.
+  assign slot_data = (SLOTS * 128)'(hold_data);
+  assign slot_keep = (SLOTS * 16)'(hold_keep);
+  assign slot_last = SLOTS'(hold_last);
+  assign slot_user = (SLOTS * 40)'(hold_user);
+
   always_comb begin
     exp_indices = 4'd0;
     for (int k = 0; k < 8; k++) begin
-      exp_indices = exp_indices + {3'd0, hold_keep[exp_lane][2 * k]};
+      exp_indices = exp_indices + {3'd0, slot_keep[exp_lane][2 * k]};
     end
   end
 
   assign exp_odd_valid = {exp_pair, 1'b1} < exp_indices[2:0] || exp_indices[3];
   assign exp_more = ({1'b0, exp_pair, 1'b0} + 4'd2) < exp_indices;
-  assign exp_user = hold_user[exp_lane][29:0];
+  assign exp_user = slot_user[exp_lane][29:0];
   assign exp_colour_count = (exp_user[USER_PARAM_LSB +: 6] > 6'd4) ? 3'd4
                             : exp_user[USER_PARAM_LSB +: 3];
 
@@ -234,11 +249,11 @@ module edec_merge
 
   always_comb begin
     if (exp_state == EXP_PUSH) begin
-      exp_address = hold_data[exp_lane][{exp_pair + 2'd1, 5'd0} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair + 2'd1, 5'd0} +: 8];
     end else if (exp_state == EXP_READ_EVEN) begin
-      exp_address = hold_data[exp_lane][{exp_pair, 5'd0} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair, 5'd0} +: 8];
     end else begin
-      exp_address = hold_data[exp_lane][{exp_pair, 5'd16} +: 8];
+      exp_address = slot_data[exp_lane][{exp_pair, 5'd16} +: 8];
     end
   end
 
@@ -254,7 +269,7 @@ module edec_merge
       end
     end
     exp_beat.keep = exp_component_keep;
-    exp_beat.last = hold_last[exp_lane] & ~exp_more;
+    exp_beat.last = slot_last[exp_lane] & ~exp_more;
     exp_beat.user = {8'd0, 2'b00, exp_user[29:0]};
     exp_beat.count = {1'b0, exp_colour_count} + (exp_odd_valid ? {1'b0, exp_colour_count} : 4'd0);
   end
@@ -314,6 +329,15 @@ module edec_merge
     end
   end
 
+  // the read-modify-write reaches the palette in its read and write states
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_access <= 1'b0;
+    end else begin
+      rmw_access <= ((rmw_state == RMW_IDLE) & rmw_accept) | (rmw_state == RMW_MERGE);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rmw_accept) begin
       rmw_index <= pal_wr_index;
@@ -337,6 +361,9 @@ module edec_merge
 
   edec_sram_256x64 u_palette (
     .clk(clk),
+    .reset(rst),
+    .scan_enable(scan_enable),
+    .clock_enable(exp_active | rmw_access),
     .ce(palette_ce),
     .we(palette_we),
     .addr(palette_addr),
@@ -390,6 +417,16 @@ module edec_merge
   assign smp_tlast = out_beat.last & out_valid;
   assign smp_tuser = out_beat.user;
   assign smp_tvalid = out_valid & ~rst;
+
+  // palette read data is taken only in the cycle after a read, and by one reader at a time
+  palette_even_read: assert property (@(posedge clk) disable iff (rst)
+    exp_active && (exp_state == EXP_CAPTURE_EVEN) |-> $past(palette_ce && !palette_we));
+  palette_odd_read: assert property (@(posedge clk) disable iff (rst)
+    exp_push && exp_odd_valid |-> $past(palette_ce && !palette_we));
+  palette_merge_read: assert property (@(posedge clk) disable iff (rst)
+    (rmw_state == RMW_MERGE) |-> $past(palette_ce && !palette_we));
+  palette_one_user: assert property (@(posedge clk) disable iff (rst)
+    !(exp_active && (rmw_state != RMW_IDLE)));
 
   assign stream_end = end_q;
   assign sample_count = samples_q;
