@@ -72,7 +72,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ref_clk]
 # asynchronous inputs
 # The block reset is asserted asynchronously and released through the reset synchronizers. The bound ends at
 # the registers, because the paths on through their clear arcs to the register port are not timed from rst_n.
-set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
+# The register cells are named, not their pins: -to a cell takes its data and asynchronous pins, and
+# synthesis then reads the same registers under the netlist's names, where arrays renamed pins (SEQ-017).
+set register_inputs [all_registers]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to $register_inputs
 set_false_path -hold -from [get_ports rst_n]
 # Lock is asynchronous to both clocks and sets the lock-lost flag directly. Its pin has no clock, so there is

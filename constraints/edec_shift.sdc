@@ -43,7 +43,9 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # asynchronous inputs
 # The block reset is asserted asynchronously and released through the reset synchronizers. The bound ends at
 # the registers, because the paths on through their clear arcs to the ports are not timed from rst_n.
-set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
+# The register cells are named, not their pins: -to a cell takes its data and asynchronous pins, and
+# synthesis then reads the same registers under the netlist's names, where arrays renamed pins (SEQ-017).
+set register_inputs [all_registers]
 set_max_delay -ignore_clock_latency $scan_period -from [get_ports rst_n] -to $register_inputs
 set_false_path -hold -from [get_ports rst_n]
 # Lock stays asynchronous in test mode and still reaches its synchronizer. Its pin has no clock, so there is
