@@ -234,6 +234,11 @@ ANS code, waits for ``br_avail``, loads the 32-bit state from the peek and consu
 prefix code it reads nothing and sets the state to 0x130000. Op 2 ends a stream, and its
 ``sd_flag`` is 1 with reason 14 when the state is not 0x130000. Prefix codes always pass.
 
+The table memory's clock gate opens on ``start_possible``, a flop term of the lane that is 1
+wherever a start may come (a leaf possible in the walk, a pending request, or the setup phase),
+on ``table_step``, a flop loaded with the steps that read the table in the next cycle (S_READ,
+S_SELECT, and S_MULTIPLY of a prefix code), and on the broadcast write flop.
+
 A table write, from the broadcast bus or the setup unit's port, must not reach a lane while its
 symbol decoder is busy. The decoder's read takes the memory port in that cycle and the write is
 lost. Register writes are also made only while the decoder is idle.
@@ -404,7 +409,9 @@ The window holds 1,024 values of 16 bits, four to a memory word. Values are gath
 flip-flops until a word is complete, because the memory has no write mask, and the complete word
 then waits in a pending register until the port is free. Copy reads have priority on the port. A
 copy source that is still in the gather flip-flops or in the pending word is read from there,
-which is the usual case at distances 1 to 7.
+which is the usual case at distances 1 to 7. The window memory's clock gate opens while a pending
+word waits, in the copy step, and while ``copy_running`` (a flop copy of a running copy) meets
+``start_possible``.
 
 The decoder raises these flags with ``sd_done``:
 

@@ -324,7 +324,9 @@ Lanes and the merge unit
   unit serves those registers in turn as described under `Order`_. A lane is never refused for
   longer than the other lanes' beats ahead of it take to leave. Lane 0's palette writes go
   through a read-modify-write of the palette word, and a kind 3 beat is expanded only when no
-  palette write is in progress, so every colour written before the beat is seen by it.
+  palette write is in progress, so every colour written before the beat is seen by it. The
+  palette memory's clock gate opens while an expansion runs and in the read and write states of
+  the read-modify-write, both known a cycle ahead from flops.
 
 Failed pass
   A fault in the global section marks the pass as failed (CORE_STATE[5]). Until the next START,

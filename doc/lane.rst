@@ -376,12 +376,39 @@ writes the tree memory and goes on to the symbol decoder's table and code regist
 Clock gating
 ------------
 
-All of the lane's flops and its memories run on one gated clock (``edec_clock_gate``). The enable
-is on in reset, while a section is open or the lane is busy, while a broadcast write is on either
+All of the lane's flops run on one gated clock (``edec_clock_gate``). The gate is open in reset,
+through a kit OR cell at the gate, so that no unknown value in the enable's logic can hold back
+the synchronous reset. The enable is on while a section is open or the lane is busy, while a broadcast write is on either
 register stage, while ``setup_active`` is 1, in the ``pass_start`` cycle, and while a beat or
 palette write waits. It also stays on for 31 cycles after the last input beat, skip or busy cycle,
 because the bit reader's FIFO can still hold the next section when the lane goes idle, and the bit
 reader needs the clock to drop the rest of a skipped section and take the next descriptor.
+
+Each memory has a second gate of its own inside its wrapper, below the lane's gate. Its enable is
+made of flops on the lane clock and is 1 in every cycle in which the chip enable is 1, which each
+wrapper asserts. Every memory gate is also open in reset.
+
+.. list-table:: Memory clock gates of a lane
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - memory
+     - gate enable
+     - accesses covered
+   * - tree
+     - ``first_read`` and ``walking`` of the walker, ``tree_we_q``, ``setup_phase``
+     - the first node read after C1 when the root is a decision, every further node read, broadcast
+       writes, the setup unit's reads
+   * - rows
+     - ``fetch`` (C1) and ``write_pending``
+     - the read at x + 2 and the write of the finished sample
+   * - table, window
+     - see "Entropy path"
+     - symbol reads, copies and the window's word writes
+
+``setup_phase`` is a lane flop loaded with ``pass_start | setup_active``, so it covers every cycle
+in which the setup unit may reach lane 0's memories. On lanes 1 to 3 it is on for one cycle a
+pass.
 
 Verification
 ------------

@@ -220,7 +220,7 @@ Design for test
 
 Every functional flop is a scan flop, in 16 chains of equal length within 5%, stitched by
 placement. Clock gates are ICG cells with their test enable on ``scan_en``: one a lane, one for
-the setup unit and one for the merge unit, each behind a wrapper. A second test clock mux puts
+the setup unit, one for the merge unit and one for each SRAM, each behind a wrapper. A second test clock mux puts
 the register file on ``scan_clk`` in test mode. The register file's flops and the core's sit on
 different trees, so a chain that passes from one to the other has a lockup latch there. No chain
 ends on a synchronizer's first stage.
@@ -301,7 +301,28 @@ bit reader FIFO flags reset to 1       the top-level smoke bench found ``cs_req`
 =====================================  ==========================================================
 
 A later RTL change needs a reason from a report, a review or a failing test, and it is listed
-here with that reason.
+here with that reason. Release 1.1 made these changes, each with the function at the ports
+unchanged:
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+a clock gate in every SRAM wrapper,    the power split of 1.0 at the typical corner on the
+open only in cycles that may access    workload: the SRAM models charge clock-pin energy on every
+the memory                             edge whatever the chip enable, 29.2 mW of the 79.74 mW,
+                                       and registers without gates take every edge
+the unit's reset joined to each gate   synthesis found the lane gate's enable unknown from
+enable by a kit OR cell at the gate    power-up where the text had it (FLOW-064)
+arrays read through 2^n entries        synthesis found ten reads that could pass the end of
+                                       their array (SV-276)
+assertion that ``test_mode`` changes   synthesis found that a change of ``test_mode`` reaches the
+only with ``rst_n`` low                clocks and resets by two racing ways (SV-265)
+=====================================  ==========================================================
+
+Each SRAM's gate enable is a registered superset of its chip enable, taken from flops of its unit
+on the same clock, so that no memory read path reaches the gate. The saving at the macros is the
+model's: a real memory that draws little clock power while its chip enable is low saves less, so
+the figure is an upper bound. The verification plan lists each enable's share of open cycles.
 
 Clock tree
 ----------

@@ -296,6 +296,11 @@ distance cluster instead. No copy of the context map is kept. The move-to-front 
 flagged anyway. The tree's own context map (6 contexts) is kept in registers, and a coded map's
 code always has one cluster.
 
+The setup unit's reads of lane 0's tree and table memories need no gate enable of their own. Lane
+0 keeps both memory gates open from the cycle after ``pass_start`` until the cycle after
+``setup_active`` falls (its ``setup_phase`` flop), and the tree word is taken ``LATENCY`` cycles
+after its read, which the unit asserts.
+
 Flags
 -----
 

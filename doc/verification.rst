@@ -616,6 +616,166 @@ Not tried: the sign-off routing check, which should find the VDD to VDDPLL join 
 LVS, which would need the GDS written again from the changed DEF. Both take far longer than the
 floorplan check, which reads the DEF in under a minute.
 
+SRAM clock gates and assertions
+-------------------------------
+
+Release 1.1 gives every SRAM its own clock gate, whose enable is a registered superset of the chip
+enable (see RTL freeze in the specification). Assertions in the RTL guard the superset and the
+read data that the gates make stale. They are concurrent assertions on the clock of their unit.
+Synthesis parses them and passes them over (no message of the 1.1 synthesis log names one), and
+the mutant check reads the RTL without them. Verilator, which runs the sign-off bench, checks them
+without extra options, and so does the simulator of the unit benches, the four-state bench and
+the throughput check.
+
+.. list-table:: Assertions of release 1.1
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - assertion
+     - module
+     - guards
+   * - ``gate_open_on_access``
+     - each SRAM wrapper
+     - ``ce`` implies the gate enable (or the reset), so no access meets a shut gate
+   * - ``table_first_read``, ``table_select_read``, ``table_slot_read``
+     - ``edec_symdec``
+     - the table data of C5, C6 and a prefix code's slot come from a read in the cycle before
+   * - ``window_copy_read``
+     - ``edec_symdec``
+     - a copied value is taken in the cycle after its copy read
+   * - ``table_setup_alone``
+     - ``edec_symdec``
+     - a setup read of the table finds the port free of decoder reads and broadcast writes
+   * - ``tree_setup_alone``
+     - ``edec_lane``
+     - a setup read of the tree meets no walk and no broadcast write
+   * - ``tree_patch_read``
+     - ``edec_setup``
+     - the patched tree word is the one read two cycles after the read reached lane 0
+   * - ``ahead_read``
+     - ``edec_lane_rows``
+     - the word at x + 2 was read wherever that column has a row above
+   * - ``palette_even_read``, ``palette_odd_read``, ``palette_merge_read``
+     - ``edec_merge``
+     - expansion and read-modify-write take palette data in the cycle after their read
+   * - ``palette_one_user``
+     - ``edec_merge``
+     - expansion and read-modify-write never use the palette port together
+   * - ``test_mode_static``
+     - ``edec_clocking``
+     - ``test_mode`` is stable at every ``ref_clk`` edge with ``rst_n`` high
+
+Before the gates, the SRAM models gave unknown read data after an edge with ``ce`` low, so the
+four-state bench would show a use of data that no read delivered. With the gates the macro sees no
+such edge and holds its last read data, so the read-data assertions take over that check. These
+read-data uses were checked. The walker takes ``node_data`` only in the cycle after its own
+``node_read``, which by construction is a read of the memory (``walking`` is that flop), so it has
+no assertion. The setup unit's table reads arrive in each builder ``LATENCY`` cycles after the
+request by construction, and ``table_setup_alone`` covers the one way they could read other data.
+The row memory's word is captured in every C2, also where C1 read nothing, and ``ahead_read``
+states the invariant that the edge rules rely on.
+
+The gate assertion was seen to fail on a wrong enable, in a scratch copy with ``table_step`` left
+out of the table gate's enable (not committed). All twelve runs of ``signoff run
+signoff/edec.toml --only bench`` (run folder ``build/assert_fault/signoff``) failed with
+``Assertion failed in edec_tb.dut.g_lane[1].u_lane.u_symdec.u_table.gate_open_on_access`` or the
+same in another lane, and the workload run in the simulator failed on the same assertion.
+
+The clocking unit bench used to change ``test_mode`` with ``rst_n`` high. It now changes it inside
+a reset, as the tester does. The top-level bench sets ``test_mode`` at time zero, before the first
+``ref_clk`` edge and with ``rst_n`` falling 1 ns later, and passes unchanged.
+
+Gate activity
+~~~~~~~~~~~~~
+
+The shares below count core cycles in the workload window (6,328.1 to 165,237.5 ns, 135,127
+core cycles) of the workload run in the simulator (seed 1), with counters bound to each wrapper
+in a scratch build. An open cycle is an edge at the macro, and an access an edge with ``ce`` at 1.
+In 1.0 each lane memory took every lane clock edge, which runs in every core cycle of the window,
+and the palette every merge clock edge. The three lanes differ by one cycle at most.
+
+==============  ===========  ===========  ============
+memory          1.0 edges    open (1.1)   access
+==============  ===========  ===========  ============
+table           100%         36.35%       18.17%
+tree            100%         36.35%       27.26%
+rows            100%         18.17%       17.73%
+window          100%         0%           0%
+palette         5.69%        0%           0%
+==============  ===========  ===========  ============
+
+The table gate is open twice as often as the table is read, because a leaf can appear in any
+cycle of a walk and only the memory's own read data tells which. Over the whole run (140,596 core
+cycles from the first edge) lane 0's table is open 38.19% and read 18.84%, and its tree is open
+38.19% and accessed 26.25%. The window and palette gates then open only in reset (0.71%), since
+the workload has no LZ77 and no global palette.
+
+Synthesis warnings of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 synthesis log gave these warnings. The answers are in the RTL and constraints of release
+1.1, and the 1.1 figures are from ``make synth`` at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - warning
+     - where
+     - answer
+   * - SV-276 (ten reads past an array's end)
+     - prefix builder ``counts``, ``cl_count``, ``cl_next``; merge ``hold_keep``, ``hold_user``,
+       ``hold_data``, ``hold_last``; channel list ``coded``, ``list``; sample loop
+       ``channel_table``
+     - fixed in the RTL: each array is read through 2^n entries whose extra entries are zero and
+       unreachable. None remains in the 1.1 log.
+   * - SV-265 (21 and 524 more)
+     - registers, clock gates and SRAM clock pins behind the test clock and reset muxes
+     - unreachable in use: ``test_mode`` turns the muxes and also holds the PLL off, and the two
+       ways race only while ``test_mode`` changes. The tester changes it with the clocks stopped
+       and ``rst_n`` low, where every register is held in reset or takes its reset value, and
+       ``test_mode_static`` asserts it. The warnings stay (20 and 531 more in 1.1).
+   * - FLOW-064
+     - ``g_lane[0].u_lane.u_clock_gate.u_icg`` and 10 more
+     - fixed in the RTL: each gate wrapper joins the unit's reset to the enable with a kit OR cell
+       at the gate, so the gate is open through reset in the cells too. The 1.1 log still names
+       ``u_reset_or``'s enable pin and 12 more places, with the unknown coming from registers
+       without reset (``cfg_addr_q`` and 240 more). The cells of the 1.1 netlist passed the reset
+       check below. Open.
+   * - OUT-012
+     - the dont_use ICG held in the netlist
+     - synthesis now allows the kit's ICGx1 and names it; the five RTL gates and the new SRAM gates
+       use it
+   * - SDC-002
+     - ``get_cells -filter ref_name == edec_pll`` before mapping
+     - synthesis now allows the kit's ICGx1 and names it; the five RTL gates and the new SRAM gates
+       use it
+   * - SEQ-017
+     - ``register_inputs``, the pins of ``all_registers`` that end the ``rst_n`` and lock bounds
+     - the bounds now end at the register cells (``-to [all_registers]``), which cover the same data
+       and asynchronous pins. None remains in the 1.1 log. Layout has not read the change yet.
+
+Checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==========================================================
+check                             result
+================================  ==========================================================
+``make unit``                     every unit bench passes (lane: 91 items, lane_msps 77.24)
+sign-off bench (design, bench)    16 of 16 items, msps 231.74, lane_msps 77.25, as in 1.0
+                                  (``build/signoff/bench``)
+coverage                          lines 96.1% (3,461 of 3,601), branches 95.6% (1,787 of 1,870),
+                                  bar 90% (``build/signoff/coverage``)
+``make synth``                    83,562 cells, 17,300 registers (1.0: 83,623 and 17,247);
+                                  the estimate misses the clock by 46 ps (1.0: 51 ps)
+reset check, RTL and netlist      both pass, 10 control outputs known through 3.9 us after
+                                  release (``netlist_sim.sh reset`` on the RTL and on the
+                                  1.1 synthesis netlist, no layout)
+four-state bench                  12 of 12 runs pass (``tools/bench_four_state.sh``)
+================================  ==========================================================
+
+Layout, timing, equivalence, gate-level simulation and mutants were not run on release 1.1.
+
 What is not covered
 -------------------
 
