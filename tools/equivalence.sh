@@ -51,6 +51,9 @@ for file in "$(realpath "$stages")"/*; do
   esac
 done
 
+# Keys that the synthesis hints ask of the job, such as clock_gates for a netlist with gates of its own
+needs=$(sed -n 's/^# the job needs //p' "$stages/hints.lec" 2>/dev/null || true)
+
 # The reference reads past the end of some arrays (x in the findings): dont_care lets the netlist
 # take any value there, as synthesis may.
 cat > "$out/job.yaml" <<JOB
@@ -74,6 +77,7 @@ threads: ${THREADS:-4}
 budget_wall_s: ${EQUIVALENCE_WALL:-600}
 report_json: report.json
 log_file: eqcheck.log
+$needs
 JOB
 
 cd "$out"

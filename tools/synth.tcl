@@ -46,4 +46,6 @@ report_checks -path_count 20 -format end
 report_wns
 report_tns
 write_netlist -flat $out/edec.v
+# The hints name the keys that the equivalence job needs for the gates of clock gating.
+write_hints $out/stages
 write_register_record -flat $out/registers.txt
