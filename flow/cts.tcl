@@ -276,8 +276,9 @@ proc split_sinks {sinks limit} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
 }
+# An ICGx3 on 24 registers left seven clock pins at 60.2 ps of slew at TT, over the 60 ps limit.
 proc size_gate {gate loads} {
-    set master [expr {$loads > 12 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+    set master [expr {$loads > 16 ? "ICGx4_ASAP7_75t_SL" : $loads > 8 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
     $gate swapMaster [[ord::get_db] findMaster $master]
 }
 set gate_cluster_diameter 40.0
@@ -537,7 +538,9 @@ report_stage "after the tree"
 # Sign-off's extraction gave one long net 16% more slew than the flow's estimate, so repair keeps a fifth
 # of each slew limit in hand.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0
+# Setup is repaired to 35 ps in the flow's own view, so that sign-off, which read the worst path 5 ps
+# better than the flow, keeps at least the 35.2 ps of release 1.0.
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -29,7 +29,9 @@ report_stage "global route"
 # repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0
+# Setup is repaired to 35 ps in the flow's own view, so that sign-off, which read the worst path 5 ps
+# better than the flow, keeps at least the 35.2 ps of release 1.0.
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 5
 detailed_placement
 file delete -force $congestion
