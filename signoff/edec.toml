@@ -36,6 +36,15 @@ sdc = ["constraints/edec_func.sdc"]
 name = "shift"
 sdc = ["constraints/edec_shift.sdc"]
 
+# Power at the workload, corner TT (release 1.1). The budget of the power split (R20) came to 38.4 mW
+# with every register enable and every SRAM access gated exactly. Synthesis gates about half of the
+# register bits, and the SRAM gates open on registered supersets of their chip enables (the table and
+# tree gates in 38% of the cycles, against 19% and 26% of accesses), which brings the budget near 41 mW
+# before the gates' own power; the goal leaves room for the registers that keep their multiplexers.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 # Bumps: each digital rail on a 50 um grid (VDD columns from x = 45 um, VSS from x = 70 um, rows from y = 25 um)
 # and the PLL's supply on two of its own over its keep-out. Each digital bump lands on a 16 um pad drawn on M9
 # (five 2 um fingers joined by bars, flow/grid.tcl) and is fed at the pad's fingers on its row and on both bars;
