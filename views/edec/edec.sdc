@@ -69,15 +69,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ref_clk]
 
 # asynchronous inputs
-# The block reset is asserted asynchronously and released through the reset synchronizers. The bound ends at
-# the registers, because the paths on through their clear arcs to the register port are not timed from rst_n.
-set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to $register_inputs
+# The block reset is asserted asynchronously and released through the reset synchronizers, so in this mode it
+# reaches set and clear pins alone. Lock reaches the lock-lost flag's set and its synchronizer on ref_clk. Each
+# bound ends at the pins that it can reach: a bound to every data pin would put every register's enable under
+# an exception, and synthesis then gates no clock. Neither pin has a clock, so there is no hold check to remove.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
-# Lock is asynchronous to both clocks and sets the lock-lost flag directly. Its pin has no clock, so there is
-# no hold check to remove.
 set_max_delay -ignore_clock_latency $core_period -from [get_pins -of_objects $pll -filter "direction == output && name =~ lock*"] \
-    -to $register_inputs
+    -to [concat [all_registers -async_pins] [all_registers -data_pins -clock ref_clk]]
 
 # scan ports
 # In functional mode the scan inputs reach only SI pins, which no flop loads while scan_en is 0, and each scan
