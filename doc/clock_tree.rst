@@ -25,14 +25,16 @@ trunk                  BUFx16f (SLVT)        beside the mux, drives the wire to 
 centre                 BUFx16f (SLVT)        die centre, (112.5, 122.6) um
 arms                   3 x BUFx16f (SLVT)    west over lane 0, east between lanes 1 and 2,
                                              north halfway to the north band
-clock gates            5 x ICGx2 (SLVT)      on their group's arm, each at the centre of its
+unit gates             5 x ICGx2 (SLVT)      on their group's arm, each at the centre of its
                                              own registers
 taps                   one BUFx16f (SLVT)    on the group's arm, at the centre of the group's
                        for each group with   sinks (each lane and the north band in R20)
                        free-running
                        registers
-lower tree             BUFx8 to BUFx16f      built by the tree builder below each gate and
-                       (SLVT)                each tap
+lower tree             BUFx8 to BUFx16f      built by the tree builder below each unit gate
+                       (SLVT)                and each tap
+leaf gates             ICGx2 to ICGx4        sinks of the lower tree, each at the centre of
+                       (SLVT)                its registers or beside its SRAM's clock pin
 =====================  ====================  =================================================
 
 The groups are the lanes and the north band. The west arm feeds the lower half of the lanes
@@ -44,22 +46,35 @@ of gravity of its group's sinks, counted through the clock gates, so a lane whos
 crowd toward the north gets its tap there.
 
 Each path from the PLL pin to a register passes the same cells: mux, trunk buffer, centre
-buffer and arm, then either its clock gate or its group's tap, then the lower tree. The gate and
+buffer and arm, then either its unit gate or its group's tap, then the lower tree, and for a
+gated register its leaf gate. The gate and
 the tap are peers on the arm, which keeps a lane's gated registers and its few free-running ones
 together. The RTL's gate wrapper holds an ICGx1; the tree stage makes it the x2 cell of the same
 function, because it drives the root of a tree across a whole lane. The clock gates are those of
 the three lanes, the setup unit and the merge unit.
 
-SRAM clock pins
-~~~~~~~~~~~~~~~
+Leaf gates
+~~~~~~~~~~
 
-Left on the tree, the 13 SRAM clock pins would go to a tree of their own, clocked well before
-the registers, which costs hold buffers on every path into and out of the macros. Their pins
-are therefore taken off the clock before the tree is built. Once it stands, each macro gets a
-leaf buffer of its own beside its clock pin. That buffer is fed from the net that feeds the
-nearest leaf buffer of the macro's own clock, found by following buffers only, so a lane's
-SRAMs stay behind the lane's clock gate and see the edge one leaf buffer after that net, like
-the registers around them.
+Below the unit gates lie the gates of clock gating: those that synthesis puts in front of groups
+of registers that share an enable, at most 24 registers each, and the gate of each SRAM wrapper,
+which drives its macro's clock pin alone. Each of these drives a leaf cluster or one macro and gets
+no tree of its own. The tree stage moves each gate to the centre of its registers, or beside its
+macro's clock pin, and sizes it by its load (ICGx2 up to 8 registers, ICGx3 up to 16, ICGx4 above,
+ICGx2 for a macro). A gate whose registers spread over more than 40 um, the leaf cluster's
+diameter, is cloned, one copy for each cluster of its registers, with the same enable and test
+enable. The tree builder then takes each gate as a sink and balances the time behind it against
+the registers beside it, so that a gate stands where a leaf buffer would and adds no level.
+
+A first version took the gates off the clock and hung each on the net that fed its nearest leaf
+buffer once the tree stood. Up to 79 gates then hung on one such net, and insertion read 441 ps
+at the slow corner on the placement estimate (``runs/r21_r24_clock_gating.rst``).
+
+An SRAM behind its gate must stay there: the tree stage leaves every macro whose clock net an ICG
+drives on that gate, and ``make check-sram-gates`` traces each macro's clock pin on the hand-off
+netlist to its own wrapper's gate. A macro without a gate would still be taken off the clock
+before the tree and hung beside the nearest leaf buffer of its own clock afterwards, since the
+tree builder puts ungated macros on a tree of their own, clocked well before the registers.
 
 The register file
 ~~~~~~~~~~~~~~~~~
@@ -91,8 +106,12 @@ mean arrival over all registers at the slow corner as its target and, in up to s
 
 - puts a delay buffer (BUFx4, SLVT) at the root of every lower tree whose mean arrival is more
   than 12 ps early,
-- gives a macro more than 12 ps early a delay buffer of its own,
-- feeds a macro more than 25 ps late from one level further up.
+- gives a macro more than 12 ps early a delay buffer of its own, between its gate and its pin,
+- feeds a macro more than 25 ps late from one level further up, moving its gate's clock input.
+
+A register behind a leaf gate counts in the mean of the lower tree above its gate, and a macro is
+balanced at its own clock pin, not at its gate's, so that the macro's inputs keep their hold
+against the registers that drive them.
 
 The far corner
 ~~~~~~~~~~~~~~

@@ -182,3 +182,76 @@ Second reading
        the sorted symbols), searched in C4 to C7; prefix alphabets of at most 64 symbols.
      - bench runs ``functional`` (case ``prefix``, lengths up to 15, 64 symbols with unequal
        lengths) and ``flags`` (``flag_09_prefix_code``)
+
+Review of the clock gating release
+----------------------------------
+
+The plan of release 1.1 (clock gating of the registers and SRAMs on the 1.0 outline) was reviewed
+before its design work. Four faults were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - Nested gates push insertion past 350 ps. Nearly every register already sits behind one of
+       the five unit gates, and 1.0's latest sink arrives at 322.8 ps at SS. A synthesized gate with
+       many registers gets a tree of its own, a level of 30 to 47 ps.
+     - high
+     - Synthesis gives a gate at most 24 registers, about a leaf cluster. The tree stage clones a
+       gate whose registers spread over more than 40 um, sizes each by its registers, and gives it
+       to the tree builder as a sink, so it stands where a leaf buffer would. Insertion is checked
+       on the placement estimate right after the tree.
+     - R21 to R23 (``runs/r21_r24_clock_gating.rst``): hanging the gates on the nets above the
+       leaves read 441 ps; as sinks 340 ps at placement and 319.5 ps routed in R23 (``make
+       check-clock``)
+   * - CG-2
+     - SRAM gates break the tree stage's macro step ("no leaf buffer below"), and searching from
+       the gate's input net instead would hang the macro beside its gate, which every simulation
+       and equivalence before the tree would miss.
+     - high
+     - The tree stage leaves a macro behind an ICG on its gate and moves only ungated macros;
+       the gate stands beside the macro's clock pin. ``checks/sram_clock_gates.py`` traces each
+       macro's clock pin on the hand-off netlist through buffers to the first gate, which must be
+       its own wrapper's.
+     - ``make check-sram-gates`` (13 of 13 in R23 and R24), and ``make check-sram-gates-selftest``,
+       which rewires one macro beside its gate and must see the check fail
+   * - CG-3
+     - Gating an SRAM on its exact chip enable loads the tightest paths: the worst 1.0 path ends
+       at lane 2's table macro, and the tree memory's read data drives its own next chip enable.
+     - high
+     - Each SRAM gate opens on a registered superset of its chip enable, from flops of its unit,
+       and an assertion in each wrapper holds ``ce`` to the enable. The tree balances the macro's
+       clock pin, not the gate's, to the registers around it.
+     - the assertion ``gate_open_on_access``, seen to fail on a wrong enable; setup at SS +163.4
+       ps in R23 against +35.2 ps in 1.0, hold at FF +5.5 ps against +3.7 ps
+   * - CG-4
+     - The 1.0 synthesis settings allow no clock gate: the dont-use list holds every ICG.
+     - high
+     - The dont-use list frees the RVT ICGx1, which clock gating names. Synthesis then still gated
+       nothing, because the constraints' bounds on ``rst_n`` and ``lock`` ended at every data pin;
+       they now end at the pins those inputs reach.
+     - R21: 474 gates, then 456 gates for 9,330 of 17,300 bits with the 1.1 RTL (OUT-012 and
+       SEQ-017 gone from the log)
+
+The lesser points of the same review and their answers:
+
+- Synchronizers, toggle edge detectors, reset copies and the output and skid registers of the
+  ports stay on free clocks (the clocking unit, the register file, ``*sync*``, ``*toggle*``, the
+  ingest unit's capture and skid registers and the merge unit's output and skid registers are
+  excepted from clock gating). Crossings and port skew pass in R24.
+- Every gate's registers are balanced: the balancing of the tree stage follows the registers up
+  through buffers and leaf gates to their tree's root.
+- The flow's shift sessions see the gated registers' clocks: with ``scan_en`` held at 1 the layout
+  tool's timer passes the edge through each gate (all 17,314 sequential cells of R23's layout on ``scan_clk``), and
+  every gate's test enable is on ``scan_en`` (the scan swap moves the gates of synthesis there).
+- With gating the SRAM models no longer see an edge with ``ce`` low, so the read-data assertions of
+  the verification plan now show a use of data that no read delivered.
+- Static IR keeps the specification's fixed macro figures; the SRAM saving counts in the power
+  figure only.
+

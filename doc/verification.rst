@@ -749,12 +749,16 @@ The 1.0 synthesis log gave these warnings. The answers are in the RTL and constr
        use it
    * - SDC-002
      - ``get_cells -filter ref_name == edec_pll`` before mapping
-     - synthesis now allows the kit's ICGx1 and names it; the five RTL gates and the new SRAM gates
-       use it
+     - the filter looks for the PLL, a macro that has its cell from the start, and no register can
+       match it; the PLL is found in every tool that reads the constraints (the layout flow stops
+       on an unmatched constraint). The warning stays in the 1.1 log.
    * - SEQ-017
      - ``register_inputs``, the pins of ``all_registers`` that end the ``rst_n`` and lock bounds
-     - the bounds now end at the register cells (``-to [all_registers]``), which cover the same data
-       and asynchronous pins. None remains in the 1.1 log. Layout has not read the change yet.
+     - fixed in the constraints: in the functional mode ``rst_n`` reaches set and clear pins alone
+       and ``lock`` the lock-lost flag's set and its synchronizer on ``ref_clk``, so the bounds end
+       at ``all_registers -async_pins`` and the data pins of ``ref_clk``. The old bounds also put
+       every register's enable under an exception, and synthesis then gated no clock
+       (``runs/r21_r24_clock_gating.rst``). None remains in the 1.1 log.
 
 Checks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
