@@ -28,7 +28,7 @@ arms                   3 x BUFx16f (SLVT)    west over lane 0, east between lane
 unit gates             5 x ICGx2 (SLVT)      on their group's arm, each at the centre of its
                                              own registers
 taps                   one BUFx16f (SLVT)    on the group's arm, at the centre of the group's
-                       for each group with   sinks (each lane and the north band in R20)
+                       for each group with   sinks (each lane and the north band in R24)
                        free-running
                        registers
 lower tree             BUFx8 to BUFx16f      built by the tree builder below each unit gate
@@ -132,19 +132,21 @@ grouped by ``checks/clock_groups.py``):
 =====================  ======  ==========  ==========  =====
 group                  sinks   mean        latest      run
 =====================  ======  ==========  ==========  =====
-lane 0                 4,363   309.3 ps    322.8 ps    R20
-lane 1                 4,234   290.9 ps    301.2 ps    R20
-lane 2                 4,234   290.5 ps    308.0 ps    R20
-merge unit             1,138   279.5 ps    308.6 ps    R20
-setup unit             2,090   284.2 ps    287.2 ps    R20
-ingest unit            603     293.7 ps    295.1 ps    R20
-register file (core)   227     293.3 ps    294.2 ps    R20
-clocking unit          13      291.5 ps    293.6 ps    R20
-all sinks              16,902  294.1 ps    322.8 ps    R20
+lane 0                 4,369   310.4 ps    319.5 ps    R24
+lane 1                 4,240   302.8 ps    313.4 ps    R24
+lane 2                 4,240   304.8 ps    315.1 ps    R24
+merge unit             1,139   300.6 ps    310.5 ps    R24
+setup unit             2,124   287.0 ps    294.6 ps    R24
+ingest unit            603     290.0 ps    296.1 ps    R24
+register file (core)   227     297.4 ps    305.1 ps    R24
+clocking unit          13      301.6 ps    305.2 ps    R24
+all sinks              16,955  302.6 ps    319.5 ps    R24
 =====================  ======  ==========  ==========  =====
 
-Lane 0's mean lies 15 ps after the mean of all sinks, because the balancing below only delays
-early trees and brings nothing forward.
+Lane 0's mean lies 8 ps after the mean of all sinks, because the balancing below only delays
+early trees and brings nothing forward. The 13 SRAM clock pins arrive from 301.5 to 317.7 ps,
+each behind its own gate. In release 1.0, without leaf gates, every sink was reached through
+the same levels and the mean of all sinks was 294.1 ps with a latest of 322.8 ps (R20).
 
 The port edge
 ~~~~~~~~~~~~~
@@ -160,15 +162,15 @@ land close to the mean without a tree of their own. Sign-off checks them in its 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at the 569      273.5 ps    215.1 ps    184.5 ps    R20
+mean arrival of ``clk_core`` at the 569      280.3 ps    220.4 ps    189.1 ps    R24
 port registers (sign-off's clocks check)
-farthest of the 569 port registers from it   15.4 ps     11.2 ps     9.6 ps      R20
+farthest of the 569 port registers from it   11.7 ps     14.0 ps     15.9 ps     R24
 ===========================================  ==========  ==========  ==========  =====
 
 From the same arrival tables as above, at the slow corner, the codestream port's capture and
-flow-control flops arrive within 2.6 ps of the mean of all sinks and the sample port's output and
-skid flops 11.5 to 16.9 ps before it (R20). The farthest port register at SS and TT is a sample
-output flop (``u_merge.smp_tdata[74]``).
+flow-control flops arrive 11.3 to 15.1 ps before the mean of all sinks and the sample port's
+output and skid flops 3.8 to 9.3 ps before it (R24). The port registers stay on free clocks, so
+they sit one leaf gate's delay earlier than the gated registers around them.
 
 ``clk_core_out`` leaves through its own buffer at the root, so it does not carry the tree's
 insertion. The chip adds the neighbours' insertion from that pin so that their registers see the
@@ -194,23 +196,25 @@ the spread inside a tree (20 to 30 ps) and the SRAM leaves.
 As built
 --------
 
-The hand-off layout (frozen RTL, port buffers and the ECO rounds; 93,517 standard cells) has
-16,902 sinks on ``clk_core``. Balancing took 21 changes in five passes against a target of
-278.5 ps: 16 delay buffers and five macros fed one level further up. The clock check on that
-layout, routed and extracted:
+The hand-off layout of release 1.1 (82,464 standard cells) has 16,955 sinks on ``clk_core`` and
+500 clock gates: the five unit gates and 495 leaf gates (469 from synthesis and the SRAM wrappers,
+26 clones). The tree builder put in 481 buffers below the unit gates and taps, against 810 in 1.0,
+since each leaf gate takes a leaf buffer's place. Balancing took 15 delay buffers in five passes
+against a target of 289.5 ps. The clock check on that layout, routed and extracted:
 
 ==========  ========  ==========  ==========  =========  =====
 corner      sinks     earliest    latest      skew       run
 ==========  ========  ==========  ==========  =========  =====
-slow        16,902    276.6 ps    322.8 ps    46.3 ps    R20
-typical     16,902    215.9 ps    254.5 ps    38.6 ps    R20
-fast        16,902    183.6 ps    219.0 ps    35.3 ps    R20
+slow        16,955    279.5 ps    319.5 ps    40.0 ps    R24
+typical     16,955    217.3 ps    252.0 ps    34.7 ps    R24
+fast        16,955    184.4 ps    217.2 ps    32.8 ps    R24
 ==========  ========  ==========  ==========  =========  =====
 
-The latest sink is a register of lane 0's header parser (``consume_bits[3]``) and the earliest
-lane 0's table macro clock, at every corner. The tree keeps 27 ps of margin on insertion and 34 ps
-on skew at the slow corner. The first tree, on the three-lane placement before the RTL freeze, is
-in the record of run R03.
+The latest sink at the slow corner is a register of lane 0's row unit (``left[9]``) and the
+earliest one of the setup unit's prefix builder (``counts[36]``). The tree keeps 30 ps of margin
+on insertion and 40 ps on skew at the slow corner, against 27 ps and 34 ps in 1.0 (322.8 ps and
+46.3 ps, R20). The worst clock slew at a register is 47.8 ps at TT (limit 60 ps). The first tree,
+on the three-lane placement before the RTL freeze, is in the record of run R03.
 
 SLVT
 ~~~~
@@ -223,12 +227,14 @@ well.
 =============================================  ===============  =====
 figure                                         value            run
 =============================================  ===============  =====
-SLVT cells, of all standard cells              863 of 93,517    R20
-                                               (0.92%)
-clock tree buffers among them (builder 810,    849              R20
-SRAM leaves 13, delay 16, trunk, arms, taps
-and port 10), besides the mux and 5 gates
+SLVT cells, of all standard cells              12,373 of        R24
+                                               82,464 (15.0%)
+clock tree buffers among them (builder 481,    506              R24
+delay 15, trunk, arms, taps and port 10)
+clock gates among them (5 unit, 495 leaf)      500              R24
 =============================================  ===============  =====
 
-The other eight SLVT cells were chosen by the repair after the tree. The cap is 25%
-(``make check-slvt``). The tree's cells were counted in the hand-off DEF by their instance names.
+The other 11,366 SLVT cells were chosen by the setup repair after the tree and at global route,
+which since release 1.1 works to 35 ps in the flow's view (863 SLVT cells in 1.0, R20). The cap is
+25% (``make check-slvt``). The tree's cells were counted in the hand-off DEF by their instance
+names and masters.

@@ -9,11 +9,10 @@ core clock exists. This note covers what the chip must provide around the block:
 and their budgets, supplies and bumps, the PLL, the firmware sequence and scan test. The ports
 and registers are specified in "Interface".
 
-Figures name the run that made them. They describe the hand-off layout of release 1.0, signed off
-in R18 and rebuilt byte for byte in R19. R20 measured it again for these notes, on a rebuild of the
-same layout (hand-off DEF SHA-256 2f0d7072...): a sign-off run of the slack, clocks, power and IR
-checks (``signoff run signoff/edec.toml --only slack,clocks,ir,power``), and the project's clock,
-scan, SLVT and keep-out checks (``make check-clock check-scan check-slvt check-keepout``).
+Figures name the run that made them. They describe the hand-off layout of release 1.1, the
+clock-gated layout that the whole run R24 signed off (``make signoff SIGNOFF_ARGS="--record -j 8"``
+in a clean checkout), with the project's own checks of ``make signoff`` on the same layout. The
+figures of release 1.0's layout are in the record of R20.
 
 Pins
 ----
@@ -100,26 +99,24 @@ The arrivals that the chip must match, and the port timing at sign-off:
 ================================================  ==========  ==========  ==========  =====
 figure                                            SS          TT          FF          run
 ================================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at its port          273.5 ps    215.1 ps    184.5 ps    R20
+mean arrival of ``clk_core`` at its port          280.3 ps    220.4 ps    189.1 ps    R24
 registers, from the PLL pin
-farthest of the 569 registers on core port        15.4 ps     11.2 ps     9.6 ps      R20
+farthest of the 569 registers on core port        11.7 ps     14.0 ps     15.9 ps     R24
 paths from that mean (at most 58.8 ps)
-mean arrival of ``ref_clk`` at its 338 port       201.3 ps    154.8 ps    129.6 ps    R20
+mean arrival of ``ref_clk`` at its 338 port       174.3 ps    133.9 ps    112.2 ps    R24
 registers, from the port
-farthest of those from their mean (at most        3.3 ps      3.0 ps      2.6 ps      R20
+farthest of those from their mean (at most        1.6 ps      1.6 ps      1.6 ps      R24
 1,302 ps)
-output setup slack (``cs_req[3]``)                +199.3 ps   +305.0 ps   +365.3 ps   R20
-output hold slack (``smp_tdata[3]`` at SS and     +132.1 ps   +84.8 ps    +56.6 ps    R20
-TT, ``smp_tuser[26]`` at FF)
-worst functional hold                             +32.5 ps    +17.8 ps    +3.7 ps     R20
+output setup slack (``cs_req[2]``)                +239.0 ps   +329.6 ps   +380.0 ps   R24
+output hold slack (``cs_tready``)                 +117.4 ps   +77.3 ps    +52.8 ps    R24
+worst functional hold                             +25.2 ps    +16.3 ps    +5.5 ps     R24
 ================================================  ==========  ==========  ==========  =====
 
-The worst functional hold at FF is an input path, ``cs_tdata[53]`` into its capture flop
-``u_ingest.capture[53]``, so a codestream source must not change ``cs_t*`` earlier than the mean
-arrival. At SS and TT the worst hold lies inside lane 2's sample loop. The farthest port register
-is a sample output flop (``u_merge.smp_tdata[74]`` at SS and TT). At SS the sample port's output and
-skid flops arrive 11.5 to 16.9 ps before the mean of all sinks, and the codestream port's capture and
-flow-control flops within 2.6 ps of it (``make check-clock``, R20).
+The worst functional hold at FF is an input path, ``cs_tdata[21]`` into its capture flop
+``u_ingest.capture[21]``, so a codestream source must not change ``cs_t*`` earlier than the mean
+arrival. At SS and TT the worst hold lies inside lane 0's symbol decoder. The farthest port
+register is the codestream port's ``u_ingest.capture_valid`` at SS and the merge unit's
+``sample_count`` at TT and FF.
 
 The timing models of the hand-off (``make views``, committed in ``views/edec/``) carry arcs for the
 register port alone. The stream
@@ -187,17 +184,16 @@ at the typical corner. The block is flat, so the whole 2% is this level's.
 ======  ================  ===================================================  =====
 rail    drop              worst point                                          run
 ======  ================  ===================================================  =====
-VDD     0.98% (6.83 mV)   lane 0's row macro, at its west edge (4.47,          R20
-                          114.05) um
-VSS     1.50% (10.47 mV)  lane 0's row macro, at its west edge (4.47,          R20
-                          113.66) um
-VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R20
+VDD     0.59% (4.15 mV)   lane 0's tree macro, at its west edge (4.47,         R24
+                          204.77) um
+VSS     1.29% (9.03 mV)   the PLL (15, 15) um                                  R24
+VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R24
 ======  ================  ===================================================  =====
 
 These figures take the workload's power at the typical corner, with the SRAMs and the PLL at the
-specification's fixed figures and each supply fed at the bump points above. The worst points lie
-at lane 0's row macro on the die's west edge, 40 um from the nearest VDD bump column (x = 45 um)
-and 65 um from the nearest VSS column.
+specification's fixed figures and each supply fed at the bump points above. The worst VDD point lies
+at lane 0's tree macro on the die's west edge, 40 um from the nearest VDD bump column (x = 45 um),
+and the worst VSS point at the PLL, whose ground reaches bumps 50 um away.
 
 PLL
 ---
@@ -206,7 +202,7 @@ The PLL is a 30 x 30 um black box at (0, 0), with its signal inputs on its north
 ``clk_out`` and ``lock`` on its east edge (M4, ``clk_out`` at the northeast corner, y = 29 um).
 No standard cell may stand within 10 um of it (a placement blockage), and no signal wire may
 cross it (routing obstructions on M1 to M7 over its area). ``make check-keepout`` found neither
-in R20. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
+in R24. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
 asynchronous.
 
 ``VDDPLL`` runs at the core voltage (0.63, 0.70 and 0.77 V at SS, TT and FF in its views). The
@@ -245,16 +241,18 @@ what their Liberty views and the specification's limits state (3 mW for each 204
 =====================================  ========  =====
 group                                  power     run
 =====================================  ========  =====
-clock network                          7.60 mW   R20
-registers                              13.93 mW  R20
-logic                                  1.06 mW   R20
-macros (13 SRAMs and the PLL)          57.16 mW  R20
-total                                  79.74 mW  R20
+clock network                          4.84 mW   R24
+registers                              6.25 mW   R24
+logic                                  1.09 mW   R24
+macros (13 SRAMs and the PLL)          36.11 mW  R24
+total                                  48.29 mW  R24
 =====================================  ========  =====
 
 The macros' figure holds the specification's fixed figures (28.0 mW, the PLL's 4 mW among them)
-and what the SRAM models' Liberty charges on every edge of their clock pins. Leakage is 1.72 mW
-of the total, and the workload run lasts 165.7 us (R20).
+and what the SRAM models' Liberty charges on every edge of their clock pins, which since release
+1.1 come only in cycles with an access or its registered superset. That saving is the models',
+an upper bound for a real memory. Leakage is 1.87 mW of the total, and the workload run lasts
+165.7 us (R24).
 
 Firmware sequence
 -----------------
@@ -402,28 +400,28 @@ follows them where the chain passes to the core's tree. The latch takes the regi
 clock, which holds it closed through the high phase, so the core's later edge still sees the old
 bit.
 
-=======  =========  ===================  ==============================================  =====
-chains   flops      ``scan_out``         notes                                           run
-=======  =========  ===================  ==============================================  =====
-0        1,077      inverted             348 flops on ``ref_clk``, the lockup latch and  R20
-                                         729 core flops
-1 to 7   1,077      inverted                                                             R20
-8 to 15  1,076      as shifted in                                                        R20
-=======  =========  ===================  ==============================================  =====
+==========  =========  ===================  ==============================================  =====
+chains      flops      ``scan_out``         notes                                           run
+==========  =========  ===================  ==============================================  =====
+0           1,080      as shifted in        348 flops on ``ref_clk``, the lockup latch and  R24
+                                            732 core flops
+1 to 12     1,080      as shifted in                                                        R24
+13 to 15    1,079      inverted                                                             R24
+==========  =========  ===================  ==============================================  =====
 
-The 16 chains hold 17,224 scan flops (R20). Shift timing and the scan ports at sign-off:
+The 16 chains hold 17,277 scan flops (R24). Shift timing and the scan ports at sign-off:
 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-shift hold slack                             +32.5 ps    +17.8 ps    +7.7 ps     R20
-shift setup slack                            +4,820 ps   +4,884 ps   +4,912 ps   R20
-mean arrival of ``scan_clk``, from the port  304.1 ps    237.7 ps    202.8 ps    R20
-farthest of the 32 scan port registers from  95.5 ps     77.0 ps     68.2 ps     R20
+shift hold slack                             +25.2 ps    +16.3 ps    +7.0 ps     R24
+shift setup slack                            +4,805 ps   +4,856 ps   +4,884 ps   R24
+mean arrival of ``scan_clk``, from the port  308.7 ps    241.4 ps    206.0 ps    R24
+farthest of the 32 scan port registers from  131.3 ps    105.5 ps    92.4 ps     R24
 that mean (at most 500 ps)
 ===========================================  ==========  ==========  ==========  =====
 
-``make check-scan`` ran 1,206 shifts through all 16 chains of the hand-off netlist (R20) without delays and
+``make check-scan`` ran 1,209 shifts through all 16 chains of the hand-off netlist (R24) without delays and
 found no miss. Capture is timed in no mode of its own (the constraints cover the functional mode
 and shift), and no simulation with delays has run. Its setup is far inside the functional
 mode's, but hold between the register file's tree and the core's, which the functional mode

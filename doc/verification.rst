@@ -763,23 +763,37 @@ The 1.0 synthesis log gave these warnings. The answers are in the RTL and constr
 Checks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
+The whole run R24 (``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean checkout) ended SIGNOFF
+PASS on the clock-gated layout. The function checks gave:
+
 ================================  ==========================================================
 check                             result
 ================================  ==========================================================
-``make unit``                     every unit bench passes (lane: 91 items, lane_msps 77.24)
-sign-off bench (design, bench)    16 of 16 items, msps 231.74, lane_msps 77.25, as in 1.0
-                                  (``build/signoff/bench``)
-coverage                          lines 96.1% (3,461 of 3,601), branches 95.6% (1,787 of 1,870),
-                                  bar 90% (``build/signoff/coverage``)
-``make synth``                    83,562 cells, 17,300 registers (1.0: 83,623 and 17,247);
-                                  the estimate misses the clock by 46 ps (1.0: 51 ps)
-reset check, RTL and netlist      both pass, 10 control outputs known through 3.9 us after
-                                  release (``netlist_sim.sh reset`` on the RTL and on the
-                                  1.1 synthesis netlist, no layout)
-four-state bench                  12 of 12 runs pass (``tools/bench_four_state.sh``)
+bench (design, bench)             16 of 16 items, msps 231.74, lane_msps 77.25, as in 1.0
+coverage                          lines 96.1%, branches 95.6% (bar 90%)
+mutants                           29 of 30 caught (96.7%), control 20 of 20; survivor 21
+gate-level simulation             24 of 24 items, the synthesized and the final netlist, seeds
+                                  1, 2 and 3 and all ones
+RTL check                         7 of 7 items; 45 of 52,976 compare points rest on 20,000
+                                  random cycles (the check's own note)
+equivalence (sign-off)            6 of 6 items, final netlist against the synthesized one
+synthesis                         71,136 cells by sign-off's count, 17,300 registers, 456 gates
+                                  of clock gating for 9,330 bits
+reset check, RTL and netlist      both pass (``make check-reset-x`` in ``make signoff``)
+``make unit``, four-state bench   every unit bench passes; 12 of 12 runs in four-state
+                                  simulation (CI)
 ================================  ==========================================================
 
-Layout, timing, equivalence, gate-level simulation and mutants were not run on release 1.1.
+The draw of mutants changed with the RTL. The one survivor, 21, holds a reset input of a lane 0
+SRAM gate at 0 (the net that the check names ``u_window.u_memory.u_clock_gate.reset``, at pin B of
+``u_rows.u_clock_gate.u_reset_or``). The reset only holds a memory's gate open while the lane's
+registers take their synchronous reset, and no memory is read or written in reset, so the mutant
+changes when the macro sees an edge and nothing the bench can see. It stands as a survivor within the bars (four allowed), with no proof.
+The survivors of 1.0 (lane 0's gate test enable and the merge unit's busy term) were not drawn
+or were caught in R24.
+
+The project's equivalence check of the placed netlist against the RTL ends without an answer on
+the gated netlist, and is an open item (``signoff/pending``, ``runs/r21_r24_clock_gating.rst``).
 
 What is not covered
 -------------------

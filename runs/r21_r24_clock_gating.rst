@@ -117,3 +117,63 @@ So the gates of clock gating alone keep the checker from an answer: the same RTL
 proved, and a proof in two steps through the ungated netlist fails at the gates too. The check
 stays in CI and is listed in ``signoff/pending``. Sign-off's own equivalence check (final netlist
 against the synthesized one) and its RTL check judge the gated netlist by their own means (R24).
+
+R24, the whole run with ``--record``
+------------------------------------
+
+R24 ran ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of 4b4d730 with an empty
+``build/``. ``make`` rebuilt everything from synthesis to the views, and the layout came out as
+R23's (the clock check gave the same figures). The sign-off run took 60 minutes in all, and
+``make signoff`` then ran the project's own checks and exited 0. Lines from its log:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 656 s
+   PASS  slack        48 of 48 items passed, 878 s
+   PASS  power        3 of 3 items passed, 2194 s
+   PASS  rtl          7 of 7 items passed, 2254 s
+   PASS  clocks       13 of 13 items passed, 2405 s
+   PASS  ir           3 of 3 items passed, 2872 s
+   PASS  gatesim      24 of 24 items passed, 3117 s
+   PASS  drc          3 of 3 items passed, 3168 s
+   PASS  mutants      2 of 2 items passed, 3285 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS edec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+==========================  ===========================  ===========================
+figure                      R18 (1.0)                    R24 (1.1)
+==========================  ===========================  ===========================
+power at the workload, TT   79.74 mW                     48.29 mW (goal 50)
+macros                      57.16 mW                     36.11 mW
+registers                   13.93 mW                     6.25 mW
+clock network               7.60 mW                      4.84 mW
+logic                       1.06 mW                      1.09 mW
+leakage (in the above)      1.72 mW                      1.87 mW
+setup, func, SS             +35.2 ps                     +163.4 ps
+hold, func, FF              +3.7 ps                      +5.5 ps
+hold, shift, FF             +7.7 ps                      +7.0 ps
+insertion, SS / TT / FF     322.8 / 254.5 / 219.0 ps     319.5 / 252.0 / 217.2 ps
+skew, SS / TT / FF          46.3 / 38.6 / 35.3 ps        40.0 / 34.7 / 32.8 ps
+static IR, VDD/VSS/VDDPLL   0.98 / 1.50 / 0.73%          0.59 / 1.29 / 0.73%
+cells by sign-off's count   83,609                       71,136
+standard cells placed       93,517                       82,464
+clock gates                 5                            500 (5 unit, 495 leaf)
+tree builder's buffers      810                          481
+hold buffers                4,086                        6,109
+SLVT share                  0.92%                        15.0%
+mutants, all and control    28 of 30, 20 of 20           29 of 30, 20 of 20
+coverage, lines/branches    96.0 / 95.5%                 96.1 / 95.6%
+throughput                  231.74 Msamples/s            231.74 Msamples/s
+==========================  ===========================  ===========================
+
+Hold at FF in shift mode came out 0.7 ps below 1.0's (+7.0 against +7.7 ps), on a scan input
+into lane 2's window; the functional hold at FF, the margin that 1.0 held closest, is 1.8 ps
+better. The setup repair to 35 ps took the SLVT share from 0.92% to 15.0% (limit 25%), and leakage
+at TT from 1.72 to 1.87 mW. The project's own checks on the same layout passed: clock insertion and
+skew at every corner, SLVT share, PLL keep-out, static IR from the run's files, 50 of 50 floorplan
+and scan items on the placed and the routed designs, every SRAM clocked through its own gate (13 of
+13) with the self-test's rewired macro caught, the scan shift through 16 chains of 1,079 and 1,080
+flops, and the four-state reset run on the netlist and the RTL.
+

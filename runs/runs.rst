@@ -24,9 +24,14 @@ R17  359fd40, sample monitor mended          sign-off       +35.2      0    +3.7
 R18  7f6c4e5, pending row taken out          sign-off       +35.2      0    +3.7      0         0        --
 R19  7f6c4e5, release, new machine           sign-off       +35.2      0    +3.7      0         0        --
 R20  e29f1dd, release layout measured again  sign-off part  +35.2      0    +3.7      --        --       --
+R21  9d7c251, register gating                sign-off part  +122.0     0    +5.2      0         --       --
+R22  94ca8e8, SRAM gates                     sign-off part  +32.1      0    +7.1      0         --       --
+R23  f6c77ff, gates sized, setup to 35       sign-off part  +163.4     0    +5.5      0         --       29,048
+R24  4b4d730, clean checkout                 sign-off       +163.4     0    +5.5      0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
-R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
+R21 to R24 are recorded in ``runs/r21_r24_clock_gating.rst``: the layouts of release 1.1 with clock
+gating, and R24 its whole run with ``--record``. R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
 on the released layout, for the hand-off notes. R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
 ``--record`` (R18 ended SIGNOFF PASS and ``runs/signoff.csv`` is its record), R19 the release run.
 R09 to R16 are recorded in ``runs/r09_r16_closure.rst``: R11 to R14 are layouts judged by an IR

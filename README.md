@@ -13,105 +13,84 @@ design is flat in ASAP7, with 13 SRAMs and the PLL as a black box.
 
 ## Targets and results
 
-Figures come from run R18 unless another run is named, recorded in `runs/`. R18 is the whole
-sign-off run `signoff run -j 8 --record signoff/edec.toml`, started by `make signoff` in a clean
-checkout of commit 7f6c4e5 (RTL frozen at b7f1c0f); it ended SIGNOFF PASS, and `runs/signoff.csv`
-is its record. R19 is the release run `signoff run -j 8 --release signoff/edec.toml`, started by
-`make signoff SIGNOFF_ARGS="--release -j 8"` in another clean checkout of 7f6c4e5 on a newly
-installed machine with an empty `build/`; it ended SIGNOFF PASS (see Status). R16 to R19 judged one
-layout: R17 and R19 rebuilt it from a clean checkout with the same hand-off DEF and views, byte for
-byte (R19 the GDS too), and each run gave the same figures, except the RTL check's share of compare
-points held by random cycles rather than by proof (506 in R18, 67 in R19).
-CI passed on a clean clone of c7dd4c3 on the same machine as R19 (16 of 16 steps, 588 s); later
-commits change only documents and records. Figures that rest on the SRAMs'
-typical-only views and the PLL's data-sheet views are estimates.
+Release 1.1 gates the clocks of the registers (in synthesis) and of each SRAM (in its wrapper) on
+the outline, floorplan, bump map and grid of 1.0, and cuts the power at the workload from 79.74 to
+48.29 mW. Figures come from run R24 unless another run is named, recorded in `runs/`. R24 is the
+whole sign-off run `signoff run -j 8 --record signoff/edec.toml`, started by `make signoff` in a
+clean checkout of commit 4b4d730; it ended SIGNOFF PASS, and `runs/signoff.csv` is its record. R25
+is the release run of 1.1 (see Status). The 1.0 column gives R18's figures (commit 7f6c4e5).
+Figures that rest on the SRAMs' typical-only views and the PLL's data-sheet views are estimates,
+and the SRAMs' power saving is that of their models, an upper bound for a real memory.
 
-| target | limit | measured | run |
+| target | limit | 1.1 (R24) | 1.0 (R18) |
 |---|---|---|---|
-| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 231.6 | 77.25 a lane, 231.74 Msamples/s with 3 lanes | R18 |
-| setup, func mode, SS, TT and FF, 5% OCV | at least 0 | +35.2 ps (SS), +295.1 ps (TT), +365.3 ps (FF) | R18 |
-| hold, func mode | at least 0 | +3.7 ps (FF), +17.8 ps (TT), +32.5 ps (SS) | R18 |
-| hold, shift mode | at least 0 | +7.7 ps (FF), +17.8 ps (TT), +32.5 ps (SS) | R18 |
-| recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass | R18 |
-| port budgets (470 ps in, 620 ps out, register port 11.7 ns) | in the SDC, met | sdc 21 of 21 and clocks 13 of 13 items pass | R18 |
-| slew, capacitance, port buffers | within limits | electrical 13 of 13 items pass | R18 |
-| core clock insertion from the PLL pin | at most 350 ps | 322.8 ps SS, 254.5 TT, 219.0 FF | R18 layout, `make check-clock` |
-| core clock skew | at most 80 ps | 46.3 ps SS, 38.6 TT, 35.3 FF | R18 layout, `make check-clock` |
-| SLVT share | at most 25% | 0.92% (863 of 93,517 standard cells) | R18 layout, `make check-slvt` |
-| static IR drop on VDD, VSS, VDDPLL | at most 2% each | 0.98%, 1.50%, 0.73% | R18 |
-| PLL keep-out: no cell within 10 um, no signal wire over it | clean | clean | R18 layout, `make check-keepout` |
-| DRC and LVS | clean | DRC 0 violations on 115 of 575 windows (see Status); LVS 7 of 7 items pass | R18 |
-| clock-domain crossings | clean | 8 of 8 items pass | R18 |
-| outline | 55,150 to 55,155 um2, aspect 1.0 to 1.25 | 224.964 x 245.16 um, 55,152 um2, aspect 1.09 | R18 |
-| starting utilization | 53% | 52.9% at floorplan | R18 layout |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 83,609 by sign-off's count (83,623 from synthesis), 93,517 standard cells routed | R18 |
-| RTL check and equivalence | proved | rtl 7 of 7 and equiv 6 of 6 items pass (the RTL check held 506 (R18) and 67 (R19) of 52,804 compare points by random cycles); placed netlist proved (CI) | R18, CI |
-| coverage of lines and branches | at least 90% | 96.0% lines, 95.5% branches | R18 |
-| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%), control 20 of 20 (100%); survivors: two clock-enable terms | R18 |
-| power at the workload (TT) | reported | 79.7 mW, the PLL at 4 mW | R18 |
-| scan shift through every chain | clean | 16 chains of 1,076 and 1,077 flops, no miss | R18 layout, `make check-scan` |
-| the block's own faults, planted by the release run | each caught | faults 5 of 5 items pass | R19 |
-| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | R18 |
-| control outputs known after reset (four-state) | clean | netlist and RTL pass; all 12 bench runs pass in four-state simulation (CI) | R18 layout, CI |
+| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 231.6 | 77.25 a lane, 231.74 Msamples/s | the same |
+| power at the workload (TT) | goal at most 50 mW (the project's own) | 48.29 mW: macros 36.11, registers 6.25, clock network 4.84, logic 1.09 | 79.74 mW: 57.16, 13.93, 7.60, 1.06 |
+| setup, func mode, SS, TT and FF, 5% OCV | at least 0 | +163.4 ps (SS), +329.6 ps (TT), +380.0 ps (FF) | +35.2, +295.1, +365.3 ps |
+| hold, func mode | at least 0 | +5.5 ps (FF), +16.3 ps (TT), +25.2 ps (SS) | +3.7, +17.8, +32.5 ps |
+| hold, shift mode | at least 0 | +7.0 ps (FF), +16.3 ps (TT), +25.2 ps (SS) | +7.7, +17.8, +32.5 ps |
+| recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass | the same |
+| port budgets (470 ps in, 620 ps out, register port 11.7 ns) | in the SDC, met | sdc 21 of 21 and clocks 13 of 13 items pass | the same |
+| slew, capacitance, port buffers | within limits | electrical 13 of 13 items pass; worst clock slew 47.8 ps at TT | pass |
+| core clock insertion from the PLL pin (`make check-clock`) | at most 350 ps | 319.5 ps SS, 252.0 TT, 217.2 FF | 322.8, 254.5, 219.0 ps |
+| core clock skew (`make check-clock`) | at most 80 ps | 40.0 ps SS, 34.7 TT, 32.8 FF | 46.3, 38.6, 35.3 ps |
+| SLVT share (`make check-slvt`) | at most 25% | 15.0% (12,373 of 82,464 standard cells) | 0.92% |
+| static IR drop on VDD, VSS, VDDPLL | at most 2% each | 0.59%, 1.29%, 0.73% | 0.98%, 1.50%, 0.73% |
+| PLL keep-out: no cell within 10 um, no signal wire over it (`make check-keepout`) | clean | clean | clean |
+| DRC and LVS | clean | DRC 0 violations on 115 of 575 windows (see Status); LVS 7 of 7 items pass | the same |
+| clock-domain crossings | clean | 8 of 8 items pass | the same |
+| outline | 55,150 to 55,155 um2, aspect 1.0 to 1.25 | 224.964 x 245.16 um, 55,152 um2, aspect 1.09 | the same |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 71,136 by sign-off's count, 82,464 standard cells routed | 83,609 and 93,517 |
+| clock gates | reported | 500: 5 unit gates, 456 of synthesis for 9,330 of 17,300 register bits and 13 of the SRAMs, 26 clones | 5 |
+| SRAMs clocked through their own gate (`make check-sram-gates`) | each | 13 of 13, and the self-test's rewired macro caught | none gated |
+| RTL check and equivalence | proved | rtl 7 of 7 (45 of 52,976 compare points held by random cycles) and equiv 6 of 6 items pass; the placed netlist against the RTL gives no answer (open, see Status) | rtl and equiv pass; placed netlist proved |
+| coverage of lines and branches | at least 90% | 96.1% lines, 95.6% branches | 96.0%, 95.5% |
+| mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%), control 20 of 20; survivor: a reset input of an SRAM gate | 28 of 30, 20 of 20 |
+| scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,079 and 1,080 flops, no miss | 1,076 and 1,077 |
+| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same |
+| control outputs known after reset (four-state) | clean | netlist and RTL pass | the same |
+| the block's own faults, planted by the release run | each caught | see Status (R25) | faults 5 of 5 (R19) |
 
 ## Status
 
-R19, the release run (`--release`, which applies the release bars and plants the block's own
-faults), ended **SIGNOFF PASS edec: 30 passed; not applicable: lock, frozen, antenna, levels**. It
-rebuilt the layout from a clean checkout of 7f6c4e5 on a newly installed machine, from synthesis to
-the views, with the same hand-off DEF, GDS and views as R18, byte for byte, and judged the same
-figures; `record` found each of the 20 figures of `runs/signoff.csv` within its tolerance. The five
-planted faults were each caught: a standard cell in the PLL keep-out (by `placement` and by
-`make check-keepout`), VDDPLL joined to VDD (by the floorplan check), the lock synchronizer bypassed
-(by `crossings`) and an extra cycle in the sample loop (by the project's workload throughput
-run against the goals). The lock was not applicable there because the locked limits did not lie beside
-that checkout; `signoff run --only lock` in the same checkout with them beside it passed (2 of 2
-items). `make signoff` then ran the project's own checks on the same layout and exited 0 with R18's
-figures. The rebuild took about five minutes and the sign-off run 50 minutes at `-j 8`.
+R24, the whole run with `--record` on the clock-gated layout, ended **SIGNOFF PASS edec: 29
+passed; not applicable: frozen, antenna, levels, faults, record** in 60 minutes at `-j 8`
+(`runs/r21_r24_clock_gating.rst`), and `make signoff` then passed the project's own checks on the
+same layout. R25, the release run of 1.1, is recorded in the release notes (`doc/release.rst`).
 
-R18, the whole sign-off run with `--record` on the hand-off layout, ended **SIGNOFF PASS** with 29
-checks passed and none failed (84 minutes at `-j 8`; `runs/r17_r19_release.rst`). It passed static
-IR (VDD 0.98%, VSS 1.50%, VDDPLL 0.73%), the RTL check (7 of 7 items), the gate-level simulations
-(24 of 24 items), timing in both modes at every corner, electrical limits, crossings, DRC (no
-violation on 115 of the die's 575 windows), LVS, routing, grid, macros, placement, power, bench,
-coverage, mutants, goals, equivalence and rebuilt, and `make signoff` then passed the project's own
-checks on the same layout. The runs before it: R16 failed only the gate-level simulations, where the
-bench's sample monitor judged a beat before the first reset from random register values; R17, with
-the monitor mended, passed every gate-level simulation and failed only on the stale row of
-`signoff/pending` that still listed them, which was then taken out.
+How 1.1 got there (R21 to R24): synthesis gated no clock until the constraints' bounds on `rst_n`
+and `lock` ended at the pins those inputs reach; a first tree that hung the gates above the leaf
+buffers read 441 ps of insertion and was replaced by one that gives each gate to the tree builder
+as a sink; a clock slew of 60.2 ps at TT behind ICGx3 gates on 24 registers was cured by sizing
+each gate by its load. The power budget that set the goal is in `runs/r20_power_split.rst`.
 
-What changed since R08, with the runs that judged it (`runs/r09_r16_closure.rst`,
-`runs/r17_r19_release.rst`):
+Open (`signoff/pending`):
 
-- Power grid: M8 straps every 2.5 um, M9 in bundles of five 2 um fingers under each bump column
-  with a 16 um pad drawn at each bump and fed over it, and the PLL's ground meshed over its region
-  and run into the core in four places. The PLL's Liberty carries no leakage, since sign-off adds
-  the data sheet's 4 mW. IR went from 4.00%, 24.64% and 4.09% (R08) to 0.98%, 1.50% and 0.73%.
-- RTL check: synthesis names array bits as the check names the RTL's; 2,968 differing registers
-  (R08) became 90 with element names (R14) and none with the check's own naming (R16).
-- The outline stays at the 4,166 sites of RTL freeze, since the cell area moved with the naming.
-- The flow's extraction takes the kit's via resistances, as sign-off's does; the remaining
-  difference (the flow reads 10% more capacitance) is recorded against the worst paths.
-- Hand-off views are committed in `views/edec/` and pass sign-off's `rebuilt` check.
-- The model is checked against 182 files of the JPEG XL reference encoder (no mismatch), nine of
-  them as bench cases; the top-level bench runs in four-state simulation in CI.
-- Mutant 28 (a reset mux's test select) is caught by a new test-mode reset case.
-- The bench judges nothing before `rst_n` first falls (the first-cycle `cs_req` check and the
-  sample monitor), so netlist runs from random register values pass (R17, R18).
-- The GDS is written without dates, so a rebuild of the same layout gives the same bytes.
+- The project's equivalence check of the placed netlist against the RTL (`make equivalence`, a CI
+  step) and its self-test end without an answer (exit 2) on the clock-gated netlists. The same RTL
+  synthesized without clock gating is proved in about two minutes, and three attempts failed:
+  a wall of 1,800 s, the key that the synthesis hints ask for (`clock_gates: as_enables`), and a
+  proof in two steps through the ungated netlist (`runs/r21_r24_clock_gating.rst`). CI prints the
+  step as a listed miss. Sign-off's equiv and rtl checks pass on the final netlist.
 
-Nothing is open: `signoff/pending` is empty. Known weaknesses, which stand with the
-sign-off: hold at FF has 3.7 ps (func) and 7.7 ps (shift) in hand, and the flow's extraction reads
-hold up to 3.6 ps better than sign-off's; setup has 35.2 ps at SS; the RTL check held 506 (R18) and 67
-(R19) of its 52,804 compare points by 20,000 random cycles, not by proof; two mutants survive (lane 0's
-clock-gate test enable and the merge unit's busy term in its clock enable, both power-only as far
-as tested, with no proof); DRC ran on 115 of 575 windows; the timing models carry no arcs for the
-stream ports; the netlist simulations run without delays; the model is checked against an encoder,
-not an independent decoder; the cell count is 1.7 times the plan's estimate; the duplicates tool
-lists repeated port-list shapes and three near-identical SRAM simulation models. The reference
-encoder wrote another stream for the effort-1 case `jxl_flag_prefix` on a second machine with the
-same version, so for that case the regeneration test compares the register writes, samples and
-flags, not the stream.
+Known weaknesses, which stand with the sign-off: hold at FF has 5.5 ps (func) and 7.0 ps (shift) in
+hand, and shift hold is 0.7 ps below 1.0's; the setup repair to 35 ps took the SLVT share to 15.0%
+and leakage at TT from 1.72 to 1.87 mW; one mutant survives (a reset input of a lane 0 SRAM gate,
+which changes only when a macro sees an edge in reset), with no proof; synthesis still warns of
+an unknown at the OR cell before each gate from power-up (FLOW-064), which the reset overrides, and
+of `test_mode` reaching clocks and resets by two ways (SV-265), which an RTL assertion holds to
+changes in reset; the SRAM gates open on registered supersets of their chip enables (the table
+and tree gates in 38% of the cycles against 19% and 26% of accesses); the RTL check held 45 of its
+52,976 compare points by random cycles, not by proof; DRC ran on 115 of 575 windows; the timing
+models carry no arcs for the stream ports; the netlist simulations run without delays; the model
+is checked against an encoder, not an independent decoder; the cell count is 1.4 times the plan's
+estimate; the duplicates tool lists repeated port-list shapes and three near-identical SRAM
+simulation models. The reference encoder wrote another stream for the effort-1 case
+`jxl_flag_prefix` on a second machine with the same version, so for that case the regeneration
+test compares the register writes, samples and flags, not the stream.
+
+Release 1.0 stays buildable from its commit: `git checkout 7f6c4e5`, then `make gds views` (or
+`make signoff`) into an empty `build/`; R19 rebuilt it so, byte for byte.
 
 ## RTL freeze
 
@@ -122,7 +101,10 @@ and north band), and the width 55,142 / 245.16 = 224.92 um rounds up to 4,166 si
 the frozen RTL gave 85,199 cells then; since arrays are named as sign-off's RTL check names them it
 gives 83,623 cells, and the outline stays (`outline_sites` in `flow/settings.tcl`). The last RTL
 changes and their reasons are listed under RTL freeze in `doc/plan.rst`. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1 made one, for the power split of R20:
+each SRAM wrapper got its own clock gate, the gate wrapper joins the unit's reset to the enable,
+and the out-of-range array reads of the 1.0 synthesis log were closed. Synthesis of the 1.1 RTL
+gives 71,150 cells with clock gating, and the outline stays.
 
 ## Hand-off
 
@@ -138,9 +120,9 @@ inside the block, so the timing models carry arcs for the register port alone, a
 `views/edec_pll/` were written by us from the clock team's data sheet.
 
 The hand-off notes, `doc/integration.rst` (pins, clocks, port budgets, supplies and bumps, IR drop,
-power, firmware sequence, scan) and `doc/clock_tree.rst` (the tree as built), describe the released
-layout with figures measured on it in R20 (`runs/r20_handoff.rst`). Commit a75b514 holds them, and
-release 1.0.1 in `doc/release.rst` names it; the layout is that of 1.0.
+power, firmware sequence, scan) and `doc/clock_tree.rst` (the tree as built), describe the layout of
+release 1.1 with figures of R24. The notes of the 1.0 layout, measured in R20, are in commit a75b514
+(release 1.0.1).
 
 ## Layout of the repository
 
@@ -153,7 +135,7 @@ release 1.0.1 in `doc/release.rst` names it; the layout is that of 1.0.
 | `tests/unit/` | unit benches of the RTL units (`make unit`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout scripts: floorplan, scan, power grid, placement, clock tree, routing, finishing, ECO, views |
-| `checks/` | the project's own checks (floorplan and scan, clock insertion and skew, SLVT, keep-out, IR and its budget by layer, scan chains, netlist simulations, parasitics comparison) |
+| `checks/` | the project's own checks (floorplan and scan, clock insertion and skew, SLVT, keep-out, IR and its budget by layer, scan chains, netlist simulations, parasitics comparison, clock arrivals by unit, SRAM clock gates, power split and budget) |
 | `views/edec/` | the committed hand-off views (LEF, Liberty at three corners, SDC, netlist), written by `make views` |
 | `views/edec_pll/` | the PLL's abstract, Liberty at three corners and black-box netlist (generated by `make_views.py`) |
 | `signoff/` | sign-off configuration, the specification's limits, and the open items (`pending`) |
@@ -175,6 +157,8 @@ simulation and equivalence tools named in `tools/README.rst`.
 | `make gds` | the stages after placement (tree, shift hold, routing, finishing, ECO rounds) and the GDS of the hand-off, into `build/backend/` |
 | `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | the hand-off views |
+| `make check-sram-gates`, `make check-sram-gates-selftest` | every SRAM clocked through its own wrapper's gate on the hand-off netlist, and the check's failure on a copy with one macro hung beside its gate |
+| `make power-split` | the power of a sign-off run by part, unit and SRAM, the workload's SRAM and register activity, and the budget of clock gating (`runs/r20_power_split.rst`) |
 | `make pictures`, `make ir-maps` | the layout pictures and the IR maps of a sign-off run in `doc/` |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, recording the figures in `runs/signoff.csv` |
 | `make signoff SIGNOFF_ARGS=--release` | as `make signoff`, with the release bars and the block's own faults planted |
