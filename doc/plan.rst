@@ -385,11 +385,11 @@ doc/ir_VSS.png,                2 um square, on a scale from 0 to the 99.9th perc
 doc/ir_VDDPLL.png
 =============================  ===========================================================
 
-The layout pictures come from R16's hand-off DEF (build/backend/eco.def, SHA-256 2f0d7072...,
-commit ffd5256). The global route of the picture session used 16.60% of the capacity with no
-overflow, against 16.23% in the routing stage's own log. The macros read high on the congestion map
-because their obstructions leave little capacity below M5. The IR maps come from R16's ir step
-(typical corner, on the same layout).
+The layout pictures come from the hand-off DEF of release 1.1 (build/backend/eco.def, SHA-256
+2c13a4c5..., R24, commit 4b4d730). The global route of the picture session used 15.66% of the
+capacity with no overflow, against 15.34% in the routing stage's own log. The macros read high on
+the congestion map because their obstructions leave little capacity below M5. The IR maps come from
+R24's ir step (typical corner, on the same layout).
 
 Budgets
 -------
