@@ -236,7 +236,7 @@ before its design work. Four faults were serious.
      - The dont-use list frees the RVT ICGx1, which clock gating names. Synthesis then still gated
        nothing, because the constraints' bounds on ``rst_n`` and ``lock`` ended at every data pin;
        they now end at the pins those inputs reach.
-     - R21: 474 gates, then 456 gates for 9,330 of 17,300 bits with the 1.1 RTL (OUT-012 and
+     - synthesis gave 460 gates in R21 and 456 for 9,330 of 17,300 bits with the 1.1 RTL (OUT-012 and
        SEQ-017 gone from the log)
 
 The lesser points of the same review and their answers:
