@@ -68,7 +68,7 @@ the registers beside it, so that a gate stands where a leaf buffer would and add
 
 A first version took the gates off the clock and hung each on the net that fed its nearest leaf
 buffer once the tree stood. Up to 79 gates then hung on one such net, and insertion read 441 ps
-at the slow corner on the placement estimate (``runs/r21_r24_clock_gating.rst``).
+at the slow corner on the placement estimate (``runs/r21_r25_clock_gating.rst``).
 
 An SRAM behind its gate must stay there: the tree stage leaves every macro whose clock net an ICG
 drives on that gate, and ``make check-sram-gates`` traces each macro's clock pin on the hand-off

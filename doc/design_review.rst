@@ -207,7 +207,7 @@ before its design work. Four faults were serious.
        gate whose registers spread over more than 40 um, sizes each by its registers, and gives it
        to the tree builder as a sink, so it stands where a leaf buffer would. Insertion is checked
        on the placement estimate right after the tree.
-     - R21 to R23 (``runs/r21_r24_clock_gating.rst``): hanging the gates on the nets above the
+     - R21 to R23 (``runs/r21_r25_clock_gating.rst``): hanging the gates on the nets above the
        leaves read 441 ps; as sinks 340 ps at placement and 319.5 ps routed in R23 (``make
        check-clock``)
    * - CG-2

@@ -1,5 +1,140 @@
-Release notes, version 1.0
-==========================
+Release notes
+=============
+
+Version 1.1
+-----------
+
+Version 1.1 cuts the block's power at the sustained workload from 79.74 to 48.29 mW at the typical
+corner, with the same function, on the outline, floorplan, bump map and grid of 1.0. Synthesis
+puts clock gates in front of groups of registers that share an enable (456 gates for 9,330 of the
+17,300 register bits), and each SRAM wrapper has a gate of its own that opens only in cycles that
+may access the memory. The RTL change and its reason are listed under RTL freeze in the
+specification. The release is the layout of commit 0d8cfdc: the whole run R24
+(``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of 4b4d730, whose layout inputs
+are the same) signed it off with SIGNOFF PASS, and R25 is the release run
+(``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean checkout of 0d8cfdc with an empty
+``build/``). R25 rebuilt everything from synthesis to the views in an empty
+``build/`` (the hand-off DEF, SHA-256 2c13a4c5..., and the GDS equal to R24's byte for byte, and
+the views equal to the committed ones), then ran ``signoff run -j 8 --release signoff/edec.toml``
+and ended SIGNOFF PASS with 31 checks passed, among them lock, the five planted faults and
+``record`` (20 of 20 figures within tolerance of R24's), and frozen, antenna and levels not
+applicable. ``make signoff`` then passed the project's own checks on the same layout and exited 0.
+The whole of it took 67 minutes at ``-j 8``.
+
+The budget came from the power split of the 1.0 layout (R20, ``runs/r20_power_split.rst``), and the
+project's goal on ``power_mw`` is at most 50 mW. The SRAMs' saving is what their models charge on
+each clock edge whatever the chip enable, so it is an upper bound for a real memory.
+
+=============================  ===========================  ===========================
+figure                         1.1 (R24)                    1.0 (R18)
+=============================  ===========================  ===========================
+power at the workload, TT      48.29 mW                     79.74 mW
+macros                         36.11 mW                     57.16 mW
+registers                      6.25 mW                      13.93 mW
+clock network                  4.84 mW                      7.60 mW
+logic                          1.09 mW                      1.06 mW
+cells by sign-off's count      71,136                       83,609
+standard cells placed          82,464                       93,517
+clock gates                    500 (5 unit, 495 leaf)       5
+tree builder's buffers         481                          810
+insertion, SS / TT / FF        319.5 / 252.0 / 217.2 ps     322.8 / 254.5 / 219.0 ps
+skew, SS / TT / FF             40.0 / 34.7 / 32.8 ps        46.3 / 38.6 / 35.3 ps
+setup, func, SS                +163.4 ps                    +35.2 ps
+hold, func, FF                 +5.5 ps                      +3.7 ps
+hold, shift, FF                +7.0 ps                      +7.7 ps
+static IR, VDD/VSS/VDDPLL      0.59 / 1.29 / 0.73%          0.98 / 1.50 / 0.73%
+SLVT share                     15.0%                        0.92%
+throughput                     231.74 Msamples/s            231.74 Msamples/s
+=============================  ===========================  ===========================
+
+Open in 1.1 (``signoff/pending``): the project's equivalence check of the placed netlist against the
+RTL, a CI step, and its self-test give no answer on the clock-gated netlists, where the same RTL
+without gates is proved (``runs/r21_r25_clock_gating.rst``); sign-off's equiv and rtl checks pass.
+New weaknesses beside those of 1.0 below: shift hold at FF is 0.7 ps below 1.0's; the setup repair
+to 35 ps took the SLVT share to 15.0% and leakage at TT from 1.72 to 1.87 mW; one mutant survives,
+a reset input of a lane 0 SRAM gate, which changes only when a macro sees an edge in reset; the
+SRAM gates open on registered supersets of their chip enables, so the table and tree gates open in
+38% of the cycles against 19% and 26% of accesses; synthesis still warns of an unknown before each
+gate's OR cell from power-up (FLOW-064), which the reset overrides.
+
+The files of the release, built by R25 from 0d8cfdc:
+
+.. list-table:: Files of release 1.1
+   :header-rows: 1
+   :widths: 24 6 9 13 48
+
+   * - file
+     - run
+     - commit
+     - bytes
+     - SHA-256
+   * - ``eco.gds``
+     - R25
+     - 0d8cfdc
+     - 162,013,774
+     - 1d3ab0f6e29cb5ab15a18f495c199104de7bfcc34ba4dc0d842a566104db26b7
+   * - ``edec.lef``
+     - R25
+     - 0d8cfdc
+     - 148,630
+     - ee9adedcb29405680fe2c9a194dcababa1f4da7ba12963c868ccab1819bdd0c6
+   * - ``edec_slow.lib``
+     - R25
+     - 0d8cfdc
+     - 340,282
+     - 935a4d4655800f67ba14711948d5cd52f69ef0f0077eff3bd4baff76a5e68f84
+   * - ``edec_typical.lib``
+     - R25
+     - 0d8cfdc
+     - 338,817
+     - 9dd4f980dd800333c78f6ad281802175eccf6e5de65cffc301184715c0222efc
+   * - ``edec_fast.lib``
+     - R25
+     - 0d8cfdc
+     - 331,018
+     - 576a997b5fe99ab1e745302f8547e1113934155b3ec24b7acb623f1fd0e4a1bd
+   * - ``edec.v``
+     - R25
+     - 0d8cfdc
+     - 10,959,130
+     - 2091d7c5175c96091b770b0fe410ddad88bafca74f47d4f307db2ea37270eee8
+   * - ``edec.spef``
+     - R25
+     - 0d8cfdc
+     - 94,330,971
+     - febf82dac267180e352ada29ce301c136b31a48476d1f9d8e8a1448f95ec6c3d
+   * - ``edec.sdc``
+     - R25
+     - 0d8cfdc
+     - 4,624
+     - dd3e6d3bb70a95b418f18a90a86010a96d759ac95ba2bc2fca54e0713cb9c1ef
+   * - ``constraints/edec_func.sdc``
+     - R25
+     - 0d8cfdc
+     - 4,688
+     - 05af0f7cfce8821f6120721a3dff95564057e395d2d4e7237f121faf8af71e30
+   * - ``constraints/edec_shift.sdc``
+     - R25
+     - 0d8cfdc
+     - 3,406
+     - 8103110ae94dbabc5acfcb2e32de02f58ed795559ead503e6fa79039a698d5ec
+
+The PLL's views (``views/edec_pll/``) are those of 1.0, unchanged.
+
+Release 1.0 stays buildable from its commit 7f6c4e5 (``git checkout 7f6c4e5``, then ``make gds
+views`` or ``make signoff`` into an empty ``build/``).
+
+Version 1.0.1
+-------------
+
+Version 1.0.1 changes documents only. The integration notes and the clock tree document, which an
+integrator times the block from, now give the figures of the released layout, measured again in
+R20 on a rebuild of it (``runs/r20_handoff.rst``), where they still gave those of an earlier
+layout. The corrected notes are in commit a75b514. The layout, the views and ``runs/signoff.csv``
+are those of 1.0, unchanged.
+
+Version 1.0
+-----------
 
 Version 1.0 of Bushchat-EDEC is the three-lane block at 850 MHz: the JPEG XL modular-mode
 entropy decoder with its own PLL, flat in ASAP7, on a 224.964 x 245.16 um outline with 13 SRAMs
@@ -12,17 +147,8 @@ installed machine, which rebuilt the layout from synthesis on and then ran
 own faults). R19 ended SIGNOFF PASS with 30 checks passed, the five faults among them, and lock,
 frozen, antenna and levels not applicable.
 
-Version 1.0.1
--------------
-
-Version 1.0.1 changes documents only. The integration notes and the clock tree document, which an
-integrator times the block from, now give the figures of the released layout, measured again in
-R20 on a rebuild of it (``runs/r20_handoff.rst``), where they still gave those of an earlier
-layout. The corrected notes are in commit a75b514. The layout, the views and ``runs/signoff.csv``
-are those of 1.0, unchanged.
-
 Contents
---------
+~~~~~~~~
 
 The layout files come from ``make gds`` and ``make views`` (``build/backend/``), the others from
 the repository.
@@ -148,7 +274,7 @@ Liberty files carry no leakage, since sign-off adds the data sheet's 4 mW as the
      - 803a1c41e6ea21660f36508730f9522247e5615bd18e8966e3e02dd80627aeba
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 R18 ended SIGNOFF PASS with 29 checks passed and none failed: lock, rebuilt, size, design,
 structure, crossings, equiv, rtl, lvs, drc (no violation on 115 of the die's 575 windows),
@@ -179,13 +305,13 @@ outline                                      224.964 x 245.16 um, 55,152 um2
 ===========================================  ============================================
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 Nothing: ``signoff/pending`` is empty and no check failed in R18 or R19. What the checks left out
 or estimated is listed under the weaknesses below.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 These stand even when the release run passes:
 

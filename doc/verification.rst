@@ -758,7 +758,7 @@ The 1.0 synthesis log gave these warnings. The answers are in the RTL and constr
        and ``lock`` the lock-lost flag's set and its synchronizer on ``ref_clk``, so the bounds end
        at ``all_registers -async_pins`` and the data pins of ``ref_clk``. The old bounds also put
        every register's enable under an exception, and synthesis then gated no clock
-       (``runs/r21_r24_clock_gating.rst``). None remains in the 1.1 log.
+       (``runs/r21_r25_clock_gating.rst``). None remains in the 1.1 log.
 
 Checks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -793,7 +793,7 @@ The survivors of 1.0 (lane 0's gate test enable and the merge unit's busy term) 
 or were caught in R24.
 
 The project's equivalence check of the placed netlist against the RTL ends without an answer on
-the gated netlist, and is an open item (``signoff/pending``, ``runs/r21_r24_clock_gating.rst``).
+the gated netlist, and is an open item (``signoff/pending``, ``runs/r21_r25_clock_gating.rst``).
 
 What is not covered
 -------------------

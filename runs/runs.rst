@@ -28,10 +28,11 @@ R21  9d7c251, register gating                sign-off part  +122.0     0    +5.2
 R22  94ca8e8, SRAM gates                     sign-off part  +32.1      0    +7.1      0         --       --
 R23  f6c77ff, gates sized, setup to 35       sign-off part  +163.4     0    +5.5      0         --       29,048
 R24  4b4d730, clean checkout                 sign-off       +163.4     0    +5.5      0         0        --
+R25  0d8cfdc, release 1.1                    sign-off       +163.4     0    +5.5      0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
-R21 to R24 are recorded in ``runs/r21_r24_clock_gating.rst``: the layouts of release 1.1 with clock
-gating, and R24 its whole run with ``--record``. R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
+R21 to R25 are recorded in ``runs/r21_r25_clock_gating.rst``: the layouts of release 1.1 with clock
+gating, R24 its whole run with ``--record`` and R25 its release run. R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
 on the released layout, for the hand-off notes. R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
 ``--record`` (R18 ended SIGNOFF PASS and ``runs/signoff.csv`` is its record), R19 the release run.
 R09 to R16 are recorded in ``runs/r09_r16_closure.rst``: R11 to R14 are layouts judged by an IR

@@ -1,10 +1,10 @@
-R21 to R24: clock gating of the registers and SRAMs
+R21 to R25: clock gating of the registers and SRAMs
 ===================================================
 
 Release 1.1 gates the clocks of the registers in synthesis and of each SRAM in its wrapper, on the
 outline, floorplan, bump map and grid of 1.0. The budget came from the power split of R20
 (``runs/r20_power_split.rst``). R21 to R23 are layouts judged by partial sign-off runs, each built
-from placement to the ECO rounds; R24 is the whole run with ``--record``.
+from placement to the ECO rounds; R24 is the whole run with ``--record`` and R25 the release run.
 
 =====  =========================================  ==============================================  =================================
 run    build                                      sign-off checks                                 result
@@ -176,4 +176,31 @@ skew at every corner, SLVT share, PLL keep-out, static IR from the run's files, 
 and scan items on the placed and the routed designs, every SRAM clocked through its own gate (13 of
 13) with the self-test's rewired macro caught, the scan shift through 16 chains of 1,079 and 1,080
 flops, and the four-state reset run on the netlist and the RTL.
+
+R25, the release run
+--------------------
+
+R25 ran ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean checkout of 0d8cfdc, with the
+locked limits beside it and an empty ``build/``. ``make`` rebuilt everything from synthesis to the
+views, and the hand-off DEF (SHA-256 2c13a4c5...), the GDS (1d3ab0f6...) and the views came out
+equal to R24's and to the committed views, byte for byte. The whole took 67 minutes. Lines from its
+log:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rtl          7 of 7 items passed, 1674 s
+           note: not a full proof: 45 of 52976 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 3315 s
+           note: survivor 21 (all): rtl/edec_clock_gate.sv:14: g_lane[0].u_lane.u_symdec.u_window.u_memory.u_clock_gate.reset stuck at 0 at pin B of g_lane[0].u_lane.u_rows.u_clock_gate.u_reset_or
+   PASS  gatesim      24 of 24 items passed, 3363 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 288 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS edec: 31 passed; not applicable: frozen, antenna, levels
+
+``make signoff`` then ran the project's own checks on the same layout and exited 0 (clock
+insertion and skew, SLVT share, keep-out, IR, floorplan and scan on the placed and routed designs,
+SRAM clock gates with their self-test, scan shift and the reset runs with their self-tests). The
+items of ``signoff/pending`` are the project's own and did not stop the release run.
 

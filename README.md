@@ -18,7 +18,7 @@ the outline, floorplan, bump map and grid of 1.0, and cuts the power at the work
 48.29 mW. Figures come from run R24 unless another run is named, recorded in `runs/`. R24 is the
 whole sign-off run `signoff run -j 8 --record signoff/edec.toml`, started by `make signoff` in a
 clean checkout of commit 4b4d730; it ended SIGNOFF PASS, and `runs/signoff.csv` is its record. R25
-is the release run of 1.1 (see Status). The 1.0 column gives R18's figures (commit 7f6c4e5).
+is the release run of 1.1, which rebuilt the same layout and passed (see Status). The 1.0 column gives R18's figures (commit 7f6c4e5).
 Figures that rest on the SRAMs' typical-only views and the PLL's data-sheet views are estimates,
 and the SRAMs' power saving is that of their models, an upper bound for a real memory.
 
@@ -49,14 +49,20 @@ and the SRAMs' power saving is that of their models, an upper bound for a real m
 | scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,079 and 1,080 flops, no miss | 1,076 and 1,077 |
 | gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same |
 | control outputs known after reset (four-state) | clean | netlist and RTL pass | the same |
-| the block's own faults, planted by the release run | each caught | see Status (R25) | faults 5 of 5 (R19) |
+| the block's own faults, planted by the release run | each caught | faults 5 of 5 items pass (R25) | faults 5 of 5 (R19) |
 
 ## Status
 
 R24, the whole run with `--record` on the clock-gated layout, ended **SIGNOFF PASS edec: 29
 passed; not applicable: frozen, antenna, levels, faults, record** in 60 minutes at `-j 8`
-(`runs/r21_r24_clock_gating.rst`), and `make signoff` then passed the project's own checks on the
-same layout. R25, the release run of 1.1, is recorded in the release notes (`doc/release.rst`).
+(`runs/r21_r25_clock_gating.rst`), and `make signoff` then passed the project's own checks on the
+same layout. R25, the release run of 1.1 (`make signoff SIGNOFF_ARGS="--release -j 8"` in a clean
+checkout of 0d8cfdc with an empty `build/`, 67 minutes), rebuilt the same layout byte for byte and
+ended **SIGNOFF PASS edec: 31 passed; not applicable: frozen, antenna, levels**, with lock, the five
+planted faults and `record` (20 of 20 figures within tolerance) among the passed checks, and
+`make signoff` then passed the project's own checks. CI (`.ci/run`) passed on a clean clone of
+91de840 on this machine with an empty HOME: 15 passed, 0 failed, and the equivalence step printed
+as a listed miss (1,018 s); later commits change documents and records only.
 
 How 1.1 got there (R21 to R24): synthesis gated no clock until the constraints' bounds on `rst_n`
 and `lock` ended at the pins those inputs reach; a first tree that hung the gates above the leaf
@@ -70,7 +76,7 @@ Open (`signoff/pending`):
   step) and its self-test end without an answer (exit 2) on the clock-gated netlists. The same RTL
   synthesized without clock gating is proved in about two minutes, and three attempts failed:
   a wall of 1,800 s, the key that the synthesis hints ask for (`clock_gates: as_enables`), and a
-  proof in two steps through the ungated netlist (`runs/r21_r24_clock_gating.rst`). CI prints the
+  proof in two steps through the ungated netlist (`runs/r21_r25_clock_gating.rst`). CI prints the
   step as a listed miss. Sign-off's equiv and rtl checks pass on the final netlist.
 
 Known weaknesses, which stand with the sign-off: hold at FF has 5.5 ps (func) and 7.0 ps (shift) in
