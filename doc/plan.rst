@@ -139,15 +139,15 @@ Memories
 All memories are single-port ASAP7 fake RAMs, each behind one wrapper module. Their pins are on
 one side, on M4.
 
-=================================  ==================  ==============  ========  ======
-use                                macro               size (um)       per lane  total
-=================================  ==================  ==============  ========  ======
-tree nodes (256 x 34)              fakeram7_256x34     8.93 x 42.0     1         3
-alias or prefix tables (2048 x 39) fakeram7_2048x39    20.33 x 166.6   1         3
-two rows above (256 x 34)          fakeram7_256x34     8.93 x 42.0     1         3
-LZ77 window (256 x 64)             fakeram_256x64      16.72 x 42.0    1         3
-palette (256 x 64), shared         fakeram_256x64      16.72 x 42.0    --        1
-=================================  ==================  ==============  ========  ======
+===================================  ==================  ==============  ========  ======
+use                                  macro               size (um)       per lane  total
+===================================  ==================  ==============  ========  ======
+tree nodes (256 x 34)                fakeram7_256x34     8.93 x 42.0     1         3
+alias or prefix tables (2048 x 39)   fakeram7_2048x39    20.33 x 166.6   1         3
+two rows above (256 x 34)            fakeram7_256x34     8.93 x 42.0     1         3
+LZ77 window (256 x 64)               fakeram_256x64      16.72 x 42.0    1         3
+palette (256 x 64), shared           fakeram_256x64      16.72 x 42.0    --        1
+===================================  ==================  ==============  ========  ======
 
 With three lanes the 13 memories take 3 x 3,387.0 + 6 x 375.1 + 4 x 702.2 = 15,220 um2
 (20,060 um2 for the 17 of four lanes). Their Liberty views are

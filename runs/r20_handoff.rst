@@ -43,22 +43,22 @@ Every figure that R18 recorded came out the same: setup +35.2 ps at SS, hold +3.
 What changed in the notes
 -------------------------
 
-==========================================  ==========================  ==========================
-figure                                      R08 (old notes)             R20
-==========================================  ==========================  ==========================
-mean ``clk_core`` arrival at port            265.4 / 208.6 / 178.6 ps    273.5 / 215.1 / 184.5 ps
+==========================================  =============================  ==========================
+figure                                      R08 (old notes)                R20
+==========================================  =============================  ==========================
+mean ``clk_core`` arrival at port           265.4 / 208.6 / 178.6 ps       273.5 / 215.1 / 184.5 ps
 registers, SS / TT / FF
-farthest of the 569 port registers          12.8 / 10.7 / 9.8 ps        15.4 / 11.2 / 9.6 ps
-output setup slack, SS                      +188.7 ps                   +199.3 ps
-output hold slack, FF                       +57.7 ps                    +56.6 ps
-worst functional hold, FF                   +3.2 ps                     +3.7 ps
-static IR, VDD / VSS / VDDPLL               4.00 / 24.64 / 4.09%        0.98 / 1.50 / 0.73%
-power, total                                83.7 mW (PLL counted twice) 79.74 mW
-shift hold slack, FF                        +0.6 ps                     +7.7 ps
-``scan_clk`` mean arrival, SS               296.5 ps                    304.1 ps
-clock insertion and skew, SS                303.4 ps, 36.4 ps           322.8 ps, 46.3 ps
-SLVT cells                                  3,134 of 94,913             863 of 93,517
-==========================================  ==========================  ==========================
+farthest of the 569 port registers          12.8 / 10.7 / 9.8 ps           15.4 / 11.2 / 9.6 ps
+output setup slack, SS                      +188.7 ps                      +199.3 ps
+output hold slack, FF                       +57.7 ps                       +56.6 ps
+worst functional hold, FF                   +3.2 ps                        +3.7 ps
+static IR, VDD / VSS / VDDPLL               4.00 / 24.64 / 4.09%           0.98 / 1.50 / 0.73%
+power, total                                83.7 mW (PLL counted twice)    79.74 mW
+shift hold slack, FF                        +0.6 ps                        +7.7 ps
+``scan_clk`` mean arrival, SS               296.5 ps                       304.1 ps
+clock insertion and skew, SS                303.4 ps, 36.4 ps              322.8 ps, 46.3 ps
+SLVT cells                                  3,134 of 94,913                863 of 93,517
+==========================================  =============================  ==========================
 
 The scan chains (16 chains of 1,076 and 1,077 flops, chain 0 with 348 flops on ``ref_clk``, the
 lockup latch and 729 core flops) are the same as R08's. The balancing of the tree took 21 changes in
