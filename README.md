@@ -61,8 +61,8 @@ checkout of 0d8cfdc with an empty `build/`, 67 minutes), rebuilt the same layout
 ended **SIGNOFF PASS edec: 31 passed; not applicable: frozen, antenna, levels**, with lock, the five
 planted faults and `record` (20 of 20 figures within tolerance) among the passed checks, and
 `make signoff` then passed the project's own checks. CI (`.ci/run`) passed on a clean clone of
-6dfc240 on this machine with an empty HOME: 15 passed, 0 failed, and the equivalence step printed
-as a listed miss (980 s); later commits change documents only.
+76abec1 on this machine with an empty HOME: 15 passed, 0 failed, and the equivalence step printed
+as a listed miss (999 s); later commits change documents only.
 
 How 1.1 got there (R21 to R24): synthesis gated no clock until the constraints' bounds on `rst_n`
 and `lock` ended at the pins those inputs reach; a first tree that hung the gates above the leaf
