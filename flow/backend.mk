@@ -159,3 +159,41 @@ check-selftest:
 	python3 checks/clock_groups.py --self-test
 
 include flow/pictures.mk
+
+# Setup slack of sign-off's 200 worst endpoints (func, SS) in the flow's own view at each stage: placement
+# estimates after the tree, global-route estimates, and the flow's extraction after detailed routing and after
+# the ECO rounds. The hand-off's netlist is also timed on placement and global-route estimates, which parts
+# the estimates' own error from what repair changed. The path cells that repair put in or changed since
+# placement are counted on the hand-off. Hold (func, FF) is compared on the extracted views only, where the
+# ECO round repairs it.
+CORRELATION := $(BACKEND)/correlation
+CORRELATION_TITLE ?= Setup and hold correlation
+CORRELATION_VIEWS_setup := tree:$(BACKEND)/cts_tree.odb:placement tree_repaired:$(CTS_DB):placement \
+  global_route:$(BACKEND)/groute_plain.odb:global global_route_repaired:$(BACKEND)/groute.odb:global \
+  detailed_route:$(FINAL_DB):extracted:$(BACKEND)/final hand_off:$(HANDOFF_DB):extracted:$(HANDOFF) \
+  hand_off_placement:$(HANDOFF_DB):placement hand_off_global:$(HANDOFF_DB):global
+CORRELATION_VIEWS_hold := detailed_route:$(FINAL_DB):extracted:$(BACKEND)/final hand_off:$(HANDOFF_DB):extracted:$(HANDOFF)
+CORRELATION_CORNER_setup := SS
+CORRELATION_CORNER_hold := FF
+label_of = $(word 1,$(subst :, ,$(1)))
+.PHONY: correlation correlation-setup correlation-hold
+correlation: correlation-setup correlation-hold
+correlation-setup correlation-hold: correlation-%:
+	mkdir -p $(CORRELATION)/$*
+	python3 flow/correlation.py pins --check $* --timing $(SIGNOFF_OUT)/timing/func/$(CORRELATION_CORNER_$*)/sta.tsv \
+	  > $(CORRELATION)/$*/pins.txt
+	CORR_DB=$(PLACE_DB) CORR_WIRES=masters CORR_OUT=$(CORRELATION)/$*/placed_masters.txt \
+	  $(call run_layout,flow/correlation.tcl,$(CORRELATION)/$*/masters.log)
+	@for view in $(CORRELATION_VIEWS_$*); do \
+	  label=$$(echo $$view | cut -d: -f1); db=$$(echo $$view | cut -d: -f2); wires=$$(echo $$view | cut -d: -f3); \
+	  spef=$$(echo $$view | cut -d: -f4); \
+	  CORR_CHECK=$* CORR_DB=$$db CORR_WIRES=$$wires CORR_SPEF_SLOW=$${spef}_slow.spef CORR_SPEF_FAST=$${spef}_fast.spef \
+	    CORR_PINS=$(CORRELATION)/$*/pins.txt CORR_PLACED=$(CORRELATION)/$*/placed_masters.txt \
+	    CORR_OUT=$(CORRELATION)/$*/$$label.tsv \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/correlation.tcl > $(CORRELATION)/$*/$$label.log 2>&1 \
+	    || { tail -20 $(CORRELATION)/$*/$$label.log; exit 1; }; \
+	  grep "correlation:" $(CORRELATION)/$*/$$label.log; \
+	done
+	python3 flow/correlation.py table --check $* --timing $(SIGNOFF_OUT)/timing/func/$(CORRELATION_CORNER_$*)/sta.tsv \
+	  --changed-by hand_off --title "$(CORRELATION_TITLE), $*" --out $(CORRELATION)/$*.rst \
+	  $(foreach view,$(CORRELATION_VIEWS_$*),--view $(call label_of,$(view))=$(CORRELATION)/$*/$(call label_of,$(view)).tsv)

@@ -533,6 +533,7 @@ read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage "after the tree"
+write_db $backend/cts_tree.odb
 
 # timing repair at both corners
 # Sign-off's extraction gave one long net 16% more slew than the flow's estimate, so repair keeps a fifth

@@ -25,6 +25,7 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
+write_db $backend/groute_plain.odb
 
 # repair on the global routes
 global_route -start_incremental
