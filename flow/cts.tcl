@@ -536,12 +536,16 @@ report_stage "after the tree"
 write_db $backend/cts_tree.odb
 
 # timing repair at both corners
+# SLVT stays with the clock network. Data cells that repair changes to SLVT cost leakage, and repair reaches
+# its aim on these paths with RVT and LVT.
+set_dont_use {*_SL}
 # Sign-off's extraction gave one long net 16% more slew than the flow's estimate, so repair keeps a fifth
 # of each slew limit in hand.
 repair_design -slew_margin 20 -cap_margin 10
-# Setup is repaired to 35 ps in the flow's own view, so that sign-off, which read the worst path 5 ps
-# better than the flow, keeps at least the 35.2 ps of release 1.0.
-repair_timing -setup -setup_margin 35
+# On placement estimates the flow read sign-off's 200 worst paths 17.6 ps worse on average, and never more
+# than 1.8 ps better (setup correlation, R27). Repair aims 1 to 1.5% of the period past its margin on a
+# placement, so a margin of 20 ps aims at 32 to 38 ps, which keeps sign-off's 30 ps goal.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -54,10 +54,15 @@ if {$mode eq "func"} {
     # The timer gives a net held by case analysis no slew, so repair left test_mode's 19 loads on one
     # buffer, which sign-off reads at 357 ps. The test inputs are freed while repair buffers for slew.
     unset_case_analysis [get_ports {test_mode scan_en}]
+    set_dont_use {*_SL}
     repair_design -case_ports -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports {test_mode scan_en}]
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
-    repair_timing -hold -hold_margin 0 -hold_missed_only
+    # The flow's extraction carries about 10% more capacitance than sign-off's, so it read sign-off's worst
+    # setup paths 1.4 to 22 ps worse, and the worst hold paths up to 5.9 ps better (setup and hold
+    # correlation, R27). Setup is kept at 30 ps and hold at 12 ps here, which hold sign-off's goals of 30
+    # and 5 ps.
+    repair_timing -setup -setup_margin 30 -skip_pin_swap
+    repair_timing -hold -hold_margin 12 -hold_missed_only
 } else {
     # Shift paths are timed only here, and sign-off's extraction read them up to 14 ps worse than the
     # flow's estimate after the tree.

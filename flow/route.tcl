@@ -28,11 +28,14 @@ report_stage "global route"
 write_db $backend/groute_plain.odb
 
 # repair on the global routes
+# SLVT stays with the clock network, as after the tree.
+set_dont_use {*_SL}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-# Setup is repaired to 35 ps in the flow's own view, so that sign-off, which read the worst path 5 ps
-# better than the flow, keeps at least the 35.2 ps of release 1.0.
-repair_timing -setup -setup_margin 35
+# On global-route estimates the flow read sign-off's 200 worst paths 14.7 ps worse on average, and never
+# more than 0.4 ps better (setup correlation, R27). A margin of 25 ps, with repair's own aim of up to 1% of
+# the period past it, leaves what stays under 30 ps to the ECO round on extracted parasitics.
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 5
 detailed_placement
 file delete -force $congestion

@@ -45,6 +45,18 @@ sdc = ["constraints/edec_shift.sdc"]
 figure = "power_mw"
 max = 50.0
 
+# Setup and hold margins at sign-off, worst over both modes and every corner. The 30 ps of setup leave room
+# for a metal-only fix on the spare cells. The flow keeps them by its repair margins, which come from the
+# setup correlation of R27. Hold keeps 5 ps at the fast corner, which the functional ECO round aims at with a
+# margin of its own, because the flow's extraction reads hold up to 5.9 ps better than sign-off's.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Bumps: each digital rail on a 50 um grid (VDD columns from x = 45 um, VSS from x = 70 um, rows from y = 25 um)
 # and the PLL's supply on two of its own over its keep-out. Each digital bump lands on a 16 um pad drawn on M9
 # (five 2 um fingers joined by bars, flow/grid.tcl) and is fed at the pad's fingers on its row and on both bars;
