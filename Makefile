@@ -45,7 +45,7 @@ SOURCES_synth := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 SOURCES_floorplan := flow/floorplan.tcl flow/settings.tcl flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
 SOURCES_scan_swap := flow/scan_swap.tcl flow/settings.tcl flow/read_design.tcl
 SOURCES_grid := flow/grid.tcl flow/settings.tcl flow/read_design.tcl
-SOURCES_place := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/read_design.tcl $(FUNC_SDC)
+SOURCES_place := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/read_design.tcl $(FUNC_SDC)
 SOURCES_picture := flow/picture.tcl
 
 synth: $(SYNTH_NETLIST)

@@ -14,8 +14,9 @@ if {[llength $reset_muxes] == 0} { error "place: no test reset mux found" }
 set_dont_touch $reset_muxes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement, for the scan order
+# first placement, for the spare groups and the scan order
 global_placement -density 0.62 -skip_io
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 # The chains' first SI pins hang on scan_in alone, and no flop loads SI while scan_en is held at 0.
 stop_on_unconstrained {*/SI}

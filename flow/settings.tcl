@@ -75,3 +75,16 @@ set scan_flop_to {SDFHx1 SDFHx2 SDFHx3}
 set lockup_latch DLLx1_ASAP7_75t_R
 set register_clock_pattern {reg}
 set synchronizer_pattern {sync}
+
+# spare cells
+# Groups on a square lattice cover all logic within the bound; where most registers nearby belong to the
+# logic that fixes touch (lane control and decoders, setup, merge, register port), the lattice's centres get
+# a group as well. The first cells of the list fill the lower row of a group, the rest the upper row.
+set spare_pitch 29.0
+set spare_bound 25.0
+set spare_dense_share 0.5
+set spare_unit_minimum 2
+set spare_cells {flop SDFHx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R}
+set spare_lower_row 5
+set spare_unit_pattern {^(g_lane\[[0-9]+\]|u_setup|u_merge|u_regs|u_ingest)\.}
+set spare_dense_pattern {^(g_lane\[[0-9]+\]\.u_lane\.(u_control|u_header|u_symdec)|u_setup|u_merge|u_regs)\.}
