@@ -29,7 +29,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -87,12 +87,12 @@ views: $(HANDOFF_DB)
 # SIGNOFF_ARGS passes options to the sign-off run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
-# skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files and the floorplan. Every
-# check runs even when one before it fails, and the target fails if any did.
+# skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files, the floorplan and the
+# spare groups. Every check runs even when one before it fails, and the target fails if any did.
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -145,6 +145,17 @@ check-sram-gates: $(HANDOFF).v
 # the same check on a copy with one macro hung beside its gate must fail
 check-sram-gates-selftest: $(HANDOFF).v
 	python3 checks/sram_clock_gates.py --netlist $(HANDOFF).v --self-test
+
+# spare groups on the hand-off layout: complete, wired to their own tie cells, in every region and within
+# reach of all logic; the table of groups for the hand-off notes is written when the check passes
+check-spares: $(HANDOFF_DEF)
+	mkdir -p $(CHECKS)
+	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	  --report $(CHECKS)/spare_cells.txt --table doc/spare_groups.rst
+
+# the same check on a copy without the register port's spares must fail
+check-spares-selftest: $(HANDOFF_DEF)
+	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl --self-test --region u_regs
 
 check-ir:
 	mkdir -p $(CHECKS)
