@@ -426,3 +426,30 @@ found no miss. Capture is timed in no mode of its own (the constraints cover the
 and shift), and no simulation with delays has run. Its setup is far inside the functional
 mode's, but hold between the register file's tree and the core's, which the functional mode
 leaves untimed because the two clocks are asynchronous there, is not checked in capture.
+
+Spare cells
+-----------
+
+Release 1.2 carries 86 groups of spare cells for fixes in metal alone, 860 cells and 100.3 um2
+in all (0.79% of the standard-cell area), with no logic cell more than 20.4 um from a group. The
+specification gives the design under Spare cells. Each group stands fixed in two abutting rows,
+the flop with both tie cells and both inverters in the lower row and the NAND2, NOR2, AOI22,
+OAI22 and AO22 in the upper one.
+
+A fix starts from the groups of the unit that it changes and takes the nearest. Every input of
+a group sits on the group's tie-low net, so a fix first cuts the inputs that it uses from that
+net, and the tie-high cell gives a constant 1. The AO22 makes a mux with a spare inverter on its
+select. The flop's D is tied low and its clock is the core clock root, so a fix that uses it
+rewires D and leaves the clock and the scan pins as they are. The spare flops are ordinary
+members of the scan chains, which is why the 16 chains now hold 1,085 and 1,086 flops (17,363
+in all), and a fix must not cut SI or QN.
+
+``make check-spares`` checks on the hand-off DEF that every group is complete, fixed and wired to
+its own tie cell with nothing else on that net, that the flop's pins are connected and its clock
+is not tied, that each lane and shared unit has a group, and that every logic cell lies within
+the 25 um bound. When it passes it writes the table below. ``make check-spares-selftest`` takes
+the register port's groups out of a copy of the DEF and must see the check fail. The figures and
+the table come from the hand-off layout built from commit d521b53.
+
+.. include:: spare_groups.rst
+

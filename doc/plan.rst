@@ -340,6 +340,64 @@ clock gate 47, two fan-out levels 100, and 5% derate). The tree's buffers, muxes
 are therefore SLVT, about 290 ps, while the flops stay LVT or RVT, so that SLVT stays under 25%
 of the cells. The tree's wire RC is set for the layers it uses.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a late fix can be made in metal alone. They come in
+groups of ten cells in two abutting rows, about 2.2 by 0.54 um, which the flow places and fixes
+after the first global placement, so that the timing-driven placement, repair and every later
+legalization work around them. All are RVT cells of ordinary drive, since placement bars the
+thin cells and SLVT.
+
+=====================  =======================  ==============================================
+kind                   cell                     wiring
+=====================  =======================  ==============================================
+``inv1``, ``inv2``     ``INVx2_ASAP7_75t_R``    input on the group's tie-low net
+``nand2``              ``NAND2x1_ASAP7_75t_R``  inputs on the tie-low net
+``nor2``               ``NOR2x1_ASAP7_75t_R``   inputs on the tie-low net
+``aoi``                ``AOI22x1_ASAP7_75t_R``  inputs on the tie-low net
+``oai``                ``OAI22x1_ASAP7_75t_R``  inputs on the tie-low net
+``mux``                ``AO22x1_ASAP7_75t_R``   inputs on the tie-low net
+``flop``               ``SDFHx1_ASAP7_75t_R``   D on the tie-low net, SE on ``scan_en``, SI and
+                                                QN in a scan chain, clock on the core clock root
+``tielo``              ``TIELOx1_ASAP7_75t_R``  drives the group's inputs
+``tiehi``              ``TIEHIx1_ASAP7_75t_R``  free, a constant 1 for a fix
+=====================  =======================  ==============================================
+
+The kit has no MUX2 cell. The AO22 serves as one, with the select on one AND pair and its
+complement from a spare inverter on the other. The gate outputs stay open. The gates, the tie
+cells and the tie nets are dont_touch, so repair neither sizes them nor buffers their nets. The
+flop is a scan flop with its QN in a chain like every other flop, and it is not dont_touch,
+because the tree builder stops on a sink that is.
+
+Every flop of the lanes, the setup unit and the merge unit sits behind a clock gate, while the
+ingest unit and the register port's core side keep registers on the root of the core clock. The
+spare flops all take that root, so a fix can use them in any cycle, and the gated trees keep
+their sinks. Clock tree synthesis hangs them on the tap of their lane, or the nearest tap for the
+shared units, as it does other free-running registers.
+
+The groups lie on a square lattice of 29 um over the core. No point of the core lies further
+than 20.5 um from the nearest lattice point, and a group moves at most half a pitch to the nearest free sites
+beside a macro, so no logic cell is more than about 25 um from a group. A lattice point over a
+macro or the PLL's keep-out finds no free row within half a pitch and gets no group. The logic
+that a fix is most likely to touch (the lanes' control, header and symbol decoders, the setup
+unit, the merge unit and the register port) gets twice the density: where most of the
+registers within half a pitch of a lattice square's centre belong to it, the centre gets a
+group too. Each group belongs to the unit that has most registers within half a pitch of it, and
+every such unit has at least two groups. A starting point of 1% of the standard-cell area would
+need about 110 groups, more than two-digit group numbers can name, and the lattice gives fewer:
+86 groups of 860 cells and 100.3 um2, 0.79% of the standard-cell area, with every logic cell
+within 20.4 um of a group (``make check-spares`` on the hand-off layout built from commit
+d521b53).
+
+Each spare is named ``<unit>.spare_<NN>_<kind>``, where the unit is the top-level prefix of the
+region it serves (``g_lane[0]`` to ``g_lane[3]``, ``u_setup``, ``u_merge``, ``u_regs`` or
+``u_ingest``), NN numbers the groups over the whole block in two digits, west to east by
+half-pitch column and south to north within a column, and a digit tells two cells of one kind
+apart. A netlist step that must leave the spares out matches ``\.spare_[0-9]+_`` in the instance
+name. The groups, their cells and their places are listed in the integration notes under Spare
+cells.
+
 Power
 -----
 

@@ -164,6 +164,7 @@ simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | the hand-off views |
 | `make check-sram-gates`, `make check-sram-gates-selftest` | every SRAM clocked through its own wrapper's gate on the hand-off netlist, and the check's failure on a copy with one macro hung beside its gate |
+| `make check-spares`, `make check-spares-selftest` | the spare cell groups of the hand-off layout (complete, wired to their own tie cells, in every region, every logic cell within 25 um of a group) and the table of groups for the integration notes, and the check's failure on a copy without the register port's groups |
 | `make power-split` | the power of a sign-off run by part, unit and SRAM, the workload's SRAM and register activity, and the budget of clock gating (`runs/r20_power_split.rst`) |
 | `make pictures`, `make ir-maps` | the layout pictures and the IR maps of a sign-off run in `doc/` |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, recording the figures in `runs/signoff.csv` |
