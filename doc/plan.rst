@@ -384,14 +384,14 @@ that a fix is most likely to touch (the lanes' control, header and symbol decode
 unit, the merge unit and the register port) gets twice the density: where most of the
 registers within half a pitch of a lattice square's centre belong to it, the centre gets a
 group too. Each group belongs to the unit that has most registers within half a pitch of it, and
-every such unit has at least two groups. A starting point of 1% of the standard-cell area would
-need about 110 groups, more than two-digit group numbers can name, and the lattice gives fewer:
-86 groups of 860 cells and 100.3 um2, 0.79% of the standard-cell area, with every logic cell
-within 20.4 um of a group (``make check-spares`` on the hand-off layout built from commit
-d521b53).
+every such unit has at least two groups. An even spread of 1% of the standard-cell area would be
+about 110 groups. The lattice with its denser control regions gives 86 groups of 860 cells and
+100.3 um2, 0.79% of the standard-cell area, and already brings every logic cell within 20.4 um
+of a group, inside the 25 um bound, so no more were added (``make check-spares`` on the hand-off
+layout of R29).
 
 Each spare is named ``<unit>.spare_<NN>_<kind>``, where the unit is the top-level prefix of the
-region it serves (``g_lane[0]`` to ``g_lane[3]``, ``u_setup``, ``u_merge``, ``u_regs`` or
+region it serves (``g_lane[0]`` to ``g_lane[2]``, ``u_setup``, ``u_merge``, ``u_regs`` or
 ``u_ingest``), NN numbers the groups over the whole block in two digits, west to east by
 half-pitch column and south to north within a column, and a digit tells two cells of one kind
 apart. A netlist step that must leave the spares out matches ``\.spare_[0-9]+_`` in the instance
