@@ -17,7 +17,9 @@ ROUTE_DB := $(BACKEND)/route.odb
 FINAL_DB := $(BACKEND)/final.odb
 FINAL_DEF := $(BACKEND)/final.def
 ECO_FUNC := $(BACKEND)/eco_func
-# The hand-off is the layout after the ECO rounds: its database, DEF, GDS, netlist and parasitics.
+ECO_SHIFT := $(BACKEND)/eco_shift
+# The hand-off is the layout after the ECO rounds and leakage recovery: its database, DEF, GDS, netlist and
+# parasitics.
 HANDOFF := $(BACKEND)/eco
 HANDOFF_DB := $(HANDOFF).odb
 HANDOFF_DEF := $(HANDOFF).def
@@ -38,6 +40,8 @@ SOURCES_route := flow/route.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PL
 SOURCES_finish := flow/finish.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_gds := flow/merge_gds.py $(PLL_LEF)
 SOURCES_eco := flow/eco.tcl $(BACKEND_READ) $(FUNC_SDC) $(SHIFT_SDC)
+SOURCES_leakage := flow/leakage.tcl flow/clock_network.tcl $(BACKEND_READ) $(FUNC_SDC) $(SHIFT_SDC) \
+                   $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 
 cts: $(CTS_DB)
 $(CTS_DB) $(BACKEND)/cts.def &: $(PLACE_DB) $(call stamp,cts)
@@ -68,9 +72,14 @@ eco: $(HANDOFF_DB)
 $(ECO_FUNC).odb $(ECO_FUNC)_slow.spef $(ECO_FUNC)_fast.spef &: $(FINAL_DB) $(call stamp,eco)
 	ECO_MODE=func ECO_IN=$(FINAL_DB) ECO_OUT=$(ECO_FUNC) ECO_SPEF_SLOW=$(BACKEND)/final_slow.spef \
 	  ECO_SPEF_FAST=$(BACKEND)/final_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_func.log)
-$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF).v $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef &: $(ECO_FUNC).odb $(call stamp,eco)
-	ECO_MODE=shift ECO_IN=$(ECO_FUNC).odb ECO_OUT=$(HANDOFF) ECO_SPEF_SLOW=$(ECO_FUNC)_slow.spef \
+$(ECO_SHIFT).odb $(ECO_SHIFT)_slow.spef $(ECO_SHIFT)_fast.spef &: $(ECO_FUNC).odb $(call stamp,eco)
+	ECO_MODE=shift ECO_IN=$(ECO_FUNC).odb ECO_OUT=$(ECO_SHIFT) ECO_SPEF_SLOW=$(ECO_FUNC)_slow.spef \
 	  ECO_SPEF_FAST=$(ECO_FUNC)_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_shift.log)
+
+# Leakage recovery: data cells back to a higher threshold where setup allows, masters only, both modes timed
+$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF).v $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef &: $(ECO_SHIFT).odb $(call stamp,leakage)
+	LEAKAGE_IN=$(ECO_SHIFT).odb LEAKAGE_OUT=$(HANDOFF) LEAKAGE_SPEF_SLOW=$(ECO_SHIFT)_slow.spef \
+	  LEAKAGE_SPEF_FAST=$(ECO_SHIFT)_fast.spef $(call run_layout,flow/leakage.tcl,$(BACKEND)/leakage.log)
 
 # one session a corner for the timing models
 views: $(HANDOFF_DB)
