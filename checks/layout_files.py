@@ -153,3 +153,123 @@ class Def:
         if orient in ROTATED:
             width, height = height, width
         return (x, y, x + round(width * self.units), y + round(height * self.units))
+
+
+def macro_pins(lef_paths):
+    """{macro name: (class, {pin: (direction, use)})} from the MACRO, CLASS and PIN blocks of each LEF."""
+    macros = {}
+    for path in lef_paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            name = pin = None
+            for line in stream:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    name, pin = words[1], None
+                    macros[name] = ["CORE", {}]
+                elif name is None:
+                    continue
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = pin = None
+                elif words[0] == "CLASS" and len(words) > 1 and pin is None:
+                    macros[name][0] = words[1]
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    macros[name][1][pin] = ["INPUT", "SIGNAL"]
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif pin and words[0] == "DIRECTION" and len(words) > 1:
+                    macros[name][1][pin][0] = words[1]
+                elif pin and words[0] == "USE" and len(words) > 1:
+                    macros[name][1][pin][1] = words[1]
+    if not macros:
+        raise ValueError("no MACRO in the LEF files given")
+    return {name: (kind, {pin: tuple(value) for pin, value in pins.items()}) for name, (kind, pins) in macros.items()}
+
+
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def def_connections(path):
+    """Components {name: master} and nets {name: [(component or 'PIN', pin)]} of a DEF, without its wires."""
+    components = {}
+    nets = {}
+    section = None
+    net = None
+    wired = False
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                if words[0] == "-" and len(words) > 2:
+                    components[words[1]] = words[2]
+                continue
+            if words[0] == "-" and len(words) > 1:
+                net, wired = words[1], False
+                nets[net] = []
+            if net is None:
+                continue
+            if not wired:
+                text = line.split(" + ", 1)[0] if " + " in line else line
+                if text.lstrip().startswith("+"):
+                    text = ""
+                nets[net].extend(CONNECTION.findall(text))
+                wired = " + " in line or line.lstrip().startswith("+")
+            if line.rstrip().endswith(";"):
+                net = None
+    if not components:
+        raise ValueError(f"{path}: no COMPONENTS")
+    return components, nets
+
+
+def clock_network(components, nets, pins, roots):
+    """Components on the clock network: from the root pins ((component or 'PIN', pin) pairs) down to the clock
+    pins of registers and macros. A clock gate (ICG*) passes its clock on; any other cell with a clock pin, a
+    block or a cell reached on a data pin of a register ends the walk."""
+    loads_of = {}
+    net_of = {}
+    for name, connections in nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = name
+    seen_nets = set()
+    cells = set()
+    queue = [net_of[root] for root in roots if root in net_of]
+    if not queue:
+        raise ValueError("no clock root is connected in the DEF")
+    while queue:
+        net = queue.pop()
+        if net in seen_nets:
+            continue
+        seen_nets.add(net)
+        for component, pin in nets[net]:
+            if component == "PIN" or component not in components:
+                continue
+            master = components[component]
+            kind, terms = pins.get(master, (None, {}))
+            if kind is None:
+                raise ValueError(f"no LEF for {master} ({component})")
+            direction, use = terms.get(pin, ("INPUT", "SIGNAL"))
+            if direction != "INPUT" or kind.startswith("BLOCK"):
+                continue
+            gate = master.startswith("ICG")
+            if gate and pin != "CLK":
+                continue
+            if not gate and any(term_use == "CLOCK" for _, term_use in terms.values()):
+                continue
+            cells.add(component)
+            for term, (term_direction, _) in terms.items():
+                if term_direction == "OUTPUT" and (component, term) in net_of:
+                    queue.append(net_of[(component, term)])
+    return cells

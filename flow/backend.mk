@@ -134,7 +134,7 @@ check-clock: $(CHECK_DB)
 
 check-slvt: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
-	python3 checks/slvt_share.py --def $(CHECK_DEF) --report $(CHECKS)/slvt_share.txt
+	python3 checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/slvt_share.txt
 
 check-keepout: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
