@@ -31,7 +31,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -96,12 +96,12 @@ views: $(HANDOFF_DB)
 # SIGNOFF_ARGS passes options to the sign-off run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
-# skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files and the floorplan. Every
+# skew at every corner, SLVT share, leakage, PLL keep-out, IR drop from the sign-off run's files and the floorplan. Every
 # check runs even when one before it fails, and the target fails if any did.
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-leakage check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -115,7 +115,7 @@ CHECK_SPEF_SLOW ?= $(HANDOFF)_slow.spef
 CHECK_SPEF_FAST ?= $(HANDOFF)_fast.spef
 CHECKS := $(BACKEND)/checks
 
-backend-checks: check-selftest check-clock check-slvt check-keepout check-ir
+backend-checks: check-selftest check-clock check-slvt check-leakage check-keepout check-ir
 
 check-clock: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
@@ -135,6 +135,20 @@ check-clock: $(CHECK_DB)
 check-slvt: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
 	python3 checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/slvt_share.txt
+
+# Leakage at TT and SS, one session a corner. With the activity of a sign-off run on the same netlist, the
+# cells' input states are the workload's, as in sign-off's figure; LEAKAGE_ACTIVITY= leaves them to the timer.
+LEAKAGE_ACTIVITY ?= $(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)
+LEAKAGE_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/report.json)
+check-leakage: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@echo "leakage of $(CHECK_DB) at typical and slow, logs in $(CHECKS)"
+	@CHECK_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(LEAKAGE_ACTIVITY) \
+	  CHECK_OUT=$(CHECKS)/leakage_typical.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_typical.log)
+	@CHECK_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(LEAKAGE_ACTIVITY) \
+	  CHECK_OUT=$(CHECKS)/leakage_slow.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_slow.log)
+	python3 checks/leakage.py --typical $(CHECKS)/leakage_typical.tsv --slow $(CHECKS)/leakage_slow.tsv \
+	  $(if $(LEAKAGE_SIGNOFF),--signoff $(LEAKAGE_SIGNOFF)) --report $(CHECKS)/leakage.txt
 
 check-keepout: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
@@ -163,6 +177,7 @@ check-ir:
 check-selftest:
 	python3 checks/clock_tree.py --self-test
 	python3 checks/slvt_share.py --self-test
+	python3 checks/leakage.py --self-test
 	python3 checks/pll_keepout.py --self-test
 	python3 checks/ir_drop.py --self-test
 	python3 checks/clock_groups.py --self-test
