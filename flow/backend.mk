@@ -17,7 +17,9 @@ ROUTE_DB := $(BACKEND)/route.odb
 FINAL_DB := $(BACKEND)/final.odb
 FINAL_DEF := $(BACKEND)/final.def
 ECO_FUNC := $(BACKEND)/eco_func
-# The hand-off is the layout after the ECO rounds: its database, DEF, GDS, netlist and parasitics.
+ECO_SHIFT := $(BACKEND)/eco_shift
+# The hand-off is the layout after the ECO rounds and leakage recovery: its database, DEF, GDS, netlist and
+# parasitics.
 HANDOFF := $(BACKEND)/eco
 HANDOFF_DB := $(HANDOFF).odb
 HANDOFF_DEF := $(HANDOFF).def
@@ -29,7 +31,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -38,6 +40,8 @@ SOURCES_route := flow/route.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PL
 SOURCES_finish := flow/finish.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 SOURCES_gds := flow/merge_gds.py $(PLL_LEF)
 SOURCES_eco := flow/eco.tcl $(BACKEND_READ) $(FUNC_SDC) $(SHIFT_SDC)
+SOURCES_leakage := flow/leakage.tcl flow/clock_network.tcl $(BACKEND_READ) $(FUNC_SDC) $(SHIFT_SDC) \
+                   $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 
 cts: $(CTS_DB)
 $(CTS_DB) $(BACKEND)/cts.def &: $(PLACE_DB) $(call stamp,cts)
@@ -68,9 +72,14 @@ eco: $(HANDOFF_DB)
 $(ECO_FUNC).odb $(ECO_FUNC)_slow.spef $(ECO_FUNC)_fast.spef &: $(FINAL_DB) $(call stamp,eco)
 	ECO_MODE=func ECO_IN=$(FINAL_DB) ECO_OUT=$(ECO_FUNC) ECO_SPEF_SLOW=$(BACKEND)/final_slow.spef \
 	  ECO_SPEF_FAST=$(BACKEND)/final_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_func.log)
-$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF).v $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef &: $(ECO_FUNC).odb $(call stamp,eco)
-	ECO_MODE=shift ECO_IN=$(ECO_FUNC).odb ECO_OUT=$(HANDOFF) ECO_SPEF_SLOW=$(ECO_FUNC)_slow.spef \
+$(ECO_SHIFT).odb $(ECO_SHIFT)_slow.spef $(ECO_SHIFT)_fast.spef &: $(ECO_FUNC).odb $(call stamp,eco)
+	ECO_MODE=shift ECO_IN=$(ECO_FUNC).odb ECO_OUT=$(ECO_SHIFT) ECO_SPEF_SLOW=$(ECO_FUNC)_slow.spef \
 	  ECO_SPEF_FAST=$(ECO_FUNC)_fast.spef $(call run_layout,flow/eco.tcl,$(BACKEND)/eco_shift.log)
+
+# Leakage recovery: data cells back to a higher threshold where setup allows, masters only, both modes timed
+$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF).v $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef &: $(ECO_SHIFT).odb $(call stamp,leakage)
+	LEAKAGE_IN=$(ECO_SHIFT).odb LEAKAGE_OUT=$(HANDOFF) LEAKAGE_SPEF_SLOW=$(ECO_SHIFT)_slow.spef \
+	  LEAKAGE_SPEF_FAST=$(ECO_SHIFT)_fast.spef $(call run_layout,flow/leakage.tcl,$(BACKEND)/leakage.log)
 
 # one session a corner for the timing models
 views: $(HANDOFF_DB)
@@ -87,12 +96,12 @@ views: $(HANDOFF_DB)
 # SIGNOFF_ARGS passes options to the sign-off run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
-# skew at every corner, SLVT share, PLL keep-out, IR drop from the sign-off run's files, the floorplan and the
-# spare groups. Every check runs even when one before it fails, and the target fails if any did.
+# skew at every corner, SLVT share, leakage, PLL keep-out, IR drop from the sign-off run's files, the floorplan
+# and the spare groups. Every check runs even when one before it fails, and the target fails if any did.
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/edec.toml || status=1; \
-	for check in check-selftest check-clock check-slvt check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-leakage check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -106,7 +115,7 @@ CHECK_SPEF_SLOW ?= $(HANDOFF)_slow.spef
 CHECK_SPEF_FAST ?= $(HANDOFF)_fast.spef
 CHECKS := $(BACKEND)/checks
 
-backend-checks: check-selftest check-clock check-slvt check-keepout check-ir
+backend-checks: check-selftest check-clock check-slvt check-leakage check-keepout check-ir
 
 check-clock: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
@@ -125,7 +134,21 @@ check-clock: $(CHECK_DB)
 
 check-slvt: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
-	python3 checks/slvt_share.py --def $(CHECK_DEF) --report $(CHECKS)/slvt_share.txt
+	python3 checks/slvt_share.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/slvt_share.txt
+
+# Leakage at TT and SS, one session a corner. With the activity of a sign-off run on the same netlist, the
+# cells' input states are the workload's, as in sign-off's figure; LEAKAGE_ACTIVITY= leaves them to the timer.
+LEAKAGE_ACTIVITY ?= $(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)
+LEAKAGE_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/report.json)
+check-leakage: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@echo "leakage of $(CHECK_DB) at typical and slow, logs in $(CHECKS)"
+	@CHECK_LIBS="$(TYPICAL_LIBS) $(SRAM_LIBS) $(PLL_LIB_TYPICAL)" CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(LEAKAGE_ACTIVITY) \
+	  CHECK_OUT=$(CHECKS)/leakage_typical.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_typical.log)
+	@CHECK_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(LEAKAGE_ACTIVITY) \
+	  CHECK_OUT=$(CHECKS)/leakage_slow.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_slow.log)
+	python3 checks/leakage.py --typical $(CHECKS)/leakage_typical.tsv --slow $(CHECKS)/leakage_slow.tsv \
+	  $(if $(LEAKAGE_SIGNOFF),--signoff $(LEAKAGE_SIGNOFF)) --report $(CHECKS)/leakage.txt
 
 check-keepout: $(CHECK_DEF)
 	mkdir -p $(CHECKS)
@@ -165,6 +188,7 @@ check-ir:
 check-selftest:
 	python3 checks/clock_tree.py --self-test
 	python3 checks/slvt_share.py --self-test
+	python3 checks/leakage.py --self-test
 	python3 checks/pll_keepout.py --self-test
 	python3 checks/ir_drop.py --self-test
 	python3 checks/clock_groups.py --self-test
