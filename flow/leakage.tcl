@@ -173,11 +173,34 @@ proc floors {} {
     return $list
 }
 
+# Earlier steps' swaps on the paths that miss a floor go back. Returns how many did.
+proc take_back_earlier {} {
+    global swaps
+    set earlier [dict create]
+    dict for {name entry} $swaps { dict set earlier $name [lindex $entry 0] }
+    set names {}
+    foreach {delay scene floor} [floors] {
+        if {[sta::worst_slack -$delay -scene $scene] >= $floor} continue
+        foreach end [find_timing_paths -path_delay $delay -scene $scene -group_path_count 2000 -endpoint_path_count 1 -slack_max $floor] {
+            if {[get_property $end slack] >= $floor} continue
+            lappend names {*}[cells_of_path $end $earlier $delay]
+        }
+    }
+    set names [lsort -unique $names]
+    foreach name $names {
+        lassign [dict get $earlier $name] inst master
+        replace_cell [sta::db_to_sta_inst $inst] $master
+        dict unset swaps $name
+    }
+    puts "leakage: [llength $names] swaps of earlier steps taken back"
+    return [llength $names]
+}
+
 # Undo swaps until the limits hold again. Returns the cells taken back.
 proc settle {swapped} {
     global slew_before cap_before
     set undone {}
-    while {[dict size $swapped]} {
+    while 1 {
         set names {}
         foreach {delay scene floor} [floors] {
             if {[sta::worst_slack -$delay -scene $scene] >= $floor} continue
@@ -193,7 +216,12 @@ proc settle {swapped} {
             lappend names {*}[electrical_violators $swapped]
         }
         set names [lsort -unique $names]
-        if {![llength $names]} break
+        if {![llength $names]} {
+            # A path can fall below its floor through cells of an earlier step, whose slack this step's
+            # swaps took. Those go back as well.
+            if {![take_back_earlier]} break
+            continue
+        }
         foreach name $names {
             lassign [dict get $swapped $name] inst master
             replace_cell [sta::db_to_sta_inst $inst] $master
