@@ -126,7 +126,7 @@ run_job() {
   start=$(date +%s)
   eqcheck --config "$name.yaml" > "$name.log" 2>&1 && status=0 || status=$?
   grep -v "search is at work" "$name.log" | tail -4
-  echo "equivalence: $name job, eqcheck exit $status after $(($(date +%s) - start)) s"
+  echo "equivalence: $name job, exit $status after $(($(date +%s) - start)) s"
   return $status
 }
 
@@ -137,6 +137,17 @@ if [ "$gates" -ne 0 ]; then
   status=2
 else
   run_job rtl && status=0 || status=$?
+fi
+
+# On a netlist that differs from the RTL the ladder of stages stalls and the job ends without an
+# answer. The same job without the stages finds such a difference, with a trace, or ends unanswered.
+if [ "$status" -eq 2 ] && [ "$gates" -eq 0 ]; then
+  sed -e '/^hints:/d' -e 's/^report_json: rtl_report.json/report_json: search_report.json/' \
+    -e 's/^log_file: rtl_eqcheck.log/log_file: search_eqcheck.log/' rtl.yaml > search.yaml
+  run_job search && search=0 || search=$?
+  if [ "$search" -le 1 ]; then
+    status=$search
+  fi
 fi
 echo "equivalence: exit $status (0 equivalent, 1 not equivalent, 2 no answer)"
 
