@@ -31,6 +31,9 @@ R24  4b4d730, clean checkout                 sign-off       +163.4     0    +5.5
 R25  0d8cfdc, release 1.1                    sign-off       +163.4     0    +5.5      0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
+R26 built no layout and has no row. It proved R25's placed netlist equal to the RTL through a copy
+with the synthesis gates made enables again, and is recorded in "R26: the clock-gated placed netlist
+proved against the RTL".
 R21 to R25 are recorded in ``runs/r21_r25_clock_gating.rst``: the layouts of release 1.1 with clock
 gating, R24 its whole run with ``--record`` and R25 its release run. R20 is recorded in ``runs/r20_handoff.rst``: four sign-off checks and the project's layout checks
 on the released layout, for the hand-off notes. R17 to R19 are recorded in ``runs/r17_r19_release.rst``: R17 and R18 are whole runs with
