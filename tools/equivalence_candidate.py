@@ -3,8 +3,8 @@
 
 Spare cells carry no function: their inputs are tied, and a spare flop only passes the scan chain on.
 Each instance whose name matches --spares is dropped. A net that a dropped cell drove and that a kept
-cell still reads is joined to the scan input of that cell, which re-joins a chain around a spare flop;
-any other such net is an error, since a spare that drives logic has been taken into use. Each latch
+cell still reads is joined to the scan input of that cell, which re-joins a chain around a spare flop,
+also where repair buffered the hop; any other such net is an error, since a spare that drives logic has been taken into use. Each latch
 named by --bypass becomes a wire from its data to its output.
 """
 import argparse
@@ -82,6 +82,33 @@ def main():
     for line in re.findall(r"^\s*assign\s+[^=]+=\s*([^;]+);", text, re.M):
         assigned.add(line.strip())
 
+    # Repair may buffer a chain's hop, so a net that reaches scan inputs only through buffers and
+    # inverters still counts as the chain.
+    cells_of_reader = {}
+    for match, cell, name, pins in instances:
+        if id(match) in gone:
+            continue
+        cells_of_reader[name] = (cell, pins)
+
+    def scan_only(net, seen=()):
+        users = readers.get(net, [])
+        if net in assigned or net in seen:
+            return False
+        if not users:
+            # a buffered hop into another spare flop, which is dropped too
+            return bool(seen)
+        for user in users:
+            if user.endswith("/" + args.scan_input):
+                continue
+            name = user.rsplit("/", 1)[0]
+            cell, pins = cells_of_reader[name]
+            if not re.match(r"(BUF|INV|HB)", cell):
+                return False
+            driven = [pins[pin] for pin in outputs[cell] if pins.get(pin)]
+            if len(driven) != 1 or not scan_only(driven[0], seen + (net,)):
+                return False
+        return True
+
     # scan input behind each spare flop's output, to join a chain past several spares in a row
     behind = {}
     for match, cell, name, pins in dropped:
@@ -98,7 +125,7 @@ def main():
             if net not in readers and net not in assigned:
                 continue
             users = readers.get(net, []) + (["an assignment"] if net in assigned else [])
-            chain = all(user.endswith("/" + args.scan_input) for user in users)
+            chain = scan_only(net)
             if not chain or args.scan_input not in pins or len(driven) != 1:
                 sys.exit(f"equivalence_candidate: spare {name} drives {net}, read by {', '.join(users[:3])}")
             source = pins[args.scan_input]
