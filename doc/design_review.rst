@@ -255,3 +255,63 @@ The lesser points of the same review and their answers:
 - Static IR keeps the specification's fixed macro figures; the SRAM saving counts in the power
   figure only.
 
+
+Review of release 1.2
+---------------------
+
+The plan of release 1.2 (setup correlation and leakage recovery, spare cells, and a complete proof
+of the gated netlist, on the 1.1 outline and RTL) was reviewed before its work, against the
+project as it stood. Five faults were found, and the plan carried their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1.2-1
+     - Spare flops off the chains fail the floorplan check ("flops without scan", or scan flops on
+       no chain) and the scan check. Stitching runs after the first placement, and the second
+       placement moves spares that are not fixed. A spare without a unit prefix makes the
+       clock-arrival tables exit.
+     - high
+     - Spares go in after the first placement and before stitching, fixed and named under their
+       unit. Their flops are scan flops on the chains.
+     - ``make check-spares``, ``check-floorplan``, ``check-floorplan-routed``, ``check-scan`` and
+       ``check-clock`` on R30's layout (86 groups, 17,363 scan flops on 16 chains); placement at
+       sign-off in R31
+   * - DR-1.2-2
+     - A unit-by-unit proof of another synthesis does not cover the flow's placed netlist. Paired
+       registers already fail on the gates' latches and the lockup latch, and spares add flops
+       with no partner.
+     - high
+     - Prove cuts of the flow's own netlist. Take the lockup latch and spares out on a copy, with
+       reasons.
+     - ``make equivalence`` on the placed netlist (R26)
+   * - DR-1.2-3
+     - A goal on the SLVT share or on SS leakage can't be computed by sign-off. A check that can't
+       run fails. Changing the power corner to SS would move ``power_mw`` and IR.
+     - medium
+     - Goals on sign-off's figures in ns. SLVT and SS leakage go in the project's own checks.
+     - goals in R31; ``make check-slvt`` and ``make check-leakage``
+   * - DR-1.2-4
+     - Func hold at FF is repaired to 0 ps on extracted parasitics, so +5.5 ps is chance. A
+       slack-driven threshold swap on the clock network would slow 1,007 SLVT tree cells and push
+       insertion to about 367 ps.
+     - high
+     - Give the ECO round a hold margin. Exclude clock cells from the swap, and run the swap after
+       the ECO rounds.
+     - hold correlation of R27 (margin 12 ps); leakage recovery in R30 leaves the 1,061 clock
+       network cells alone; insertion and hold at sign-off in R31
+   * - DR-1.2-5
+     - A stock power recovery on the routed database sizes cells down and moves them, so wires
+       move. The repair's margin comes on top of an extra aim of 1 to 1.5% of the period on a
+       placement.
+     - medium
+     - Same-footprint swaps with no size-down or moves on the routed database. Count the extra aim
+       in the correlation.
+     - the leakage stage checks that no cell moved (R30); the margins of R28 count the extra aim
+       (``runs/r27_r28_correlation.rst``)

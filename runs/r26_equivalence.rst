@@ -101,5 +101,17 @@ between the three clocks are not checked, an ``x`` of the reference may hold any
 and the SRAMs are compared at their pins alone. The gates are judged as enables of their flops, so
 the gate cells' own timing (the enable held steady while the clock is high) is left to the timing
 checks. The spare cells and the lockup latch are taken out by the step itself, and the reason for
-each holds only while ``scan_en`` is 0. No netlist with the spare cells of release 1.2 has been
-checked yet. The check of the routed and final netlists is still the one of sign-off.
+each holds only while ``scan_en`` is 0. The check of the routed and final netlists is still the one
+of sign-off.
+
+On the placed netlist of release 1.2
+------------------------------------
+
+The placed netlist of R29, with the 86 spare groups of release 1.2, first stopped in the step's
+preparation, because repair had put buffers on some scan hops and the copy took a spare flop that
+drives a buffer for one taken into use. Buffers and inverters on a hop now count as the chain,
+also where the hop ends at another spare flop. ``make equivalence`` then dropped the 860 spare
+cells, joined 74 nets, and proved the netlist in 99 s (gates job 5 s, RTL job 37 s).
+``make equivalence-selftest`` on the same netlist took 21 min 51 s: the RTL job gave no answer at
+594 s, and the job without the stages found ``reg_ack`` unequal in 534 s, so the step ended with
+exit 1 as it must, and the gates job found the copy with one multiplexer changed unequal in 121 s.
