@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Version 1.2 is the layout that a block takes to tape-out, on the RTL, outline, floorplan, bump map
+and grid of 1.1. It carries 86 groups of spare cells for fixes in metal alone, repairs timing with
+margins taken from a correlation of the flow's view against sign-off's, takes data cells back to a
+higher threshold where slack allows, and has a complete proof of its placed netlist against the
+RTL. The release is the layout of commit b71a59b: the whole run R31 (``make signoff
+SIGNOFF_ARGS="--record -j 8"``) signed it off with SIGNOFF PASS, 29 passed, and ``runs/signoff.csv``
+is its record. R32 is the release run (see below).
+
+The correlation (R27, ``runs/r27_r28_correlation.rst``) timed sign-off's 200 worst setup paths of
+1.1 in each of the flow's views. On one netlist the flow read them 17.6 ps worse than sign-off on
+placement estimates, 14.7 ps on global routes and 10.9 ps on its own extraction, and never more than
+1.8 ps better, so the estimates were not the cause of 1.1's +163.4 ps. The cause was repair. Its aim
+lies 1 to 1.5% of the period past its margin on a placement, and below that aim it resizes whole
+cones, so 1.1's margin of 35 ps lifted the worst paths by more than 100 ps and made 12,373 cells
+SLVT. The margins now follow the table (20 ps after the tree, 25 ps at global route, 30 ps of setup
+and 12 ps of hold in the functional ECO round), repair leaves SLVT to the clock network, and the
+sign-off goals ask for 30 ps of setup and 5 ps of hold.
+
+=================================  ===========================  ===========================  ===========================
+figure                             1.2 (R31)                    1.1 (R24)                    1.0 (R18)
+=================================  ===========================  ===========================  ===========================
+power at the workload, TT          48.70 mW                     48.29 mW                     79.74 mW
+macros / registers / clock / logic 36.12 / 6.26 / 5.42 / 0.90   36.11 / 6.25 / 4.84 / 1.09   57.16 / 13.93 / 7.60 / 1.06
+leakage at TT                      1.73 mW                      1.87 mW                      1.72 mW
+leakage at SS (own check)          2.12 mW                      2.76 mW                      not measured
+SLVT share                         1.27%, no data cell          15.0%                        0.92%
+spare cells                        86 groups, 860 cells         none                         none
+setup, func, SS                    +39.5 ps                     +163.4 ps                    +35.2 ps
+hold, func, FF                     +10.9 ps                     +5.5 ps                      +3.7 ps
+hold, shift, FF                    +8.0 ps                      +7.0 ps                      +7.7 ps
+insertion, SS                      330.8 ps                     319.5 ps                     322.8 ps
+static IR, VDD/VSS/VDDPLL          0.59 / 1.29 / 0.73%          0.59 / 1.29 / 0.73%          0.98 / 1.50 / 0.73%
+standard cells placed              83,853                       82,464                       93,517
+throughput                         231.74 Msamples/s            231.74 Msamples/s            231.74 Msamples/s
+=================================  ===========================  ===========================  ===========================
+
+The leakage at SS of 1.1 is the project's check on R25's layout. Leakage at TT stays 0.0126 mW over
+1.0's 1.72 mW and is open in ``signoff/pending``: the SRAM views give 1.6757 mW and the SLVT clock
+network 0.0436 mW, which leaves less for the data cells than their RVT cells leak. The clock
+network, with the 500 clock gates of 1.1, stays SLVT for the insertion limit. The clock network's
+power rose by 0.58 mW with the spare flops on the core clock root.
+
+New weaknesses beside those of 1.1 below: the spare groups take 0.79% of the standard-cell area,
+under the 1% starting point, with every logic cell within 20.4 um of a group; the equivalence
+check's self-test finds its planted difference only through its search without synthesis's stages,
+in 534 s against a wall of 600 s, and is not part of CI; the step that takes the spares and the
+lockup latch out of the netlist before the proof is trusted, not proved, and holds with ``scan_en``
+at 0; the RTL check still holds 47 of 53,047 compare points by random cycles.
+
 Version 1.1
 -----------
 

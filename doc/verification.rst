@@ -792,8 +792,29 @@ changes when the macro sees an edge and nothing the bench can see. It stands as 
 The survivors of 1.0 (lane 0's gate test enable and the merge unit's busy term) were not drawn
 or were caught in R24.
 
-The project's equivalence check of the placed netlist against the RTL ends without an answer on
-the gated netlist, and is an open item (``signoff/pending``, ``runs/r21_r25_clock_gating.rst``).
+Checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes no RTL, so the bench, coverage and mutants of R31 gave the figures of 1.1. The
+layout adds spare cells, and the checks that read the netlist take them as follows:
+
+================================  ==========================================================
+check                             result on R31's layout
+================================  ==========================================================
+gate-level simulation             24 of 24 items, the spare flops included
+RTL check                         7 of 7 items; 47 of 53,047 compare points rest on 20,000
+                                  random cycles
+equivalence (sign-off)            6 of 6 items, final netlist against the synthesized one
+equivalence of the placed         proved (``make equivalence``, 99 s): the 860 spare cells and
+netlist against the RTL           the lockup latch are taken out on a copy, and the gates of
+                                  synthesis are proved as enables before the RTL job (R26)
+equivalence self-test             the copy with ``reg_ack``'s driver inverted ends unequal
+                                  (exit 1) in 22 minutes, by the search without the stages
+scan shift, reset check           both pass, with 17,363 scan flops on 16 chains
+================================  ==========================================================
+
+The step that takes spares and the lockup latch out before the proof is not itself proved. It
+holds while ``scan_en`` is 0, the constant of every job, where no flop loads its scan input.
 
 What is not covered
 -------------------

@@ -13,90 +13,96 @@ design is flat in ASAP7, with 13 SRAMs and the PLL as a black box.
 
 ## Targets and results
 
-Release 1.1 gates the clocks of the registers (in synthesis) and of each SRAM (in its wrapper) on
-the outline, floorplan, bump map and grid of 1.0, and cuts the power at the workload from 79.74 to
-48.29 mW. Figures come from run R24 unless another run is named, recorded in `runs/`. R24 is the
-whole sign-off run `signoff run -j 8 --record signoff/edec.toml`, started by `make signoff` in a
-clean checkout of commit 4b4d730; it ended SIGNOFF PASS, and `runs/signoff.csv` is its record. R25
-is the release run of 1.1, which rebuilt the same layout and passed (see Status). The 1.0 column gives R18's figures (commit 7f6c4e5).
-Figures that rest on the SRAMs' typical-only views and the PLL's data-sheet views are estimates,
-and the SRAMs' power saving is that of their models, an upper bound for a real memory.
+Release 1.2 keeps the RTL, outline, floorplan, bump map and grid of 1.1. It adds 86 groups of spare
+cells for fixes in metal alone, sets the repair margins from a correlation of the flow's timing
+against sign-off's, takes data cells back to RVT after the ECO rounds where slack allows, and proves
+the placed netlist equal to the RTL. Figures come from run R31 unless another run is named, recorded
+in `runs/`. R31 is the whole sign-off run `signoff run -j 8 --record signoff/edec.toml`, started by
+`make signoff` at commit 608f053 (the layout inputs of b71a59b); it ended SIGNOFF PASS, and
+`runs/signoff.csv` is its record. The 1.1 column gives R24's figures (commit 4b4d730, released as
+0d8cfdc) and the 1.0 column R18's (commit 7f6c4e5). Figures that rest on the SRAMs' typical-only
+views and the PLL's data-sheet views are estimates, and the SRAMs' power saving is that of their
+models, an upper bound for a real memory.
 
-| target | limit | 1.1 (R24) | 1.0 (R18) |
-|---|---|---|---|
-| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 231.6 | 77.25 a lane, 231.74 Msamples/s | the same |
-| power at the workload (TT) | goal at most 50 mW (the project's own) | 48.29 mW: macros 36.11, registers 6.25, clock network 4.84, logic 1.09 | 79.74 mW: 57.16, 13.93, 7.60, 1.06 |
-| setup, func mode, SS, TT and FF, 5% OCV | at least 0 | +163.4 ps (SS), +329.6 ps (TT), +380.0 ps (FF) | +35.2, +295.1, +365.3 ps |
-| hold, func mode | at least 0 | +5.5 ps (FF), +16.3 ps (TT), +25.2 ps (SS) | +3.7, +17.8, +32.5 ps |
-| hold, shift mode | at least 0 | +7.0 ps (FF), +16.3 ps (TT), +25.2 ps (SS) | +7.7, +17.8, +32.5 ps |
-| recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass | the same |
-| port budgets (470 ps in, 620 ps out, register port 11.7 ns) | in the SDC, met | sdc 21 of 21 and clocks 13 of 13 items pass | the same |
-| slew, capacitance, port buffers | within limits | electrical 13 of 13 items pass; worst clock slew 47.8 ps at TT | pass |
-| core clock insertion from the PLL pin (`make check-clock`) | at most 350 ps | 319.5 ps SS, 252.0 TT, 217.2 FF | 322.8, 254.5, 219.0 ps |
-| core clock skew (`make check-clock`) | at most 80 ps | 40.0 ps SS, 34.7 TT, 32.8 FF | 46.3, 38.6, 35.3 ps |
-| SLVT share (`make check-slvt`) | at most 25% | 15.0% (12,373 of 82,464 standard cells) | 0.92% |
-| static IR drop on VDD, VSS, VDDPLL | at most 2% each | 0.59%, 1.29%, 0.73% | 0.98%, 1.50%, 0.73% |
-| PLL keep-out: no cell within 10 um, no signal wire over it (`make check-keepout`) | clean | clean | clean |
-| DRC and LVS | clean | DRC 0 violations on 115 of 575 windows (see Status); LVS 7 of 7 items pass | the same |
-| clock-domain crossings | clean | 8 of 8 items pass | the same |
-| outline | 55,150 to 55,155 um2, aspect 1.0 to 1.25 | 224.964 x 245.16 um, 55,152 um2, aspect 1.09 | the same |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 71,136 by sign-off's count, 82,464 standard cells routed | 83,609 and 93,517 |
-| clock gates | reported | 500: 5 unit gates, 456 of synthesis for 9,330 of 17,300 register bits and 13 of the SRAMs, 26 clones | 5 |
-| SRAMs clocked through their own gate (`make check-sram-gates`) | each | 13 of 13, and the self-test's rewired macro caught | none gated |
-| RTL check and equivalence | proved | rtl 7 of 7 (45 of 52,976 compare points held by random cycles) and equiv 6 of 6 items pass; the placed netlist against the RTL gives no answer (open, see Status) | rtl and equiv pass; placed netlist proved |
-| coverage of lines and branches | at least 90% | 96.1% lines, 95.6% branches | 96.0%, 95.5% |
-| mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%), control 20 of 20; survivor: a reset input of an SRAM gate | 28 of 30, 20 of 20 |
-| scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,079 and 1,080 flops, no miss | 1,076 and 1,077 |
-| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same |
-| control outputs known after reset (four-state) | clean | netlist and RTL pass | the same |
-| the block's own faults, planted by the release run | each caught | faults 5 of 5 items pass (R25) | faults 5 of 5 (R19) |
+| target | limit | 1.2 (R31) | 1.1 (R24) | 1.0 (R18) |
+|---|---|---|---|---|
+| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 231.6 | 77.25 a lane, 231.74 Msamples/s | the same | the same |
+| power at the workload (TT) | goal at most 50 mW (the project's own) | 48.70 mW: macros 36.12, registers 6.26, clock network 5.42, logic 0.90 | 48.29 mW: 36.11, 6.25, 4.84, 1.09 | 79.74 mW: 57.16, 13.93, 7.60, 1.06 |
+| leakage at TT (`make check-leakage`, equal to sign-off's figure) | goal at most 1.72 mW, 1.0's (the project's own) | **1.7326 mW, open**: SRAMs 1.6757, clock network 0.0436, data cells 0.0133 | 1.87 mW | 1.72 mW |
+| leakage at SS (`make check-leakage`) | reported | 2.12 mW (standard cells 0.446) | 2.76 mW (R25's layout) | not measured |
+| setup, func mode, SS, TT and FF, 5% OCV | at least 0; goal at least 30 ps | +39.5 ps (SS), +277.4 ps (TT), +349.4 ps (FF) | +163.4, +329.6, +380.0 ps | +35.2, +295.1, +365.3 ps |
+| hold, func mode | at least 0; goal at least 5 ps | +10.9 ps (FF), +22.6 ps (TT), +34.6 ps (SS) | +5.5, +16.3, +25.2 ps | +3.7, +17.8, +32.5 ps |
+| hold, shift mode | at least 0; goal at least 5 ps | +8.0 ps (FF), +22.6 ps (TT), +34.6 ps (SS) | +7.0, +16.3, +25.2 ps | +7.7, +17.8, +32.5 ps |
+| recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass | the same | the same |
+| port budgets (470 ps in, 620 ps out, register port 11.7 ns) | in the SDC, met | sdc 21 of 21 and clocks 13 of 13 items pass | the same | the same |
+| slew, capacitance, port buffers | within limits | electrical 13 of 13 items pass; worst clock slew 47.0 ps at TT | pass, 47.8 ps | pass |
+| core clock insertion from the PLL pin (`make check-clock`) | at most 350 ps | 330.8 ps SS, 261.2 TT, 224.9 FF | 319.5, 252.0, 217.2 ps | 322.8, 254.5, 219.0 ps |
+| core clock skew (`make check-clock`) | at most 80 ps | 38.1 ps SS, 31.6 TT, 30.0 FF | 40.0, 34.7, 32.8 ps | 46.3, 38.6, 35.3 ps |
+| SLVT share (`make check-slvt`) | at most 25%; the project's own bar at most 2% | 1.27% (1,061 of 83,853 standard cells, all in the clock network) | 15.0% | 0.92% |
+| spare cells (`make check-spares`) | every region, every logic cell within 25 um of a group | 86 groups of 10 cells (0.79% of cell area), largest distance 20.4 um | none | none |
+| static IR drop on VDD, VSS, VDDPLL | at most 2% each | 0.59%, 1.29%, 0.73% | the same | 0.98%, 1.50%, 0.73% |
+| PLL keep-out: no cell within 10 um, no signal wire over it (`make check-keepout`) | clean | clean | clean | clean |
+| DRC and LVS | clean | DRC 0 violations on 115 of 575 windows (see Status); LVS 7 of 7 items pass | the same | the same |
+| clock-domain crossings | clean | 8 of 8 items pass | the same | the same |
+| outline | 55,150 to 55,155 um2, aspect 1.0 to 1.25 | 224.964 x 245.16 um, 55,152 um2, aspect 1.09 | the same | the same |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 71,136 by sign-off's count, 83,853 standard cells routed | 71,136 and 82,464 | 83,609 and 93,517 |
+| clock gates | reported | 493: 5 unit gates, 456 of synthesis for 9,330 of 17,300 register bits and 13 of the SRAMs, 19 clones | 500, with 26 clones | 5 |
+| SRAMs clocked through their own gate (`make check-sram-gates`) | each | 13 of 13, and the self-test's rewired macro caught | the same | none gated |
+| RTL check and equivalence | proved | rtl 7 of 7 (47 of 53,047 compare points held by random cycles) and equiv 6 of 6 items pass; the placed netlist proved against the RTL (`make equivalence`, R26) | rtl and equiv pass; the placed netlist gave no answer | rtl and equiv pass; placed netlist proved |
+| coverage of lines and branches | at least 90% | 96.1% lines, 95.6% branches | the same | 96.0%, 95.5% |
+| mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%), control 20 of 20; survivor: a reset input of an SRAM gate | the same | 28 of 30, 20 of 20 |
+| scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,085 and 1,086 flops, spare flops included, no miss | 1,079 and 1,080 | 1,076 and 1,077 |
+| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same | the same |
+| control outputs known after reset (four-state) | clean | netlist and RTL pass | the same | the same |
+| the block's own faults, planted by the release run | each caught | see Status (R32) | faults 5 of 5 items pass (R25) | faults 5 of 5 (R19) |
 
 ## Status
 
-R24, the whole run with `--record` on the clock-gated layout, ended **SIGNOFF PASS edec: 29
-passed; not applicable: frozen, antenna, levels, faults, record** in 60 minutes at `-j 8`
-(`runs/r21_r25_clock_gating.rst`), and `make signoff` then passed the project's own checks on the
-same layout. R25, the release run of 1.1 (`make signoff SIGNOFF_ARGS="--release -j 8"` in a clean
-checkout of 0d8cfdc with an empty `build/`, 67 minutes), rebuilt the same layout byte for byte and
-ended **SIGNOFF PASS edec: 31 passed; not applicable: frozen, antenna, levels**, with lock, the five
-planted faults and `record` (20 of 20 figures within tolerance) among the passed checks, and
-`make signoff` then passed the project's own checks. CI (`.ci/run`) passed on a clean clone of
-76abec1 on this machine with an empty HOME: 15 passed, 0 failed, and the equivalence step printed
-as a listed miss (999 s); later commits change documents only.
+R31, the whole run with `--record` on the layout of 1.2, ended **SIGNOFF PASS edec: 29 passed; not
+applicable: frozen, antenna, levels, faults, record** in 61 minutes at `-j 8`
+(`runs/r29_r32_release_1_2.rst`). `make signoff` then ran the project's own checks on the same
+layout, and all passed except leakage at TT (below), so it exited 1.
 
-How 1.1 got there (R21 to R24): synthesis gated no clock until the constraints' bounds on `rst_n`
-and `lock` ended at the pins those inputs reach; a first tree that hung the gates above the leaf
-buffers read 441 ps of insertion and was replaced by one that gives each gate to the tree builder
-as a sink; a clock slew of 60.2 ps at TT behind ICGx3 gates on 24 registers was cured by sizing
-each gate by its load. The power budget that set the goal is in `runs/r20_power_split.rst`.
+How 1.2 got there: the correlation R27 (`runs/r27_r28_correlation.rst`) showed that the flow's
+estimates read sign-off's worst paths 11 to 18 ps worse on average and never more than 1.8 ps better,
+and that 1.1's +163.4 ps came from repair, which aims past its margin and resizes whole cones.
+R28 repaired 1.1's layout with margins from that table (20 ps after the tree, 25 ps at global route,
+30 ps setup and 12 ps hold in the functional ECO round) and without SLVT for data cells. R29 added
+the spare groups, R30 the leakage recovery, which took 5,213 data cells to RVT with setup kept at
+35 ps in the flow's view. R26 (`runs/r26_equivalence.rst`) found why the equivalence check gave no
+answer on gated netlists (synthesis's inner stages end before its clock gates) and proves the placed
+netlist through a copy with the gates made enables again.
 
 Open (`signoff/pending`):
 
-- The project's equivalence check of the placed netlist against the RTL (`make equivalence`, a CI
-  step) and its self-test end without an answer (exit 2) on the clock-gated netlists. The same RTL
-  synthesized without clock gating is proved in about two minutes, and three attempts failed:
-  a wall of 1,800 s, the key that the synthesis hints ask for (`clock_gates: as_enables`), and a
-  proof in two steps through the ungated netlist (`runs/r21_r25_clock_gating.rst`). CI prints the
-  step as a listed miss. Sign-off's equiv and rtl checks pass on the final netlist.
+- Leakage at TT is 1.7326 mW against the project's bar of 1.72 mW, release 1.0's figure. The SRAM
+  views give 1.6757 mW and the clock network's 1,061 SLVT cells 0.0436 mW, which leaves 0.0007 mW
+  for the data cells, below the 0.0106 mW that their RVT cells alone leak. The clock network, with
+  the 500 clock gates of 1.1, stays SLVT for the 350 ps insertion limit and is left out of the
+  recovery, as the plan of 1.2 asks.
 
-Known weaknesses, which stand with the sign-off: hold at FF has 5.5 ps (func) and 7.0 ps (shift) in
-hand, and shift hold is 0.7 ps below 1.0's; the setup repair to 35 ps took the SLVT share to 15.0%
-and leakage at TT from 1.72 to 1.87 mW; one mutant survives (a reset input of a lane 0 SRAM gate,
-which changes only when a macro sees an edge in reset), with no proof; synthesis still warns of
-an unknown at the OR cell before each gate from power-up (FLOW-064), which the reset overrides, and
-of `test_mode` reaching clocks and resets by two ways (SV-265), which an RTL assertion holds to
-changes in reset; the SRAM gates open on registered supersets of their chip enables (the table
-and tree gates in 38% of the cycles against 19% and 26% of accesses); the RTL check held 45 of its
-52,976 compare points by random cycles, not by proof; DRC ran on 115 of 575 windows; the timing
-models carry no arcs for the stream ports; the netlist simulations run without delays; the model
-is checked against an encoder, not an independent decoder; the cell count is 1.4 times the plan's
-estimate; the duplicates tool lists repeated port-list shapes and three near-identical SRAM
-simulation models. The reference encoder wrote another stream for the effort-1 case
-`jxl_flag_prefix` on a second machine with the same version, so for that case the regeneration
+Known weaknesses, which stand with the sign-off: the spare groups take 0.79% of the standard-cell
+area, under the 1% starting point, though every logic cell lies within 20.4 um of a group; the
+equivalence self-test (`make equivalence-selftest`, 22 minutes, not in CI) finds its planted
+difference only by the search without synthesis's stages, in 534 s of a 600 s wall, so a real
+difference may end without an answer; the step that takes the spares and the lockup latch out before
+the proof is trusted, not proved, and holds with `scan_en` at 0; one mutant survives (a reset input
+of a lane 0 SRAM gate, which changes only when a macro sees an edge in reset), with no proof;
+synthesis still warns of an unknown at the OR cell before each gate from power-up (FLOW-064), which
+the reset overrides, and of `test_mode` reaching clocks and resets by two ways (SV-265), which an RTL
+assertion holds to changes in reset; the SRAM gates open on registered supersets of their chip
+enables (the table and tree gates in 38% of the cycles against 19% and 26% of accesses); the RTL
+check held 47 of its 53,047 compare points by random cycles, not by proof; DRC ran on 115 of 575
+windows; the timing models carry no arcs for the stream ports; the netlist simulations run without
+delays; the model is checked against an encoder, not an independent decoder; the cell count is 1.4
+times the plan's estimate; the duplicates tool lists repeated port-list shapes and three
+near-identical SRAM simulation models. The reference encoder wrote another stream for the effort-1
+case `jxl_flag_prefix` on a second machine with the same version, so for that case the regeneration
 test compares the register writes, samples and flags, not the stream.
 
-Release 1.0 stays buildable from its commit: `git checkout 7f6c4e5`, then `make gds views` (or
-`make signoff`) into an empty `build/`; R19 rebuilt it so, byte for byte.
+Release 1.1 stays buildable from its commit: `git checkout 0d8cfdc`, then `make gds views` (or
+`make signoff`) into an empty `build/`; R25 rebuilt it so, byte for byte. Release 1.0 stays so from
+7f6c4e5, which R19 rebuilt.
 
 ## RTL freeze
 
@@ -110,7 +116,7 @@ changes and their reasons are listed under RTL freeze in `doc/plan.rst`. A later
 reason from a report, a review or a failing test. Release 1.1 made one, for the power split of R20:
 each SRAM wrapper got its own clock gate, the gate wrapper joins the unit's reset to the enable,
 and the out-of-range array reads of the 1.0 synthesis log were closed. Synthesis of the 1.1 RTL
-gives 71,150 cells with clock gating, and the outline stays.
+gives 71,150 cells with clock gating, and the outline stays. Release 1.2 changes no RTL.
 
 ## Hand-off
 
@@ -126,9 +132,11 @@ inside the block, so the timing models carry arcs for the register port alone, a
 `views/edec_pll/` were written by us from the clock team's data sheet.
 
 The hand-off notes, `doc/integration.rst` (pins, clocks, port budgets, supplies and bumps, IR drop,
-power, firmware sequence, scan) and `doc/clock_tree.rst` (the tree as built), describe the layout of
-release 1.1 with figures of R24. The notes of the 1.0 layout, measured in R20, are in commit a75b514
-(release 1.0.1).
+power, firmware sequence, scan, spare cells) and `doc/clock_tree.rst` (the tree as built), describe
+the layout of release 1.2 with figures of R31. The spare groups, their cells and places are listed
+there for a metal-only fix (`doc/spare_groups.rst`, written by `make check-spares`). The notes of
+the 1.1 layout are in commit 0d8cfdc, and those of the 1.0 layout, measured in R20, in commit
+a75b514 (release 1.0.1).
 
 ## Layout of the repository
 
@@ -140,8 +148,8 @@ release 1.1 with figures of R24. The notes of the 1.0 layout, measured in R20, a
 | `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
 | `tests/unit/` | unit benches of the RTL units (`make unit`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts: floorplan, scan, power grid, placement, clock tree, routing, finishing, ECO, views |
-| `checks/` | the project's own checks (floorplan and scan, clock insertion and skew, SLVT, keep-out, IR and its budget by layer, scan chains, netlist simulations, parasitics comparison, clock arrivals by unit, SRAM clock gates, power split and budget) |
+| `flow/` | layout scripts: floorplan, scan, power grid, placement with the spare cells, clock tree, routing, finishing, ECO, leakage recovery, views, and the correlation of the flow's timing with sign-off's |
+| `checks/` | the project's own checks (floorplan and scan, clock insertion and skew, SLVT, leakage, keep-out, IR and its budget by layer, scan chains, netlist simulations, parasitics comparison, clock arrivals by unit, SRAM clock gates, spare cells, power split and budget) |
 | `views/edec/` | the committed hand-off views (LEF, Liberty at three corners, SDC, netlist), written by `make views` |
 | `views/edec_pll/` | the PLL's abstract, Liberty at three corners and black-box netlist (generated by `make_views.py`) |
 | `signoff/` | sign-off configuration, the specification's limits, and the open items (`pending`) |
@@ -160,11 +168,14 @@ simulation and equivalence tools named in `tools/README.rst`.
 |---|---|
 | `bash .ci/run` | the test command, as CI runs it: `signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its own stops, equivalence, `signoff run --early` on the placed design, the floorplan check with its bad input, the scan shift and reset simulations of the placed netlist with their bad inputs, the unit benches of the top level, the top-level bench in four-state simulation, the model's tests, and the model on files of the JPEG XL reference encoder (installs `libjxl-tools`) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
-| `make gds` | the stages after placement (tree, shift hold, routing, finishing, ECO rounds) and the GDS of the hand-off, into `build/backend/` |
+| `make gds` | the stages after placement (tree, shift hold, routing, finishing, ECO rounds, leakage recovery) and the GDS of the hand-off, into `build/backend/` |
 | `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | the hand-off views |
 | `make check-sram-gates`, `make check-sram-gates-selftest` | every SRAM clocked through its own wrapper's gate on the hand-off netlist, and the check's failure on a copy with one macro hung beside its gate |
 | `make check-spares`, `make check-spares-selftest` | the spare cell groups of the hand-off layout (complete, wired to their own tie cells, in every region, every logic cell within 25 um of a group) and the table of groups for the integration notes, and the check's failure on a copy without the register port's groups |
+| `make check-leakage`, `make check-slvt` | leakage of the hand-off at TT and SS by threshold and by clock network against data cells, against 1.0's 1.72 mW at TT; the SLVT share against the specification's 25% and the project's 2% |
+| `make correlation` | the setup (func, SS) and hold (func, FF) slack of sign-off's 200 worst endpoints in each of the flow's views, after a sign-off run (`runs/r27_correlation_setup.rst`) |
+| `make equivalence`, `make equivalence-selftest` | the placed netlist proved against the RTL through its copy with the synthesis gates made enables, and the check's failure on a copy with `reg_ack`'s driver inverted (about 22 minutes) |
 | `make power-split` | the power of a sign-off run by part, unit and SRAM, the workload's SRAM and register activity, and the budget of clock gating (`runs/r20_power_split.rst`) |
 | `make pictures`, `make ir-maps` | the layout pictures and the IR maps of a sign-off run in `doc/` |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, recording the figures in `runs/signoff.csv` |
