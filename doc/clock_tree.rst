@@ -28,7 +28,7 @@ arms                   3 x BUFx16f (SLVT)    west over lane 0, east between lane
 unit gates             5 x ICGx2 (SLVT)      on their group's arm, each at the centre of its
                                              own registers
 taps                   one BUFx16f (SLVT)    on the group's arm, at the centre of the group's
-                       for each group with   sinks (each lane and the north band in R24)
+                       for each group with   sinks (each lane and the north band in R31)
                        free-running
                        registers
 lower tree             BUFx8 to BUFx16f      built by the tree builder below each unit gate
@@ -124,29 +124,38 @@ through the same five cells above its lower tree, the east arm stands between th
 sinks, so the extra distance to the northeast lies in the trunk and arm wires that every path
 shares. What is left is the lower trees' own difference, which the balancing above takes up.
 
-The northeast is therefore not late. The latest sinks are lane 0's, in the southwest, whose
-tree lies farthest from its tap. Mean and latest arrival by group at the slow corner, from the
-arrival tables of the hand-off layout (``make check-clock``, late arrivals with the 5% derate,
-grouped by ``checks/clock_groups.py``):
+In release 1.1 the northeast was therefore not late, and the latest sinks were lane 0's in the
+southwest, whose tree lies farthest from its tap (R24). In release 1.2 the lanes lie within 6 ps
+of the mean of all sinks, and every shared unit arrives after it, the ingest unit under the
+codestream pins latest with a mean 10.9 ps after. The latest sink is a spare flop of the setup
+unit, ``u_setup.spare_42_flop``, at 330.8 ps. Mean and latest arrival by group at the slow corner,
+from the arrival tables of the hand-off layout (``make check-clock``, late arrivals with the 5%
+derate, grouped by ``checks/clock_groups.py``), with the spare flops counted in their units:
 
 =====================  ======  ==========  ==========  =====
 group                  sinks   mean        latest      run
 =====================  ======  ==========  ==========  =====
-lane 0                 4,369   310.4 ps    319.5 ps    R24
-lane 1                 4,240   302.8 ps    313.4 ps    R24
-lane 2                 4,240   304.8 ps    315.1 ps    R24
-merge unit             1,139   300.6 ps    310.5 ps    R24
-setup unit             2,124   287.0 ps    294.6 ps    R24
-ingest unit            603     290.0 ps    296.1 ps    R24
-register file (core)   227     297.4 ps    305.1 ps    R24
-clocking unit          13      301.6 ps    305.2 ps    R24
-all sinks              16,955  302.6 ps    319.5 ps    R24
+lane 0                 4,390   310.5 ps    321.8 ps    R31
+lane 1                 4,254   310.1 ps    319.7 ps    R31
+lane 2                 4,260   305.2 ps    316.3 ps    R31
+merge unit             1,145   315.8 ps    322.9 ps    R31
+setup unit             2,144   317.5 ps    330.8 ps    R31
+ingest unit            605     321.8 ps    328.6 ps    R31
+register file (core)   230     320.6 ps    330.7 ps    R31
+clocking unit          13      312.3 ps    329.4 ps    R31
+all sinks              17,041  310.9 ps    330.8 ps    R31
 =====================  ======  ==========  ==========  =====
 
-Lane 0's mean lies 8 ps after the mean of all sinks, because the balancing below only delays
-early trees and brings nothing forward. The 13 SRAM clock pins arrive from 301.5 to 317.7 ps,
-each behind its own gate. In release 1.0, without leaf gates, every sink was reached through
-the same levels and the mean of all sinks was 294.1 ps with a latest of 322.8 ps (R20).
+The setup unit's mean comes from its gated tree, which was already the latest at the tree stage,
+with a mean of 308.4 ps against the balancing target of 299.7 ps on the placement estimate. That
+tree has six levels where the lanes' have three to five (the tree stage's log of R31's layout).
+The balancing only delays early trees and brings nothing forward, so that tree stays late. The
+ingest unit and the register file's core registers arrive later than in R24. Both sit on the
+free-running taps, which now also carry the 86 spare flops, and no run has measured that effect
+apart. The 13 SRAM clock pins arrive from 303.3 to 320.6 ps,
+each behind its own gate. In release 1.1 the mean of all sinks was 302.6 ps with a latest of
+319.5 ps (R24). In release 1.0, without leaf gates, every sink was reached through the same levels
+and the mean of all sinks was 294.1 ps with a latest of 322.8 ps (R20).
 
 The port edge
 ~~~~~~~~~~~~~
@@ -162,15 +171,16 @@ land close to the mean without a tree of their own. Sign-off checks them in its 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at the 569      280.3 ps    220.4 ps    189.1 ps    R24
+mean arrival of ``clk_core`` at the 569      287.9 ps    226.5 ps    194.6 ps    R31
 port registers (sign-off's clocks check)
-farthest of the 569 port registers from it   11.7 ps     14.0 ps     15.9 ps     R24
+farthest of the 569 port registers from it   15.7 ps     16.1 ps     17.7 ps     R31
 ===========================================  ==========  ==========  ==========  =====
 
 From the same arrival tables as above, at the slow corner, the codestream port's capture and
-flow-control flops arrive 11.3 to 15.1 ps before the mean of all sinks and the sample port's
-output and skid flops 3.8 to 9.3 ps before it (R24). The port registers stay on free clocks, so
-they sit one leaf gate's delay earlier than the gated registers around them.
+flow-control flops arrive 7.8 to 14.1 ps after the mean of all sinks, and the sample port's output
+and skid flops from 0.9 ps before it to 9.5 ps after it (R31). The port registers stay on free
+clocks, and on average they arrive 1.9 ps (ingest unit) and 4.6 ps (merge unit) before the other
+registers of their unit (R31).
 
 ``clk_core_out`` leaves through its own buffer at the root, so it does not carry the tree's
 insertion. The chip adds the neighbours' insertion from that pin so that their registers see the
@@ -196,45 +206,59 @@ the spread inside a tree (20 to 30 ps) and the SRAM leaves.
 As built
 --------
 
-The hand-off layout of release 1.1 (82,464 standard cells) has 16,955 sinks on ``clk_core`` and
-500 clock gates: the five unit gates and 495 leaf gates (469 from synthesis and the SRAM wrappers,
-26 clones). The tree builder put in 481 buffers below the unit gates and taps, against 810 in 1.0,
-since each leaf gate takes a leaf buffer's place. Balancing took 15 delay buffers in five passes
-against a target of 289.5 ps. The clock check on that layout, routed and extracted:
+The hand-off layout of release 1.2 (83,853 standard cells) has 17,041 sinks on ``clk_core``, the
+86 spare flops on the core clock root among them, and 493 clock gates. These are the five unit
+gates and 488 leaf gates (469 from synthesis and the SRAM wrappers, 19 clones). By their load the
+tree stage made 405 leaf gates ICGx4, 48 ICGx3 and 35 ICGx2, the 13 SRAM gates among the last. The
+tree builder put in 548 buffers, 529 below the unit gates and taps and 19 in the register file's
+tree, against 481 in 1.1 (R24) and 810 in 1.0, since each leaf gate takes a leaf buffer's place.
+Balancing put in 7 delay buffers in two passes against a target of 299.7 ps, and a third pass
+found nothing left to change. The clock check on that layout, routed and extracted:
 
 ==========  ========  ==========  ==========  =========  =====
 corner      sinks     earliest    latest      skew       run
 ==========  ========  ==========  ==========  =========  =====
-slow        16,955    279.5 ps    319.5 ps    40.0 ps    R24
-typical     16,955    217.3 ps    252.0 ps    34.7 ps    R24
-fast        16,955    184.4 ps    217.2 ps    32.8 ps    R24
+slow        17,041    292.7 ps    330.8 ps    38.1 ps    R31
+typical     17,041    229.6 ps    261.2 ps    31.6 ps    R31
+fast        17,041    194.9 ps    224.9 ps    30.0 ps    R31
 ==========  ========  ==========  ==========  =========  =====
 
-The latest sink at the slow corner is a register of lane 0's row unit (``left[9]``) and the
-earliest one of the setup unit's prefix builder (``counts[36]``). The tree keeps 30 ps of margin
-on insertion and 40 ps on skew at the slow corner, against 27 ps and 34 ps in 1.0 (322.8 ps and
-46.3 ps, R20). The worst clock slew at a register is 47.8 ps at TT (limit 60 ps). The first tree,
-on the three-lane placement before the RTL freeze, is in the record of run R03.
+The latest sink at the slow corner is the setup unit's spare flop ``u_setup.spare_42_flop``, and
+at the typical and fast corners ``u_setup.spare_29_flop``. The earliest at the slow corner is a
+register of lane 2's control unit (``flag_group[15]``). The tree keeps 19 ps of margin on
+insertion and 42 ps on skew at the slow corner, against 30 ps and 40 ps in 1.1 (319.5 ps and
+40.0 ps, R24) and 27 ps and 34 ps in 1.0 (322.8 ps and 46.3 ps, R20). The worst clock slew at a
+register is 47.0 ps at TT (limit 60 ps, R31). The first tree, on the three-lane placement before
+the RTL freeze, is in the record of run R03.
 
 SLVT
 ~~~~
 
 Placement may not use SLVT, so that it stays for the clock tree. The tree stage makes the mux,
 the clock gates, its own buffers, the tree builder's buffers, the delay buffers and the SRAM
-leaves SLVT. Timing repair after the tree and the ECO round's port buffers may use SLVT as
-well.
+leaves SLVT. Since release 1.2 timing repair after the tree, at global route and in the ECO rounds
+may not use SLVT either. The ECO round's buffers on the ``ref_clk`` and ``scan_clk`` ports are the
+only SLVT cells added after the tree stage, and the leakage recovery after the ECO rounds leaves
+the clock network as it is.
 
 =============================================  ===============  =====
 figure                                         value            run
 =============================================  ===============  =====
-SLVT cells, of all standard cells              12,373 of        R24
-                                               82,464 (15.0%)
-clock tree buffers among them (builder 481,    506              R24
-delay 15, trunk, arms, taps and port 10)
-clock gates among them (5 unit, 495 leaf)      500              R24
+SLVT cells, of all standard cells              1,061 of         R31
+                                               83,853 (1.27%)
+clock tree buffers among them (builder 548,    565              R31
+delay 7, trunk, arms, taps and port 10)
+port buffers of ``ref_clk`` and ``scan_clk``   2                R31
+clock gates among them (5 unit, 488 leaf)      493              R31
+core test clock mux                            1                R31
 =============================================  ===============  =====
 
-The other 11,366 SLVT cells were chosen by the setup repair after the tree and at global route,
-which since release 1.1 works to 35 ps in the flow's view (863 SLVT cells in 1.0, R20). The cap is
-25% (``make check-slvt``). The tree's cells were counted in the hand-off DEF by their instance
-names and masters.
+No data cell is SLVT in R31. The clock network has 1,062 cells, and the one that is not SLVT is
+the register file's test clock mux (an RVT AO22x2). Repair now works to the margins that the setup
+correlation of R27 gave (record "R27 and R28: setup correlation and the repair margins", section
+The fix), which are 20 ps after the tree, 25 ps at global route, and 30 ps of setup and 12 ps of
+hold in the functional ECO round. It reaches them with RVT and LVT. The leakage recovery then took
+5,213 data cells back to RVT while func setup at SS stayed at 35 ps in the flow's view. In release
+1.1 the repair to 35 ps had made 11,366 data cells SLVT (R24), and release 1.0 had 863 SLVT cells
+(R20). ``make check-slvt`` holds the share to the specification's 25% and to the project's own bar
+of 2%. The tree's cells were counted in the hand-off DEF by their instance names and masters.

@@ -9,10 +9,13 @@ core clock exists. This note covers what the chip must provide around the block:
 and their budgets, supplies and bumps, the PLL, the firmware sequence and scan test. The ports
 and registers are specified in "Interface".
 
-Figures name the run that made them. They describe the hand-off layout of release 1.1, the
-clock-gated layout that the whole run R24 signed off (``make signoff SIGNOFF_ARGS="--record -j 8"``
-in a clean checkout), with the project's own checks of ``make signoff`` on the same layout. The
-figures of release 1.0's layout are in the record of R20.
+Figures name the run that made them. They describe the hand-off layout of release 1.2, which the
+whole run R31 signed off (``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit 608f053), with
+the project's own checks of ``make signoff`` on the same layout. All of those checks passed except
+leakage at TT (see Power). Release 1.2 keeps the RTL, outline, floorplan, bumps and grid of 1.1,
+and adds spare cells (see Spare cells), repair margins taken from a setup correlation and a
+leakage recovery stage after the ECO rounds. The figures of release 1.1's layout are in the record
+of R24 and those of release 1.0 in the record of R20.
 
 Pins
 ----
@@ -99,24 +102,27 @@ The arrivals that the chip must match, and the port timing at sign-off:
 ================================================  ==========  ==========  ==========  =====
 figure                                            SS          TT          FF          run
 ================================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at its port          280.3 ps    220.4 ps    189.1 ps    R24
+mean arrival of ``clk_core`` at its port          287.9 ps    226.5 ps    194.6 ps    R31
 registers, from the PLL pin
-farthest of the 569 registers on core port        11.7 ps     14.0 ps     15.9 ps     R24
+farthest of the 569 registers on core port        15.7 ps     16.1 ps     17.7 ps     R31
 paths from that mean (at most 58.8 ps)
-mean arrival of ``ref_clk`` at its 338 port       174.3 ps    133.9 ps    112.2 ps    R24
+mean arrival of ``ref_clk`` at its 338 port       175.0 ps    134.7 ps    112.6 ps    R31
 registers, from the port
-farthest of those from their mean (at most        1.6 ps      1.6 ps      1.6 ps      R24
+farthest of those from their mean (at most        3.2 ps      3.7 ps      4.1 ps      R31
 1,302 ps)
-output setup slack (``cs_req[2]``)                +239.0 ps   +329.6 ps   +380.0 ps   R24
-output hold slack (``cs_tready``)                 +117.4 ps   +77.3 ps    +52.8 ps    R24
-worst functional hold                             +25.2 ps    +16.3 ps    +5.5 ps     R24
+output setup slack (``smp_tvalid``)               +147.1 ps   +277.4 ps   +349.4 ps   R31
+output hold slack (``smp_tdata[30]``)             +135.6 ps   +88.4 ps    +61.6 ps    R31
+worst functional hold                             +34.6 ps    +22.6 ps    +10.9 ps    R31
 ================================================  ==========  ==========  ==========  =====
 
-The worst functional hold at FF is an input path, ``cs_tdata[21]`` into its capture flop
-``u_ingest.capture[21]``, so a codestream source must not change ``cs_t*`` earlier than the mean
-arrival. At SS and TT the worst hold lies inside lane 0's symbol decoder. The farthest port
-register is the codestream port's ``u_ingest.capture_valid`` at SS and the merge unit's
-``sample_count`` at TT and FF.
+At every corner the worst output setup path runs from a copy of the core reset synchronizer's
+last stage (``u_clocking.u_core_reset_sync.last[2]``) to ``smp_tvalid``. The worst functional hold
+at FF is a check at a scan input inside lane 2's packer. The worst input path follows it with
++12.1 ps, ``cs_tdata[35]`` into its capture flop ``u_ingest.capture[35]``, so a codestream source
+must not change ``cs_t*`` earlier than the mean arrival. At SS and TT the worst hold is a scan
+input of the merge unit (``hold_data`` from ``skid_beat``). The farthest port register is the
+codestream port's ``u_ingest.capture[76]`` at SS and the merge unit's ``sample_count[13]`` at TT
+and FF.
 
 The timing models of the hand-off (``make views``, committed in ``views/edec/``) carry arcs for the
 register port alone. The stream
@@ -184,10 +190,10 @@ at the typical corner. The block is flat, so the whole 2% is this level's.
 ======  ================  ===================================================  =====
 rail    drop              worst point                                          run
 ======  ================  ===================================================  =====
-VDD     0.59% (4.15 mV)   lane 0's tree macro, at its west edge (4.47,         R24
+VDD     0.59% (4.15 mV)   lane 0's tree macro, at its west edge (4.47,         R31
                           204.77) um
-VSS     1.29% (9.03 mV)   the PLL (15, 15) um                                  R24
-VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R24
+VSS     1.29% (9.05 mV)   the PLL (15, 15) um                                  R31
+VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R31
 ======  ================  ===================================================  =====
 
 These figures take the workload's power at the typical corner, with the SRAMs and the PLL at the
@@ -202,7 +208,7 @@ The PLL is a 30 x 30 um black box at (0, 0), with its signal inputs on its north
 ``clk_out`` and ``lock`` on its east edge (M4, ``clk_out`` at the northeast corner, y = 29 um).
 No standard cell may stand within 10 um of it (a placement blockage), and no signal wire may
 cross it (routing obstructions on M1 to M7 over its area). ``make check-keepout`` found neither
-in R24. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
+in R31. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
 asynchronous.
 
 ``VDDPLL`` runs at the core voltage (0.63, 0.70 and 0.77 V at SS, TT and FF in its views). The
@@ -241,18 +247,24 @@ what their Liberty views and the specification's limits state (3 mW for each 204
 =====================================  ========  =====
 group                                  power     run
 =====================================  ========  =====
-clock network                          4.84 mW   R24
-registers                              6.25 mW   R24
-logic                                  1.09 mW   R24
-macros (13 SRAMs and the PLL)          36.11 mW  R24
-total                                  48.29 mW  R24
+clock network                          5.42 mW   R31
+registers                              6.26 mW   R31
+logic                                  0.90 mW   R31
+macros (13 SRAMs and the PLL)          36.12 mW  R31
+total                                  48.70 mW  R31
 =====================================  ========  =====
 
 The macros' figure holds the specification's fixed figures (28.0 mW, the PLL's 4 mW among them)
 and what the SRAM models' Liberty charges on every edge of their clock pins, which since release
 1.1 come only in cycles with an access or its registered superset. That saving is the models',
-an upper bound for a real memory. Leakage is 1.87 mW of the total, and the workload run lasts
-165.7 us (R24).
+an upper bound for a real memory. The workload run lasts 165.7 us (R31).
+
+The clock network takes 0.58 mW more than in 1.1 (4.84 mW, R24). The record of R31 puts this down
+to the 86 spare flops on the core clock root and the tree that reaches them. Leakage is 1.73 mW of
+the total, against 1.87 mW in 1.1 (R24). Repair no longer makes data cells SLVT, and the leakage
+recovery stage took 5,213 data cells back to RVT. The SRAM views alone give 1.68 mW of the
+leakage. The project's leakage check holds release 1.0's 1.72 mW at TT as its bar, and R31's
+layout stays 0.013 mW over it, so that item is open.
 
 Firmware sequence
 -----------------
@@ -403,27 +415,28 @@ bit.
 ==========  =========  ===================  ==============================================  =====
 chains      flops      ``scan_out``         notes                                           run
 ==========  =========  ===================  ==============================================  =====
-0           1,080      as shifted in        348 flops on ``ref_clk``, the lockup latch and  R24
-                                            732 core flops
-1 to 12     1,080      as shifted in                                                        R24
-13 to 15    1,079      inverted                                                             R24
+0           1,086      as shifted in        348 flops on ``ref_clk``, the lockup latch and  R31
+                                            738 core flops
+1 and 2     1,086      as shifted in                                                        R31
+3 to 15     1,085      inverted                                                             R31
 ==========  =========  ===================  ==============================================  =====
 
-The 16 chains hold 17,277 scan flops (R24). Shift timing and the scan ports at sign-off:
+The 16 chains hold 17,363 scan flops, the 86 spare flops among them (R31). Shift timing and the
+scan ports at sign-off:
 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-shift hold slack                             +25.2 ps    +16.3 ps    +7.0 ps     R24
-shift setup slack                            +4,805 ps   +4,856 ps   +4,884 ps   R24
-mean arrival of ``scan_clk``, from the port  308.7 ps    241.4 ps    206.0 ps    R24
-farthest of the 32 scan port registers from  131.3 ps    105.5 ps    92.4 ps     R24
+shift hold slack                             +34.6 ps    +22.6 ps    +8.0 ps     R31
+shift setup slack                            +4,820 ps   +4,866 ps   +4,892 ps   R31
+mean arrival of ``scan_clk``, from the port  318.7 ps    249.3 ps    212.9 ps    R31
+farthest of the 32 scan port registers from  140.1 ps    113.4 ps    100.5 ps    R31
 that mean (at most 500 ps)
 ===========================================  ==========  ==========  ==========  =====
 
-``make check-scan`` ran 1,209 shifts through all 16 chains of the hand-off netlist (R24) without delays and
-found no miss. Capture is timed in no mode of its own (the constraints cover the functional mode
-and shift), and no simulation with delays has run. Its setup is far inside the functional
+``make check-scan`` ran 1,215 shifts through all 16 chains of the hand-off netlist (R31) without
+delays and found no miss. Capture is timed in no mode of its own (the constraints cover the
+functional mode and shift), and no simulation with delays has run. Its setup is far inside the functional
 mode's, but hold between the register file's tree and the core's, which the functional mode
 leaves untimed because the two clocks are asynchronous there, is not checked in capture.
 
@@ -449,7 +462,7 @@ its own tie cell with nothing else on that net, that the flop's pins are connect
 is not tied, that each lane and shared unit has a group, and that every logic cell lies within
 the 25 um bound. When it passes it writes the table below. ``make check-spares-selftest`` takes
 the register port's groups out of a copy of the DEF and must see the check fail. The figures and
-the table come from the hand-off layout built from commit d521b53.
+the table come from the hand-off layout of R31.
 
 .. include:: spare_groups.rst
 

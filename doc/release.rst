@@ -43,7 +43,7 @@ throughput                         231.74 Msamples/s            231.74 Msamples/
 The leakage at SS of 1.1 is the project's check on R25's layout. Leakage at TT stays 0.0126 mW over
 1.0's 1.72 mW and is open in ``signoff/pending``: the SRAM views give 1.6757 mW and the SLVT clock
 network 0.0436 mW, which leaves less for the data cells than their RVT cells leak. The clock
-network, with the 500 clock gates of 1.1, stays SLVT for the insertion limit. The clock network's
+network, with the 493 clock gates that clock gating brought, stays SLVT for the insertion limit. The clock network's
 power rose by 0.58 mW with the spare flops on the core clock root.
 
 New weaknesses beside those of 1.1 below: the spare groups take 0.79% of the standard-cell area,

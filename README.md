@@ -78,7 +78,7 @@ Open (`signoff/pending`):
 - Leakage at TT is 1.7326 mW against the project's bar of 1.72 mW, release 1.0's figure. The SRAM
   views give 1.6757 mW and the clock network's 1,061 SLVT cells 0.0436 mW, which leaves 0.0007 mW
   for the data cells, below the 0.0106 mW that their RVT cells alone leak. The clock network, with
-  the 500 clock gates of 1.1, stays SLVT for the 350 ps insertion limit and is left out of the
+  the 493 clock gates that clock gating brought, stays SLVT for the 350 ps insertion limit and is left out of the
   recovery, as the plan of 1.2 asks.
 
 Known weaknesses, which stand with the sign-off: the spare groups take 0.79% of the standard-cell
