@@ -340,6 +340,14 @@ clock gate 47, two fan-out levels 100, and 5% derate). The tree's buffers, muxes
 are therefore SLVT, about 290 ps, while the flops stay LVT or RVT, so that SLVT stays under 25%
 of the cells. The tree's wire RC is set for the layers it uses.
 
+SLVT belongs to the clock network alone. Repair after placement may use RVT and LVT, and a last
+stage after the ECO rounds takes LVT data cells back to RVT, within their footprints and without
+moving a cell, wherever setup keeps 35 ps in the flow's view. The project holds the SLVT share to
+2% of the standard cells beside the 25% limit, and leakage at TT to release 1.0's 1.72 mW. The
+repair margins after the tree (20 ps), at global route (25 ps) and in the functional ECO round
+(30 ps of setup, 12 ps of hold) come from the setup and hold correlation of R27, which gives each
+one's reason.
+
 Spare cells
 -----------
 
