@@ -10,7 +10,13 @@ margins taken from a correlation of the flow's view against sign-off's, takes da
 higher threshold where slack allows, and has a complete proof of its placed netlist against the
 RTL. The release is the layout of commit b71a59b: the whole run R31 (``make signoff
 SIGNOFF_ARGS="--record -j 8"``) signed it off with SIGNOFF PASS, 29 passed, and ``runs/signoff.csv``
-is its record. R32 is the release run (see below).
+is its record. R32 is the release run: in a clean checkout of b71a59b with an empty ``build/`` and
+the lock beside it, ``make signoff SIGNOFF_ARGS="--release -j 8"`` rebuilt the layout with R31's
+DEF and GDS byte for byte (and the views equal to the committed ones), then ran ``signoff run -j 8
+--release signoff/edec.toml`` and ended SIGNOFF PASS with 31 checks passed, among them lock, the
+five planted faults and ``record`` (20 of 20 figures within tolerance of R31's), and frozen, antenna
+and levels not applicable. ``make signoff`` then ran the project's own checks, and all passed but
+``check-leakage``, the open item below, so it exited 1. The whole of it took 76 minutes at ``-j 8``.
 
 The correlation (R27, ``runs/r27_r28_correlation.rst``) timed sign-off's 200 worst setup paths of
 1.1 in each of the flow's views. On one netlist the flow read them 17.6 ps worse than sign-off on
@@ -52,6 +58,72 @@ check's self-test finds its planted difference only through its search without s
 in 534 s against a wall of 600 s, and is not part of CI; the step that takes the spares and the
 lockup latch out of the netlist before the proof is trusted, not proved, and holds with ``scan_en``
 at 0; the RTL check still holds 47 of 53,047 compare points by random cycles.
+
+The files of the release, built by R32 from b71a59b:
+
+.. list-table:: Files of release 1.2
+   :header-rows: 1
+   :widths: 24 6 9 13 48
+
+   * - file
+     - run
+     - commit
+     - bytes
+     - SHA-256
+   * - ``eco.gds``
+     - R32
+     - b71a59b
+     - 162,324,716
+     - 5e9f0609901ee403612817c3808db5bd64c6d31adcf91850843971e8b3310bc0
+   * - ``edec.lef``
+     - R32
+     - b71a59b
+     - 148,630
+     - ee9adedcb29405680fe2c9a194dcababa1f4da7ba12963c868ccab1819bdd0c6
+   * - ``edec_slow.lib``
+     - R32
+     - b71a59b
+     - 339,133
+     - 1074da06e7c3814d611bd2882ce5783f91a5a9f23c4b212d5c5a410e49a5953a
+   * - ``edec_typical.lib``
+     - R32
+     - b71a59b
+     - 330,753
+     - 88a7dd08caf9bccab87c4aa39aafb06802a6966123fd349f1484d4833850b06d
+   * - ``edec_fast.lib``
+     - R32
+     - b71a59b
+     - 328,576
+     - 2f3d4a99bf533012b365f16366d4916c0e1a9d0b909c28793ce9be08c1098a7d
+   * - ``edec.v``
+     - R32
+     - b71a59b
+     - 11,101,506
+     - 885b615a480e7f83ac196021fd22d9778f2631b443dd55366214a8b365af745e
+   * - ``edec.spef``
+     - R32
+     - b71a59b
+     - 95,165,558
+     - 6fdfaad0628a7d51dcb48853a889e12c6cb7f9c9cb5b8373695f76c6a44e51d9
+   * - ``edec.sdc``
+     - R32
+     - b71a59b
+     - 4,624
+     - dd3e6d3bb70a95b418f18a90a86010a96d759ac95ba2bc2fca54e0713cb9c1ef
+   * - ``constraints/edec_func.sdc``
+     - R32
+     - b71a59b
+     - 4,688
+     - 05af0f7cfce8821f6120721a3dff95564057e395d2d4e7237f121faf8af71e30
+   * - ``constraints/edec_shift.sdc``
+     - R32
+     - b71a59b
+     - 3,406
+     - 8103110ae94dbabc5acfcb2e32de02f58ed795559ead503e6fa79039a698d5ec
+
+The PLL's views (``views/edec_pll/``) are those of 1.0, unchanged. Release 1.1 stays buildable from
+its commit 0d8cfdc (``git checkout 0d8cfdc``, then ``make gds views`` or ``make signoff`` into an
+empty ``build/``).
 
 Version 1.1
 -----------

@@ -104,3 +104,23 @@ the clock network's 1,061 SLVT cells 0.0436 mW, so the bar would leave 0.0007 mW
 whose RVT cells alone leak 0.0106 mW. The clock network keeps SLVT for the insertion limit and is
 left out of the recovery, so the item stays open in ``signoff/pending``. The clock network's power
 rose by 0.58 mW, from the 86 spare flops on the core clock root and the tree that now reaches them.
+
+R32: the release run
+--------------------
+
+R32 is the release run of 1.2. A clean checkout of b71a59b, with an empty ``build/`` and the lock
+beside it, ran ``make signoff SIGNOFF_ARGS="--release -j 8"`` in 76 minutes. ``make`` rebuilt
+everything from synthesis, and the hand-off DEF (SHA-256 e4a1410b...) and GDS (5e9f0609...) came
+out equal to R31's. Lines from its log:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 334 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS edec: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks then gave the results of R31: all passed but ``check-leakage``
+(1.7326 mW at TT against 1.72 mW), so ``make signoff`` exited 1.

@@ -33,11 +33,13 @@ R28  57d64e9, margins from the correlation   sign-off part  +69.3      0    +7.9
 R29  ee7f009, spare cells                    ECO            +62.5      0    +10.3     0         0        --
 R30  323b75b, leakage recovery               leakage        +35.0      0    +10.3     0         0        --
 R31  608f053, whole run with --record        sign-off       +39.5      0    +8.0      0         0        --
+R32  b71a59b, release 1.2                    sign-off       +39.5      0    +8.0      0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
 R28 to R32 are recorded in ``runs/r27_r28_correlation.rst`` and ``runs/r29_r32_release_1_2.rst``:
 R28 is 1.1's layout repaired with the margins that R27's correlation gave, R29 adds the spare
-cells, R30 the leakage recovery, and R31 is the whole run with ``--record`` of release 1.2. R29 and
+cells, R30 the leakage recovery, R31 is the whole run with ``--record`` of release 1.2 and R32 its
+release run. R29 and
 R30 give the flow's own figures on extracted parasitics. R27 built no layout and has no row. It
 timed sign-off's worst endpoints of R25 in each of the flow's views; its tables are in the setup
 and hold correlation records of release 1.1. R26 built no layout and has no row. It proved R25's placed netlist equal to the RTL through a copy

@@ -54,14 +54,19 @@ models, an upper bound for a real memory.
 | scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,085 and 1,086 flops, spare flops included, no miss | 1,079 and 1,080 | 1,076 and 1,077 |
 | gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same | the same |
 | control outputs known after reset (four-state) | clean | netlist and RTL pass | the same | the same |
-| the block's own faults, planted by the release run | each caught | see Status (R32) | faults 5 of 5 items pass (R25) | faults 5 of 5 (R19) |
+| the block's own faults, planted by the release run | each caught | faults 5 of 5 items pass (R32) | faults 5 of 5 items pass (R25) | faults 5 of 5 (R19) |
 
 ## Status
 
 R31, the whole run with `--record` on the layout of 1.2, ended **SIGNOFF PASS edec: 29 passed; not
 applicable: frozen, antenna, levels, faults, record** in 61 minutes at `-j 8`
 (`runs/r29_r32_release_1_2.rst`). `make signoff` then ran the project's own checks on the same
-layout, and all passed except leakage at TT (below), so it exited 1.
+layout, and all passed except leakage at TT (below), so it exited 1. R32, the release run of 1.2
+(`make signoff SIGNOFF_ARGS="--release -j 8"` in a clean checkout of b71a59b with an empty
+`build/`, 76 minutes), rebuilt the same layout byte for byte and ended **SIGNOFF PASS edec: 31
+passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
+(20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
+results.
 
 How 1.2 got there: the correlation R27 (`runs/r27_r28_correlation.rst`) showed that the flow's
 estimates read sign-off's worst paths 11 to 18 ps worse on average and never more than 1.8 ps better,
