@@ -67,6 +67,8 @@ layout, and all passed except leakage at TT (below), so it exited 1. R32, the re
 passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
 (20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
 results.
+CI (`.ci/run`) passed on a clean clone of 7c6dfd4 on this machine with an empty HOME: 16 passed,
+0 failed, in 512 s, the equivalence step among them (207 s); later commits change this line only.
 
 How 1.2 got there: the correlation R27 (`runs/r27_r28_correlation.rst`) showed that the flow's
 estimates read sign-off's worst paths 11 to 18 ps worse on average and never more than 1.8 ps better,
