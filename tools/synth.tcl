@@ -21,7 +21,9 @@ set_design_rules -same_polarity
 # and a register that drives an output port takes the port's name, which is how sign-off's RTL check names
 # the RTL's registers. By element (-arrays words) 145 registers still found no partner there (R14), and
 # over the whole array (-arrays registers) 524 (R08).
-read_rtl -top $top -arrays bits {*}$env(SYNTH_RTL)
+set defines {}
+foreach define [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : ""}] { lappend defines -define $define }
+read_rtl -top $top -arrays bits {*}$defines {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

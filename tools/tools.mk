@@ -40,7 +40,7 @@ export TMPDIR = /tmp
 # synthesis: $(call run_synthesis,top,sdc,outdir,rtl files)
 define run_synthesis
 	mkdir -p $(3)
-	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_RTL="$(4)" \
+	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_RTL="$(4)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	  $(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-041|FLOW-042|PROOF-001" $(3)/synth.log || true
 endef
