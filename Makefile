@@ -2,12 +2,31 @@
 include tools/tools.mk
 
 TOP := edec
+
+# Levels: edec has three lanes and edec4 four, from the same RTL. Each level has its own design file, flow
+# settings, sign-off configuration, build folder and views; edec keeps the folders of its releases.
+LEVEL ?= edec
+ifeq ($(LEVEL),edec)
 BUILD := build/flow
+BACKEND := build/backend
 DESIGN_JSON := design.json
+FLOW_SETTINGS := flow/settings.tcl
+else
+BUILD := build/$(LEVEL)/flow
+BACKEND := build/$(LEVEL)/backend
+DESIGN_JSON := designs/$(LEVEL).json
+FLOW_SETTINGS := flow/settings_$(LEVEL).tcl
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+LEVEL_VIEWS := views/$(LEVEL)
 
 # RTL in the order of the design description, else the package first
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'; \
                else ls rtl/edec_pkg.sv; ls rtl/*.sv | grep -v edec_pkg.sv; fi)
+# the design file's defines, such as the lane count, as NAME=VALUE
+RTL_DEFINES ?= $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \
+               print(" ".join(f"{k}={v}" for k, v in d.items()))')
 PLL_LEF ?= views/edec_pll/edec_pll.lef
 PLL_LIB ?= views/edec_pll/edec_pll_ss.lib
 FUNC_SDC := constraints/edec_func.sdc
@@ -21,7 +40,7 @@ PLACE_DB := $(BUILD)/place.odb
 PLACED_DEF := $(BUILD)/placed.def
 PLACED_NETLIST := $(BUILD)/placed.v
 
-export BUILD PLL_LEF PLL_LIB FUNC_SDC SHIFT_SDC PLATFORM_DIR
+export BUILD PLL_LEF PLL_LIB FUNC_SDC SHIFT_SDC PLATFORM_DIR FLOW_SETTINGS DESIGN_JSON RTL_DEFINES LEVEL
 export SLOW_LIBS SRAM_LIBS THREADS
 
 .PHONY: all synth floorplan place early check-constraints check-flow check-floorplan equivalence equivalence-selftest picture clean
@@ -41,11 +60,11 @@ $(STAMPS)/%.sha256: FORCE
 	@sha256sum $(SOURCES_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sources of $* changed"; fi
 
-SOURCES_synth := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-SOURCES_floorplan := flow/floorplan.tcl flow/settings.tcl flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
-SOURCES_scan_swap := flow/scan_swap.tcl flow/settings.tcl flow/read_design.tcl
-SOURCES_grid := flow/grid.tcl flow/settings.tcl flow/read_design.tcl
-SOURCES_place := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/read_design.tcl $(FUNC_SDC)
+SOURCES_synth := $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SOURCES_floorplan := flow/floorplan.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/read_design.tcl $(PLL_LEF) $(PLL_LIB)
+SOURCES_scan_swap := flow/scan_swap.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/read_design.tcl
+SOURCES_grid := flow/grid.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/read_design.tcl
+SOURCES_place := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/read_design.tcl $(FUNC_SDC)
 SOURCES_picture := flow/picture.tcl
 
 synth: $(SYNTH_NETLIST)
@@ -69,7 +88,7 @@ doc/layout_placed.png: $(PLACED_DEF) $(call stamp,picture)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=440 $(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
 
 early: $(PLACED_DEF)
-	signoff run signoff/edec.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-constraints: $(PLACE_DB)
 	MODE_SDC=$(FUNC_SDC) $(call run_layout,flow/constraints.tcl,$(BUILD)/constraints_func.log)
@@ -81,7 +100,7 @@ check-flow: $(PLACE_DB)
 	grep "rejected\|flow checks" $(BUILD)/flow_rejects.log
 
 check-floorplan: $(PLACED_DEF)
-	python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) \
 	  --report $(BUILD)/floorplan_check.txt
 
 equivalence: $(PLACED_NETLIST)

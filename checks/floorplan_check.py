@@ -13,6 +13,11 @@ ORIENT_DEF = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 def read_settings(path):
     settings = {}
     for line in open(path):
+        # a level's settings start from another file's and set their own values after it
+        included = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue

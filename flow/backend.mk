@@ -1,16 +1,14 @@
 # edec after placement: clock tree, routing, finishing, ECO, hand-off views and the project's own layout checks
 # Included by the Makefile after tools/tools.mk; the stages read $(BUILD)/place.odb and write $(BACKEND).
 
-BACKEND := build/backend
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 PLL_LIB_SLOW ?= views/edec_pll/edec_pll_ss.lib
 PLL_LIB_FAST ?= views/edec_pll/edec_pll_ff.lib
 PLL_LIB_TYPICAL ?= views/edec_pll/edec_pll_tt.lib
-SIGNOFF_OUT ?= build/signoff/edec
 export BACKEND FAST_LIBS PLL_LIB_SLOW PLL_LIB_FAST
 
-BACKEND_READ := flow/read_corners.tcl flow/settings.tcl
+BACKEND_READ := flow/read_corners.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS))
 CTS_DB := $(BACKEND)/cts.odb
 HOLD_SHIFT_DB := $(BACKEND)/hold_shift.odb
 ROUTE_DB := $(BACKEND)/route.odb
@@ -100,7 +98,7 @@ SIGNOFF_ARGS ?=
 # and the spare groups. Every check runs even when one before it fails, and the target fails if any did.
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/edec.toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
 	for check in check-selftest check-clock check-slvt check-leakage check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
@@ -157,7 +155,7 @@ check-keepout: $(CHECK_DEF)
 # the floorplan and scan check of the placed design, on the finished layout
 check-floorplan-routed: $(HANDOFF_DEF)
 	mkdir -p $(CHECKS)
-	python3 checks/floorplan_check.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
+	python3 checks/floorplan_check.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) \
 	  --report $(CHECKS)/floorplan_check_routed.txt
 
 # every SRAM clocked through its own wrapper's gate, on the hand-off netlist
@@ -171,14 +169,15 @@ check-sram-gates-selftest: $(HANDOFF).v
 
 # spare groups on the hand-off layout: complete, wired to their own tie cells, in every region and within
 # reach of all logic; the table of groups for the hand-off notes is written when the check passes
+SPARE_TABLE := $(if $(filter edec,$(LEVEL)),doc/spare_groups.rst,doc/spare_groups_$(LEVEL).rst)
 check-spares: $(HANDOFF_DEF)
 	mkdir -p $(CHECKS)
-	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl \
-	  --report $(CHECKS)/spare_cells.txt --table doc/spare_groups.rst
+	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) \
+	  --report $(CHECKS)/spare_cells.txt --table $(SPARE_TABLE)
 
 # the same check on a copy without the register port's spares must fail
 check-spares-selftest: $(HANDOFF_DEF)
-	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings flow/settings.tcl --self-test --region u_regs
+	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) --self-test --region u_regs
 
 check-ir:
 	mkdir -p $(CHECKS)

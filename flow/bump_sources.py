@@ -18,9 +18,16 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def settings():
+SETTINGS = ROOT / "flow/settings.tcl"
+
+
+def settings(path=None):
     values = {}
-    for line in open(ROOT / "flow/settings.tcl"):
+    for line in open(path or SETTINGS):
+        included = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if included:
+            values.update(settings(ROOT / included.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
@@ -104,7 +111,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--check", metavar="DEF")
     parser.add_argument("--die", nargs=2, type=float, default=(224.964, 245.16), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
+    global SETTINGS
+    SETTINGS = ROOT / args.settings
     if args.check:
         text, units, die_width, die_height = die_of(args.check)
         points = sources(die_width, die_height)
@@ -122,7 +132,7 @@ def main():
         print(f"bump_sources: {total - len(missing)} of {total} feed points on M9 of their nets in {args.check}")
         sys.exit(1 if missing or total == 0 else 0)
     points = sources(*args.die)
-    print("# written by flow/bump_sources.py from the bump map in flow/settings.tcl")
+    print(f"# written by flow/bump_sources.py from the bump map in {args.settings}")
     for net in ("VDD", "VSS", "VDDPLL"):
         print(f"sources.{net} = [")
         row = []

@@ -180,15 +180,30 @@ foreach group [concat $lanes north] {
 }
 
 # trunk and H-tree
-# The trunk runs from the root to the die centre, where the H-tree splits west, east and north; the west
-# and east arms each feed two lanes. Every path passes the same four buffers to its arm.
+# The trunk runs from the root to the die centre, where the H-tree splits to the lanes and north. With
+# clock_arms pairs the west and east arms each feed two lanes and stand between their taps; with lanes each
+# lane column gets an arm of its own on the centre's row, straight below or above its tap, so that no tap
+# hangs far off its arm on the wider die. Every path passes the same four buffers to its arm.
 set die [$block getDieArea]
 set centre [list [at_um [expr {([$die xMin] + [$die xMax]) / 2}]] [at_um [expr {([$die yMin] + [$die yMax]) / 2}]]]
-set half [expr {[llength $lanes] / 2}]
-set west_lanes [lrange $lanes 0 [expr {$half - 1}]]
-set east_lanes [lrange $lanes $half end]
-set arm(west) [list [expr {([lindex $tap([lindex $west_lanes 0]) 0] + [lindex $tap([lindex $west_lanes end]) 0]) / 2}] [lindex $centre 1]]
-set arm(east) [list [expr {([lindex $tap([lindex $east_lanes 0]) 0] + [lindex $tap([lindex $east_lanes end]) 0]) / 2}] [lindex $centre 1]]
+if {$clock_arms eq "lanes"} {
+    set sides {}
+    foreach lane $lanes {
+        lappend sides lane$lane
+        set arm_lanes(lane$lane) [list $lane]
+        set arm(lane$lane) [list [lindex $tap($lane) 0] [lindex $centre 1]]
+    }
+} else {
+    set half [expr {[llength $lanes] / 2}]
+    set sides {west east}
+    set arm_lanes(west) [lrange $lanes 0 [expr {$half - 1}]]
+    set arm_lanes(east) [lrange $lanes $half end]
+    foreach side $sides {
+        set first [lindex $arm_lanes($side) 0]
+        set last [lindex $arm_lanes($side) end]
+        set arm($side) [list [expr {([lindex $tap($first) 0] + [lindex $tap($last) 0]) / 2}] [lindex $centre 1]]
+    }
+}
 set arm(north) [list [lindex $centre 0] [expr {([lindex $centre 1] + [lindex $tap(north) 1]) / 2}]]
 
 set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
@@ -213,12 +228,13 @@ set trunk_net [add_buffer clk_core_root $trunk_buffer $root_net [list [expr {$ro
 set centre_net [add_buffer clk_core_centre $trunk_buffer $trunk_net $centre]
 set tree_nets [list $trunk_net $centre_net]
 set arm_net(north) [add_buffer clk_core_arm_north $arm_buffer $centre_net $arm(north)]
-foreach side {west east} {
+foreach side $sides {
     set arm_net($side) [add_buffer clk_core_arm_$side $arm_buffer $centre_net $arm($side)]
 }
-foreach side {west east north} { lappend tree_nets $arm_net($side) }
-foreach lane $west_lanes { set feed($lane) $arm_net(west) }
-foreach lane $east_lanes { set feed($lane) $arm_net(east) }
+foreach side [concat $sides north] { lappend tree_nets $arm_net($side) }
+foreach side $sides {
+    foreach lane $arm_lanes($side) { set feed($lane) $arm_net($side) }
+}
 set feed(north) $arm_net(north)
 
 # gates and taps

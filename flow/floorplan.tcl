@@ -52,6 +52,11 @@ while {fmod($core_width - $strap_m5_offset, $strap_m5_pitch) < 2 * $strap_m5_wid
 set derived_width $core_width
 set core_width [expr {$outline_sites * $site_width}]
 puts [format "outline: %.3f um wide from the utilization, %.3f um as frozen" $derived_width $core_width]
+# A square outline takes its height from the area too, so a level that has one freezes its rows as well.
+if {[info exists outline_rows]} {
+    puts [format "outline: %.3f um tall from the utilization, %.3f um as frozen" $core_height [expr {$outline_rows * $row_height}]]
+    set core_height [expr {$outline_rows * $row_height}]
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

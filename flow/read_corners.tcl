@@ -1,5 +1,5 @@
 # Libraries and views of edec at the slow and fast corners, for the stages after placement
-source flow/settings.tcl
+source $env(FLOW_SETTINGS)
 set platform $env(PLATFORM_DIR)
 set build $env(BUILD)
 set backend $env(BACKEND)

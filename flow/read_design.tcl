@@ -1,5 +1,5 @@
 # Libraries, views and constraints of edec, for every layout stage
-source flow/settings.tcl
+source $env(FLOW_SETTINGS)
 set platform $env(PLATFORM_DIR)
 set build $env(BUILD)
 

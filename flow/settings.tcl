@@ -88,3 +88,6 @@ set spare_cells {flop SDFHx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1
 set spare_lower_row 5
 set spare_unit_pattern {^(g_lane\[[0-9]+\]|u_setup|u_merge|u_regs|u_ingest)\.}
 set spare_dense_pattern {^(g_lane\[[0-9]+\]\.u_lane\.(u_control|u_header|u_symdec)|u_setup|u_merge|u_regs)\.}
+
+# clock tree: the H-tree's west and east arms each feed a pair of lane columns
+set clock_arms pairs

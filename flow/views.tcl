@@ -1,6 +1,6 @@
 # Hand-off views of edec at one corner: the timing model, and with the slow corner the abstract, netlist,
 # parasitics and constraints
-source flow/settings.tcl
+source $env(FLOW_SETTINGS)
 set platform $env(PLATFORM_DIR)
 set backend $env(BACKEND)
 set corner $env(VIEW_CORNER)

@@ -5,10 +5,13 @@
 // decode one stream each, and the merge unit interleaves their beats on the sample port. The
 // register file runs on the reference clock beside the PLL and reaches the core through
 // synchronized toggles.
+`ifndef EDEC_LANES
+`define EDEC_LANES 3
+`endif
 module edec
   import edec_pkg::*;
 #(
-  parameter int unsigned LANES = 3
+  parameter int unsigned LANES = `EDEC_LANES
 ) (
   // codestream
   input  logic [127:0] cs_tdata,

@@ -1,9 +1,12 @@
 // Case storage, stream table and reporting of the edec testbench
 `timescale 1ns / 1ps
+`ifndef EDEC_LANES
+`define EDEC_LANES 3
+`endif
 
 package edec_tb_pkg;
 
-  localparam int LANES = 3;
+  localparam int LANES = `EDEC_LANES;
   localparam int MAX_CONFIG = 64;
   localparam int MAX_INPUT = 65536;
   localparam int MAX_EXPECT = 131072;

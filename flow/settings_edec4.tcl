@@ -1,0 +1,12 @@
+# Floorplan, grid and scan targets of edec4, the four-lane level: those of edec, with its own outline and tree
+source flow/settings.tcl
+
+# outline
+# Four lane columns would make the die wider than tall at a column's height, so the outline is a square and
+# the height above the table macros and their halo goes to the north band.
+set outline_sites 4821
+set outline_rows 965
+set north_band 75.5
+
+# clock tree: one arm for each lane column from the centre buffer
+set clock_arms lanes
