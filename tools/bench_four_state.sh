@@ -2,19 +2,24 @@
 # Every run of the top-level bench in poppy's four-state simulation, one after another
 #
 # usage: tools/bench_four_state.sh [OUT]; exit 0 when every run ends BENCH PASS, 1 otherwise, 2 when a run
-# cannot be built or read. Each run's log is OUT/RUN.log.
+# cannot be built or read. Each run's log is OUT/RUN.log. DESIGN_JSON names the design file (design.json by
+# default), whose defines reach the simulator as -D.
 set -u
 cd "$(dirname "$0")/.." || exit 2
 out=${1:-build/bench_four_state}
 mkdir -p "$out"
+design=${DESIGN_JSON:-design.json}
 
-# sources in the order of the design description, the PLL and RAM models, the bench, the kit's cells
-python3 - "$out/files.f" <<'PY' || { echo "four-state bench: cannot run, design.json unreadable"; exit 2; }
+# defines, then sources in the order of the design description, the PLL and RAM models, the bench, the kit's cells
+python3 - "$design" "$out/files.f" <<'PY' || { echo "four-state bench: cannot run, $design unreadable"; exit 2; }
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
+defines = dict(design.get("defines") or {})
+defines.update(design["bench"].get("defines") or {})
 files = design["files"] + ["tb/models/edec_pll_model.sv", "tb/models/fakeram7_256x34.v",
                            "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x64.v"] + design["bench"]["files"]
-open(sys.argv[1], "w").write("\n".join(files) + "\n")
+lines = [f"-D {name}" if value is None else f"-D {name}={value}" for name, value in defines.items()] + files
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 for file in asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -23,9 +28,9 @@ for file in asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v as
     echo "-v $cells/$file" >> "$out/files.f"
 done
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
-[ -n "$runs" ] || { echo "four-state bench: cannot run, no bench runs in design.json"; exit 2; }
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" | tr ' ' ',')
+[ -n "$runs" ] || { echo "four-state bench: cannot run, no bench runs in $design"; exit 2; }
 
 failed=0
 total=0

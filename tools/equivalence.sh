@@ -30,6 +30,12 @@ cut_pll() {
     --prefix macro_pll "$1" "$2"
 }
 
+# The level's defines, such as its lane count, go ahead of the RTL in a file of their own.
+if [ -n "${RTL_DEFINES:-}" ]; then
+  for define in $RTL_DEFINES; do echo "\`define ${define%%=*} ${define#*=}"; done > "$out/prepare/defines.sv"
+  rtl=("$out/prepare/defines.sv" "${rtl[@]}")
+fi
+
 # Reference, with the scan outputs taken off: the RTL drives them 0 and the layout rewires them.
 libs=()
 for lib in $all_libs; do libs+=(--lib "$lib"); done

@@ -111,7 +111,7 @@ begin() {
     [ -f "$1" ] || cannot_run "no netlist $1"
     echo "netlist $1, sha256 $(sha256sum "$1" | cut -c1-16), $(date -u '+%Y-%m-%d %H:%M UTC'), $threads threads" >> "$summary"
   else
-    echo "RTL of design.json, $(date -u '+%Y-%m-%d %H:%M UTC'), $threads threads" >> "$summary"
+    echo "RTL of ${DESIGN_JSON:-design.json}, $(date -u '+%Y-%m-%d %H:%M UTC'), $threads threads" >> "$summary"
   fi
   command -v poppy > /dev/null || cannot_run "no simulator (poppy) on PATH"
 }
@@ -144,8 +144,14 @@ reset() {
   begin "$1" "$2"
   design=$1
   if [ "$1" = rtl ]; then
-    design=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-      || cannot_run "no RTL file list in design.json"
+    # the level's defines, such as its lane count, come first
+    design=$(python3 - "${DESIGN_JSON:-design.json}" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+defines = design.get("defines") or {}
+print("\n".join([f"+define+{name}={value}" for name, value in defines.items()] + design["files"]))
+PY
+) || cannot_run "no RTL file list in ${DESIGN_JSON:-design.json}"
   fi
   list="$2/reset.f"
   {

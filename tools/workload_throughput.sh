@@ -1,27 +1,33 @@
 #!/bin/sh
 # Throughput of the workload run on the RTL against the goal for bench_lane_msps in the locked limits
 #
-# Exit status: 0 at or above the goal, 1 below it, 2 a run that could not finish or be read.
+# Exit status: 0 at or above the goal, 1 below it, 2 a run that could not finish or be read. DESIGN_JSON names
+# the design file and LIMITS_TOML the limits (design.json and signoff/edec.limits.toml by default).
 set -u
 cd "$(dirname "$0")/.." || exit 2
 out=${1:-build/faults/workload_throughput}
 mkdir -p "$out"
+design=${DESIGN_JSON:-design.json}
+limits=${LIMITS_TOML:-signoff/edec.limits.toml}
 
 # goal
-goal=$(python3 - <<'PY'
-import tomllib
-limits = tomllib.load(open("signoff/edec.limits.toml", "rb"))
+goal=$(python3 - "$limits" <<'PY'
+import sys, tomllib
+limits = tomllib.load(open(sys.argv[1], "rb"))
 print(next(goal["min"] for goal in limits["goal"] if goal["figure"] == "bench_lane_msps"))
 PY
-) || { echo "throughput: cannot run, no bench_lane_msps goal in signoff/edec.limits.toml"; exit 2; }
+) || { echo "throughput: cannot run, no bench_lane_msps goal in $limits"; exit 2; }
 
-# sources in the order of the design description, the PLL and RAM models, the bench
-python3 - "$out/files.f" <<'PY' || { echo "throughput: cannot run, design.json unreadable"; exit 2; }
+# defines, then sources in the order of the design description, the PLL and RAM models, the bench
+python3 - "$design" "$out/files.f" <<'PY' || { echo "throughput: cannot run, $design unreadable"; exit 2; }
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
+defines = dict(design.get("defines") or {})
+defines.update(design["bench"].get("defines") or {})
 files = design["files"] + ["tb/models/edec_pll_model.sv", "tb/models/fakeram7_256x34.v",
                            "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x64.v"] + design["bench"]["files"]
-open(sys.argv[1], "w").write("\n".join(files) + "\n")
+lines = [f"-D {name}" if value is None else f"-D {name}={value}" for name, value in defines.items()] + files
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
 
 # kit cells that the RTL instantiates (clock gates and test muxes)
@@ -33,7 +39,7 @@ for file in asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v as
 done
 
 # the bench's own clock period, as the sign-off passes it
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 timeout "${SIM_TIMEOUT:-900}" poppy sim -f "$out/files.f" --top edec_tb --timescale 1ns/1ps --seed 1 \
   --threads "${THREADS:-4}" --build-threads "${THREADS:-4}" +test=workload +period_ns=$period > "$out/sim.log" 2>&1
 status=$?
