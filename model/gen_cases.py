@@ -68,12 +68,12 @@ def balanced_tree(prop, low, high, leaves):
                    balanced_tree(prop, low, cut, leaves[:half]))
 
 
-def group_on_lane(group, lane, **options):
-    return w.GroupSpec(group, lane % LANES, **options)
+def group_on_lane(group, lane, lane_count=LANES, **options):
+    return w.GroupSpec(group, lane % lane_count, **options)
 
 
-def groups_on_lanes(frame, lanes=(1, 2, 0), skip=()):
-    return [group_on_lane(g, lanes[g % len(lanes)]) for g in range(frame.groups) if g not in skip]
+def groups_on_lanes(frame, lanes=(1, 2, 0), skip=(), lane_count=LANES):
+    return [group_on_lane(g, lanes[g % len(lanes)], lane_count) for g in range(frame.groups) if g not in skip]
 
 
 # case files
@@ -270,9 +270,12 @@ def case_rans(log_alpha_size):
     return rans_case(f"rans_l{log_alpha_size}", log_alpha_size, 200 + log_alpha_size, {})
 
 
-def case_workload():
+GROUP_COUNT_WORDS = {3: "six", 4: "eight"}
+
+
+def case_workload(lanes=LANES):
     rng = random.Random(301)
-    frame = m.Frame(1536, 24, 1, 12, 256)
+    frame = m.Frame(512 * lanes, 24, 1, 12, 256)
     leaves = [w.leaf(5), w.leaf(1), w.leaf(2), w.leaf(4), w.leaf(3), w.leaf(5, 1), w.leaf(13), w.leaf(10)]
     plane = smooth(rng, frame.width, frame.height, 0, 4095, 24)
     middle = sorted(v for row in plane for v in row)[frame.width * frame.height // 2]
@@ -281,10 +284,13 @@ def case_workload():
     tree = w.split(9, middle, left, right)
     spec = w.FrameSpec(frame, [plane], tree, w.CodeSpec(log_alpha_size=6),
                        w.CodeSpec(log_alpha_size=7, context_map=[0, 1, 2, 3, 0, 1, 2, 3]),
-                       groups_on_lanes(frame, lanes=(0, 1, 2)))
-    return emit("workload", spec, """
-Sustained load for the throughput run: a 1536 x 24 single-channel 12-bit frame in
-six 256 x 24 groups, two for each lane, sent in group order. The tree is full
+                       groups_on_lanes(frame, lanes=tuple(range(lanes)), lane_count=lanes))
+
+    # The three-lane case keeps the plain name, which the reset runs also decode.
+    name = "workload" if lanes == 3 else f"workload{lanes}"
+    return emit(name, spec, f"""
+Sustained load for the throughput run: a {frame.width} x 24 single-channel 12-bit frame in
+{GROUP_COUNT_WORDS[lanes]} 256 x 24 groups, two for each lane, sent in group order. The tree is full
 to depth 3 (root, two decision nodes, leaf on every path) with properties 9, 6,
 7, 3, 10 and 12 and predictors 5, 1, 2, 4, 3, 13 and 10. rANS at L = 7 with
 four clusters, no LZ77. Stream 0 codes nothing.
@@ -813,6 +819,7 @@ def generate(root=CASES):
     stats += case_flags()
     stats.append(case_window_value())
     stats += [case_wide_values(), case_lz77_special(), case_lz77_narrow(), case_many_groups(), case_histogram_shift()]
+    stats.append(case_workload(4))
     return stats
 
 

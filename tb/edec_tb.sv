@@ -1150,7 +1150,7 @@ module edec_tb;
       "workload": begin
         bring_up();
         options.measure = 1;
-        run_cases("workload", options, -1);
+        run_cases(LANES == 3 ? "workload" : $sformatf("workload%0d", LANES), options, -1);
       end
       "functional": begin
         bring_up();
