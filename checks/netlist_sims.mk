@@ -1,8 +1,8 @@
 # Gate-level simulations of the routed netlist: scan shift through every chain, and control outputs
 # known after reset. Results and logs go to build/sims.
 
-SIM_NETLIST ?= build/backend/eco.v
-SIMS := build/sims
+SIM_NETLIST ?= $(BACKEND)/eco.v
+SIMS := $(if $(filter edec,$(LEVEL)),build/sims,build/$(LEVEL)/sims)
 NETLIST_SIM := tools/netlist_sim.sh
 SIM_THREADS ?= $(or $(THREADS),4)
 

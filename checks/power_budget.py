@@ -18,7 +18,7 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-UNITS = ["u_clocking", "u_regs", "u_ingest", "u_setup", "g_lane[0]", "g_lane[1]", "g_lane[2]", "u_merge",
+UNITS = ["u_clocking", "u_regs", "u_ingest", "u_setup", "g_lane[0]", "g_lane[1]", "g_lane[2]", "g_lane[3]", "u_merge",
          "clock tree", "other"]
 MASTERS = ["fakeram7_256x34", "fakeram7_2048x39", "fakeram_256x64", "edec_pll"]
 PARTS = ["clock network", "registers", "logic", "macros, Liberty", "macros, fixed"]
@@ -237,7 +237,8 @@ def budget(args):
     signoff_total = figures["power_mw"]
     difference = (total - signoff_total) / signoff_total
     rows = []
-    for unit in UNITS:
+    # a level has the lanes that its split holds
+    for unit in [unit for unit in UNITS if not unit.startswith("g_lane") or unit in by_unit]:
         parts = by_unit.get(unit, {})
         rows.append([unit] + [mw(parts.get(part, 0.0)) for part in PARTS] + [mw(sum(parts.values()))])
     rows.append(["total"] + [mw(sum(by_unit[unit].get(part, 0.0) for unit in by_unit)) for part in PARTS] + [mw(total)])

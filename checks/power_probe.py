@@ -17,11 +17,18 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-LANES = 3
-GATES = [f"g_lane[{lane}].u_lane.u_clock_gate" for lane in range(LANES)] + ["u_setup_clock_gate", "u_merge_clock_gate"]
-SRAMS = [path for lane in range(LANES) for path in (
-    f"g_lane[{lane}].u_lane.u_tree", f"g_lane[{lane}].u_lane.u_rows",
-    f"g_lane[{lane}].u_lane.u_symdec.u_table", f"g_lane[{lane}].u_lane.u_symdec.u_window.u_memory")] + ["u_merge.u_palette"]
+
+
+def gates_and_srams(lanes):
+    gates = [f"g_lane[{lane}].u_lane.u_clock_gate" for lane in range(lanes)] + ["u_setup_clock_gate", "u_merge_clock_gate"]
+    srams = [path for lane in range(lanes) for path in (
+        f"g_lane[{lane}].u_lane.u_tree", f"g_lane[{lane}].u_lane.u_rows",
+        f"g_lane[{lane}].u_lane.u_symdec.u_table", f"g_lane[{lane}].u_lane.u_symdec.u_window.u_memory")]
+    return gates, srams + ["u_merge.u_palette"]
+
+
+# three lanes until the register record says otherwise
+GATES, SRAMS = gates_and_srams(3)
 WRAPPERS = ["edec_sram_256x34", "edec_sram_2048x39", "edec_sram_256x64"]
 
 
@@ -52,6 +59,10 @@ def groups_of(path):
         groups[(unit_of(source), gate_of(detail), enable)].append(source)
     if not groups:
         sys.exit(f"power_probe: no kept register in {path}")
+    # the level's lane count, from the lanes that own registers
+    global GATES, SRAMS
+    lanes = 1 + max(int(found[1]) for unit, _gate, _enable in groups if (found := re.match(r"g_lane\[(\d)\]", unit)))
+    GATES, SRAMS = gates_and_srams(lanes)
     return groups
 
 

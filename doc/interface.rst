@@ -10,7 +10,21 @@ firmware sequence. This document gives what is seen at the ports, with the outco
 requests meet on one address or resource.
 
 The top level is ``edec`` with one parameter, ``LANES`` (3 as built, or 4). Everything below holds for
-both values unless a table says otherwise.
+both values unless a table says otherwise. The level ``edec`` is built with three lanes and the level
+``edec4`` with four, from the same RTL, and the define ``EDEC_LANES`` in the level's design file sets the
+parameter. The ports, the register map and the timing at the ports are the same at both levels. What a
+fourth lane changes is seen in these places:
+
+=============================  ==============================  ====================================
+item                           ``edec`` (three lanes)          ``edec4`` (four lanes)
+=============================  ==============================  ====================================
+``cs_req[3]``                  always 0                        lane 3 has room for a chunk
+``cs_tdest`` = 3               beat taken and dropped          section for lane 3
+CORE_STATE[3] (lane busy)      always 0                        lane 3 busy
+flags                          from lanes 0 to 2               from lanes 0 to 3
+merge order                    lanes 0, 1, 2 in turn           lanes 0, 1, 2, 3 in turn
+groups decoded at once         three                           four
+=============================  ==============================  ====================================
 
 Ports
 -----

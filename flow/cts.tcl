@@ -297,6 +297,66 @@ proc size_gate {gate loads} {
     set master [expr {$loads > 16 ? "ICGx4_ASAP7_75t_SL" : $loads > 8 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
     $gate swapMaster [[ord::get_db] findMaster $master]
 }
+
+# unit gates split by region
+# On the four-lane die a lane's registers reach from its column to the merge unit in the northeast, and the
+# tree below lane 0's unit gate came out about 35 ps later than the other lanes' at the slow corner. Where
+# unit_gate_cluster_diameter is set, a unit gate of at least unit_gate_split_sinks registers whose loads
+# spread wider is cloned, one copy for each region of its loads, so that each lower tree covers one region.
+if {[info exists unit_gate_cluster_diameter]} {
+    set unit_clones 0
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        set clusters [list $loads]
+        if {[llength [sinks_below $gated]] >= $unit_gate_split_sinks} {
+            set clusters [split_sinks $loads $unit_gate_cluster_diameter]
+        }
+        foreach cluster $clusters index [lsearch -all $clusters *] {
+            set copy $gate
+            if {$index > 0} {
+                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+                set net [odb::dbNet_create $block "[$gated getName]_region$index"]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                [$copy findITerm GCLK] connect $net
+                [$copy findITerm VDD] connect [$block findNet VDD]
+                [$copy findITerm VSS] connect [$block findNet VSS]
+                foreach load $cluster {
+                    foreach iterm [$load getITerms] {
+                        if {[$iterm getNet] eq $gated} {
+                            $iterm disconnect
+                            $iterm connect $net
+                        }
+                    }
+                }
+                lappend gates $copy
+                incr unit_clones
+            }
+            lassign [centre_of [sinks_below [[$copy findITerm GCLK] getNet]]] x y
+            $copy setLocation [um $x] [um $y]
+            $copy setPlacementStatus PLACED
+            # Each copy, the first one too, takes its clock from the arm nearest to it, since every arm stands
+            # at the same level of the H-tree.
+            set feed_side ""
+            foreach side [concat $sides north] {
+                set distance [expr {abs($x - [lindex $arm($side) 0]) + abs($y - [lindex $arm($side) 1])}]
+                if {$feed_side eq "" || $distance < $feed_distance} {
+                    set feed_side $side
+                    set feed_distance $distance
+                }
+            }
+            [$copy findITerm CLK] disconnect
+            [$copy findITerm CLK] connect $arm_net($feed_side)
+            puts [format "  unit gate %-50s %5d loads at (%.2f, %.2f) %s" [$copy getName] [llength $cluster] $x $y $feed_side]
+        }
+    }
+    puts "unit gates: [llength $gates], $unit_clones of them regional copies"
+}
+
 set gate_cluster_diameter 40.0
 set clones 0
 set all_leaf_gates {}
@@ -378,8 +438,7 @@ foreach iterm [$reference_net getITerms] {
     }
 }
 set tree_roots [concat $tree_roots $reference_roots]
-set buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets $tree_roots -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $tree_roots -buf_list $clock_tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr none -no_inverters
 report_cts
 

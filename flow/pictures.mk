@@ -3,7 +3,8 @@
 
 PICTURE_LOGS := $(BACKEND)/pictures
 PICTURE_DEF ?= $(HANDOFF_DEF)
-LAYOUT_PICTURES := $(foreach name,units routed macros clock congestion,doc/layout_$(name).png)
+PICTURE_DIR := $(if $(filter edec,$(LEVEL)),doc,doc/$(LEVEL))
+LAYOUT_PICTURES := $(foreach name,units routed macros clock congestion,$(PICTURE_DIR)/layout_$(name).png)
 IR_DIR ?= $(SIGNOFF_OUT)/ir
 IR_DEF ?= $(HANDOFF_DEF)
 IR_DIE ?=
@@ -16,9 +17,9 @@ IR_LABEL ?= $(IR_DIR)
 # One session draws every layout picture, and the congestion map reruns the global route in it (3 minutes).
 pictures:
 	@test -f $(PICTURE_DEF) || { echo "pictures: no $(PICTURE_DEF)"; exit 1; }
-	mkdir -p $(PICTURE_LOGS)
+	mkdir -p $(PICTURE_LOGS) $(PICTURE_DIR)
 	sha256sum $(PICTURE_DEF) | tee $(PICTURE_LOGS)/layout.sha256
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_DIR=doc PICTURE_WIDTH=800 PICTURE_SMALL_WIDTH=440 PICTURE_LOGS=$(PICTURE_LOGS) \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_DIR=$(PICTURE_DIR) PICTURE_WIDTH=800 PICTURE_SMALL_WIDTH=440 PICTURE_LOGS=$(PICTURE_LOGS) \
 	  $(call run_picture,-gui flow/pictures.tcl,$(PICTURE_LOGS)/pictures.log)
 	grep -E "^(units|clock tree|picture):" $(PICTURE_LOGS)/pictures.log
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/png_palette.py -rd files="$(LAYOUT_PICTURES)" \

@@ -91,3 +91,4 @@ set spare_dense_pattern {^(g_lane\[[0-9]+\]\.u_lane\.(u_control|u_header|u_symde
 
 # clock tree: the H-tree's west and east arms each feed a pair of lane columns
 set clock_arms pairs
+set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -8,5 +8,9 @@ set outline_sites 4821
 set outline_rows 965
 set north_band 75.5
 
-# clock tree: one arm for each lane column from the centre buffer
+# clock tree: one arm for each lane column from the centre buffer, on the centre's row
 set clock_arms lanes
+# A unit gate of this many registers or more gets a copy for each region of its registers wider than the
+# diameter, fed from the nearest arm.
+set unit_gate_cluster_diameter 120.0
+set unit_gate_split_sinks 3000
