@@ -128,11 +128,11 @@ unit:
 
 # power of a sign-off run by part, unit and SRAM, the workload's SRAM and register activity on the
 # RTL, and the budget of clock gating
-POWER_RUN ?= build/signoff/edec
+POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_REGISTERS ?= $(BUILD)/synth/registers.txt
-POWER_NETLIST ?= build/backend/eco.v
-POWER_SPLIT := build/power_split
-POWER_ACTIVITY := build/power_activity
+POWER_NETLIST ?= $(BACKEND)/eco.v
+POWER_SPLIT := $(if $(filter edec,$(LEVEL)),build/power_split,build/$(LEVEL)/power_split)
+POWER_ACTIVITY := $(if $(filter edec,$(LEVEL)),build/power_activity,build/$(LEVEL)/power_activity)
 
 .PHONY: power-split power-split-selftest
 power-split:

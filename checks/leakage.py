@@ -112,13 +112,16 @@ def self_test():
 
 
 def main():
+    global LIMIT_MW
     parser = argparse.ArgumentParser()
     parser.add_argument("--typical", help="table of checks/leakage.tcl at TT")
     parser.add_argument("--slow", help="table of checks/leakage.tcl at SS")
     parser.add_argument("--signoff", help="report.json of a sign-off run, for its leakage_power_mw")
     parser.add_argument("--report")
+    parser.add_argument("--limit-mw", type=float, default=LIMIT_MW, help="the level's bar at TT")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+    LIMIT_MW = args.limit_mw
     if args.self_test:
         return 0 if self_test() else 1
     if not args.typical or not args.slow:

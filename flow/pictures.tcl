@@ -183,15 +183,18 @@ proc label {x y size text} {
     set half_width [expr {0.4 * $size * [string length $text] * $microns_per_pixel}]
     set height [expr {1.6 * $size * $microns_per_pixel}]
     set moved 1
-    while {$moved} {
+    set moves 0
+    while {$moved && $moves < 100} {
         set moved 0
         foreach {other_x other_y other_half} $placed {
             if {abs($x - $other_x) < $half_width + $other_half && abs($y - $other_y) < $height} {
                 set y [expr {$other_y - $height}]
                 set moved 1
+                incr moves
             }
         }
     }
+    if {$moves >= 100} { puts "picture: label '$text' still overlaps another after 100 moves" }
     lappend placed $x $y $half_width
     set anchor center
     if {$x - $half_width < $x_min} {
