@@ -138,6 +138,8 @@ check-slvt: $(CHECK_DEF)
 # cells' input states are the workload's, as in sign-off's figure; LEAKAGE_ACTIVITY= leaves them to the timer.
 LEAKAGE_ACTIVITY ?= $(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)
 LEAKAGE_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/report.json)
+# The bar at TT: release 1.0's figure for edec, and for edec4 the goal derived from its first full pass.
+LEAKAGE_LIMIT_MW := $(if $(filter edec,$(LEVEL)),1.72,2.30)
 check-leakage: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	@echo "leakage of $(CHECK_DB) at typical and slow, logs in $(CHECKS)"
@@ -145,7 +147,7 @@ check-leakage: $(CHECK_DB)
 	  CHECK_OUT=$(CHECKS)/leakage_typical.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_typical.log)
 	@CHECK_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(PLL_LIB_SLOW)" CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(LEAKAGE_ACTIVITY) \
 	  CHECK_OUT=$(CHECKS)/leakage_slow.tsv $(call run_layout,checks/leakage.tcl,$(CHECKS)/leakage_slow.log)
-	python3 checks/leakage.py --typical $(CHECKS)/leakage_typical.tsv --slow $(CHECKS)/leakage_slow.tsv \
+	python3 checks/leakage.py --limit-mw $(LEAKAGE_LIMIT_MW) --typical $(CHECKS)/leakage_typical.tsv --slow $(CHECKS)/leakage_slow.tsv \
 	  $(if $(LEAKAGE_SIGNOFF),--signoff $(LEAKAGE_SIGNOFF)) --report $(CHECKS)/leakage.txt
 
 check-keepout: $(CHECK_DEF)

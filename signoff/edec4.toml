@@ -1,6 +1,10 @@
 include = "signoff/edec4.limits.toml"
 design = "designs/edec4.json"
 
+# The final netlist of four lanes (104,417 cells) ran the bench's functional run to 519 of its 957 us in the
+# 20 minutes that gate-level simulation allows a run (R36), with other jobs on the machine.
+patience = 3
+
 [files]
 synth = "build/edec4/flow/synth/edec.v"
 def = "build/edec4/backend/eco.def"
@@ -35,6 +39,19 @@ sdc = ["constraints/edec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/edec_shift.sdc"]
+
+# Power and leakage at the workload, corner TT, from the power split of the first full pass (R36): 62.94 mW,
+# of which the 17 SRAMs and the PLL take 46.24 mW by their views, registers 8.02, the clock network 7.50 and
+# logic 1.19; leakage 2.268 mW, 2.20 of it the SRAMs' views. Closure adds hold buffers and changes the tree,
+# which in edec's releases moved power by up to 0.6 mW and leakage by 0.03 mW, so the goals keep about 3% and
+# 1.4% in hand.
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.30
 
 # Bumps: each digital rail on a 50 um grid (VDD columns from x = 45 um, VSS from x = 70 um, rows from y = 25 um)
 # and the PLL's supply on two of its own over its keep-out. Each digital bump lands on a 16 um pad drawn on M9
