@@ -41,6 +41,65 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+if {$mode eq "func" && [info exists eco_clock_insertion_aim]} {
+    # clock stages on the latest paths
+    # The tree builder left one BUFx8 at the head of a lower tree of lane 0 driving nine buffers up to 48 um
+    # away, and every register of clk_core that arrived after 333 ps at SS hung behind it (the first full pass
+    # of the four-lane level). Each register whose latest arrival at the slow corner lies past the aim has
+    # the slowest buffer stage on its clock path below the trunk sized up to BUFx12f, where that buffer is
+    # smaller; the repair below then sees the new arrivals.
+    proc late_arrival {pin} {
+        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+        set at [string first "(clk_core ^) r " $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+            error "eco: no rising clk_core arrival at $pin"
+        }
+        return $late
+    }
+    set small_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+    set to_size {}
+    set late_registers 0
+    foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+        if {[late_arrival $pin] <= $eco_clock_insertion_aim} continue
+        incr late_registers
+        # walk up the clock path, noting each driver's output arrival
+        set iterm [$block findITerm [get_full_name $pin]]
+        set stages {}
+        while {1} {
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[$inst isDoNotTouch]} break
+            lappend stages [list $inst [late_arrival [$inst getName]/[[$driver getMTerm] getName]]]
+            set iterm [$inst findITerm A]
+            if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+            if {$iterm eq "NULL"} break
+        }
+        # a stage's delay is its output's arrival less the output arrival of the driver before it
+        set slowest ""
+        set slowest_delay 0.0
+        foreach stage [lrange $stages 0 end-1] previous [lrange $stages 1 end] {
+            lassign $stage inst arrival
+            set delay [expr {$arrival - [lindex $previous 1]}]
+            if {[[$inst getMaster] getName] in $small_buffers && $delay > $slowest_delay} {
+                set slowest $inst
+                set slowest_delay $delay
+            }
+        }
+        if {$slowest ne "" && ![dict exists $to_size [$slowest getName]]} {
+            dict set to_size [$slowest getName] [format "%s, %.1f ps" [[$slowest getMaster] getName] $slowest_delay]
+        }
+    }
+    puts "eco: $late_registers registers of clk_core after $eco_clock_insertion_aim ps at the slow corner"
+    dict for {name what} $to_size {
+        puts "eco: clock buffer $name ($what) to BUFx12f_ASAP7_75t_SL"
+        replace_cell $name BUFx12f_ASAP7_75t_SL
+    }
+    report_stage "$mode, after the clock buffers"
+}
 if {$mode eq "func"} {
     # Repair moved the rst_n port's loads back onto its net, and the clock ports were kept free for the
     # tree, so each of them gets its buffer here, beside the port.
