@@ -262,3 +262,14 @@ hold in the functional ECO round. It reaches them with RVT and LVT. The leakage 
 1.1 the repair to 35 ps had made 11,366 data cells SLVT (R24), and release 1.0 had 863 SLVT cells
 (R20). ``make check-slvt`` holds the share to the specification's 25% and to the project's own bar
 of 2%. The tree's cells were counted in the hand-off DEF by their instance names and masters.
+
+The four-lane level
+-------------------
+
+The tree of ``edec4`` is built by the same script with two settings that ``edec`` does not use, one
+arm for each lane column and regional copies of the lane unit gates, each copy fed from its nearest
+arm. Its budget by group, the forms tried on the first placement and the arrivals of its first full
+pass are in the specification chapter "Four-lane derivative edec4". The routed tree first read
+341.0 ps latest at SS (R36); the functional ECO round now sizes up the slowest small buffer on the
+clock path of each register later than 330 ps at SS, which took seven BUFx8 of lane 0's lower tree
+to BUFx12f and left 332.2 ps latest and 40.7 ps of skew at SS (R39).

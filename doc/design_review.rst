@@ -315,3 +315,44 @@ project as it stood. Five faults were found, and the plan carried their fixes.
        in the correlation.
      - the leakage stage checks that no cell moved (R30); the margins of R28 count the extra aim
        (``runs/r27_r28_correlation.rst``)
+
+Review of the four-lane derivative edec4
+----------------------------------------
+
+The plan of edec4 (the same RTL at four lanes, with its own outline, floorplan and clock tree) was
+reviewed by reading it against release 1.2 (commit b71a59b), the floorplan and clock tree scripts,
+the floorplan check and the specification's limits for the new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 37 8 22 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - DR-2.0-1
+     - The plan gave edec4 about 290 x 245 um and called it aspect 1.18, which is width over
+       height. The floorplan check computes height over width, 0.845, below 1.0, so the CI
+       floorplan step fails. The floorplan script would not build it either: at about 69,900 um2
+       the width exceeds a column's height and the script grows the outline to a square.
+     - high
+     - A square outline from the first synthesis of edec4, with the extra height in the north band,
+       and the bump lattice and spare count laid out again on it.
+     - the outline of R35 (260.334 x 260.55 um, aspect 1.001), ``make check-floorplan
+       LEVEL=edec4`` in CI and on the routed layout of R36 (54 of 54 items); bumps in R36's IR
+       analysis; 97 spare groups by ``make check-spares LEVEL=edec4`` (R36)
+   * - DR-2.0-2
+     - With arms at the midpoint of two lane taps each, every lane tap lies 30 to 45 um from its
+       arm, while the north band gains only the trunk's extra length. From edec's latest sinks the
+       lanes reach 335 to 347 ps and the north band 338 to 343 ps at SS, over the first pass's
+       335 ps. The trunk and arms already use M6 and M7 at double width.
+     - high
+     - An insertion budget by group from edec4's geometry before the tree, and a tree structure
+       that edec does not use, tried on the first placement before the outline is fixed. If the
+       first full pass exceeds 335 ps, the tree is redesigned before closure.
+     - the budget and the trials on the first placement (R35, specification chapter "Four-lane
+       derivative edec4"); ``make check-clock LEVEL=edec4`` on the routed layout of R36: 341.0 ps
+       at SS, lane 0 over 335 ps; after the clock ECO of R38, on the hand-off layout of R39:
+       332.2 ps at SS, every group within 335 ps, skew 40.7 ps

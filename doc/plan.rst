@@ -31,6 +31,8 @@ Verification plan              testbench runs and what each covers
 (verification.rst)
 Design review                  findings on the plan and how each is covered
 (design_review.rst)
+Four-lane derivative           the level edec4: size, outline, floorplan, clock
+(edec4.rst)                    tree budget, grid, scan, power and RTL freeze
 =============================  =====================================================
 
 Data flow
@@ -206,14 +208,13 @@ outputs are gated by it. ``reg_ack`` stays 0 while the reference domain is in re
 Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
 Only the synchronizers assert asynchronously.
 
-=========  ===========================  ======================================
-mode       case analysis                clocks
-=========  ===========================  ======================================
-``func``   ``test_mode`` 0, ``scan_en``  ``clk_core``, ``ref_clk``
-           0
-``shift``  ``test_mode`` 1, ``scan_en``  ``scan_clk`` on all scan flops, ``ref_clk``
-           1                             on the PLL only
-=========  ===========================  ======================================
+=========  ==============================  ==================================================
+mode       case analysis                   clocks
+=========  ==============================  ==================================================
+``func``   ``test_mode`` 0, ``scan_en`` 0  ``clk_core``, ``ref_clk``
+``shift``  ``test_mode`` 1, ``scan_en`` 1  ``scan_clk`` on all scan flops, ``ref_clk`` on the
+                                           PLL only
+=========  ==============================  ==================================================
 
 Design for test
 ---------------
@@ -460,24 +461,24 @@ R24's ir step (typical corner, on the same layout).
 Budgets
 -------
 
-==================  ======================================================================
-item                budget
-==================  ======================================================================
-period, slow corner 1,176 ps, less 35 ps of setup uncertainty and 5% OCV (10% on the
-                    SRAM and PLL arcs, whose views are typical only)
-tree node step      SRAM clock-to-output (240 ps derated), property select, 21-bit
-                    compare, next address, SRAM setup (55 ps derated)
-stream inputs       470 ps of input delay on every ``cs_`` and ``smp_`` input, captured in
-                    flops at the port's edge
-stream outputs      620 ps of output delay on every ``cs_`` and ``smp_`` output, driven from
-                    flops at the port's edge
-register port       11.7 ns in and out of 26.04 ns
-port registers      within 30 ps of the mean clock arrival; no path runs from an input port
-                    to an output port
-clock               insertion 350 ps, skew 80 ps, at every corner
-SLVT                at most 25% of cells
-IR                  2% a rail
-==================  ======================================================================
+===================  ======================================================================
+item                 budget
+===================  ======================================================================
+period, slow corner  1,176 ps, less 35 ps of setup uncertainty and 5% OCV (10% on the
+                     SRAM and PLL arcs, whose views are typical only)
+tree node step       SRAM clock-to-output (240 ps derated), property select, 21-bit
+                     compare, next address, SRAM setup (55 ps derated)
+stream inputs        470 ps of input delay on every ``cs_`` and ``smp_`` input, captured in
+                     flops at the port's edge
+stream outputs       620 ps of output delay on every ``cs_`` and ``smp_`` output, driven from
+                     flops at the port's edge
+register port        11.7 ns in and out of 26.04 ns
+port registers       within 30 ps of the mean clock arrival; no path runs from an input port
+                     to an output port
+clock                insertion 350 ps, skew 80 ps, at every corner
+SLVT                 at most 25% of cells
+IR                   2% a rail
+===================  ======================================================================
 
 The port budgets count from the mean clock arrival at the block's registers, which the
 block's timing model states. The chip balances the clock of the AXI neighbours, which run on

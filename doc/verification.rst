@@ -226,6 +226,16 @@ figure               meaning                                             workloa
 ``window_end_ns``    simulation time at its end, for the power run       165,237.5
 ===================  ==================================================  ===================
 
+At four lanes (level ``edec4``) the bench takes the lane count from the same define as the RTL, and
+the workload run decodes ``workload4``, a 2,048 x 24 frame in eight 256 x 24 groups, two a lane,
+written by the case generator with its lane count. Its figures from the sign-off command's bench run
+of R36 and R39 are ``msps`` 308.99, ``lane_msps`` 77.25 (goals 308.8 and 77.2), ``cycles`` 138,849 and a
+window from 6,330.5 to 165,238.7 ns. Every other run decodes the same cases at both levels. The two
+reset runs decode the three-lane ``workload`` case at four lanes as well, so lane 3 idles in them.
+The bench prints the throughput and does not judge it, so a change that costs lane 3 one cycle a
+sample (mutant 102 at four lanes, 302.51 Msamples/s) passes every run and is caught only by the goals
+of a whole sign-off run.
+
 Mutants and coverage
 --------------------
 
