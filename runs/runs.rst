@@ -34,8 +34,20 @@ R29  ee7f009, spare cells                    ECO            +62.5      0    +10.
 R30  323b75b, leakage recovery               leakage        +35.0      0    +10.3     0         0        --
 R31  608f053, whole run with --record        sign-off       +39.5      0    +8.0      0         0        --
 R32  b71a59b, release 1.2                    sign-off       +39.5      0    +8.0      0         0        --
+R33  4f36659, edec rebuilt, lanes by define  GDS            +39.5      0    +8.0      0         0        --
+R35  4f36659, edec4 synthesis, tree trials   placement      +59.1      0    --        --        --       36,485
+R36  390ba52, edec4 first full pass          sign-off       +37.2      0    +3.5      0         0        37,274
+R38  327b2bd, clock ECO on R36's layout      ECO            +35.0      0    +5.3      0         1        --
+R39  2e09955, edec4 whole run, --record      sign-off       +37.2      0    +3.3      0         0        37,276
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
+R33 to R39 are recorded in ``runs/r33_r39_edec4.rst``: R33 and R37 rebuilt edec byte for byte after
+the lane count came to the level's design file, R34 ran the source checks of both levels, R35 is the
+first synthesis and placement of edec4 with the clock tree trials, R36 its first full pass with a
+whole sign-off run, R38 the clock ECO that took lane 0's late registers back under 335 ps (flow's
+view after leakage recovery; its one DRC is the router's M9 shape past the die's edge), and R39 the
+layout with that ECO and its whole run with ``--record``, which ended SIGNOFF PASS. R33's figures
+are R31's, since its layout is R31's. R34 and R37 built no new layout and have no row.
 R28 to R32 are recorded in ``runs/r27_r28_correlation.rst`` and ``runs/r29_r32_release_1_2.rst``:
 R28 is 1.1's layout repaired with the margins that R27's correlation gave, R29 adds the spare
 cells, R30 the leakage recovery, R31 is the whole run with ``--record`` of release 1.2 and R32 its

@@ -7,11 +7,14 @@ tables or prefix codes, hybrid integers, LZ77) and then decodes three groups at 
 each lane, each lane running the gradient properties, the fixed predictors and the tree walk in
 an 11-cycle sample loop. Samples leave on a tagged 128-bit stream. A 32-bit register port on the
 38.4 MHz reference clock programs the PLL that makes the 850 MHz core clock inside the block. The
-design is flat in ASAP7, with 13 SRAMs and the PLL as a black box.
+design is flat in ASAP7, with 13 SRAMs and the PLL as a black box. It comes as two levels of the
+same RTL: `edec`, three lanes, released as 1.2 and signed off, and `edec4`, four lanes and
+17 SRAMs for 309 Msamples/s, whose first full pass ended SIGNOFF PASS and which is not released
+(see [edec4](#edec4-the-four-lane-derivative)).
 
 ![routed layout](doc/layout_routed.png)
 
-## Targets and results
+## edec: targets and results of release 1.2
 
 Release 1.2 keeps the RTL, outline, floorplan, bump map and grid of 1.1. It adds 86 groups of spare
 cells for fixes in metal alone, sets the repair margins from a correlation of the flow's timing
@@ -67,8 +70,13 @@ layout, and all passed except leakage at TT (below), so it exited 1. R32, the re
 passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
 (20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
 results.
-CI (`.ci/run`) passed on a clean clone of 7c6dfd4 on this machine with an empty HOME: 16 passed,
-0 failed, in 512 s, the equivalence step among them (207 s); later commits change this line only.
+CI (`.ci/run`), which runs both levels, passed on a clean clone of da0b2af on this machine with an
+empty HOME: 23 passed, 0 failed, in 2,168 s, while a whole sign-off run of edec4 took eight cores
+beside it; the later commits change documents, the open items and the sign-off record, which CI
+does not run. The change that takes the lane count from the level's design file, and the clock ECO
+of edec4, left `edec` as it was: R33, R37 and R39 rebuilt it into an empty `build/` from 4f36659,
+390ba52 and 327b2bd and gave R31's DEF (e4a1410b...) and GDS (5e9f0609...) byte for byte, and the
+source checks still pass (R34, `runs/r33_r39_edec4.rst`).
 
 How 1.2 got there: the correlation R27 (`runs/r27_r28_correlation.rst`) showed that the flow's
 estimates read sign-off's worst paths 11 to 18 ps worse on average and never more than 1.8 ps better,
@@ -111,6 +119,77 @@ Release 1.1 stays buildable from its commit: `git checkout 0d8cfdc`, then `make 
 `make signoff`) into an empty `build/`; R25 rebuilt it so, byte for byte. Release 1.0 stays so from
 7f6c4e5, which R19 rebuilt.
 
+## edec4: the four-lane derivative
+
+`edec4` is the same RTL with `LANES` = 4 (the define `EDEC_LANES` in `designs/edec4.json`), 17 SRAMs
+and the goals of 77.2 Msamples/s a lane and 308.8 in all. It has its own flow settings
+(`flow/settings_edec4.tcl`), sign-off configuration (`signoff/edec4.toml`), build folder
+(`build/edec4/`), views (`views/edec4/`) and pictures (`doc/edec4/`), and every make target takes
+it as `LEVEL=edec4`. The specification chapter `doc/edec4.rst` derives its outline, floorplan,
+clock tree budget, grid, scan and power goals. Its first full pass ended **SIGNOFF PASS**; it is not
+released, and its own setup and hold goals are not set yet. Figures come from R39 unless another
+run is named: the layout of 327b2bd (the functional ECO round sizes the clock buffers that made
+lane 0 late) and its whole sign-off run `signoff run -j 8 --record signoff/edec4.toml` at 2e09955,
+with the project's own checks on the same layout. R36 is the first layout at 390ba52, R35 the tree
+trials and R34 the source checks (`runs/r33_r39_edec4.rst`).
+
+![edec4 routed layout](doc/edec4/layout_routed.png)
+
+| target | limit | edec4 (R39) |
+|---|---|---|
+| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 308.8 | 77.25 a lane, 308.99 Msamples/s |
+| cells, sign-off's count | at most 100,000 | 88,371 (synthesis 88,389), 104,442 standard cells placed |
+| outline | aspect 1.0 to 1.25; area from 53% at scan size (the specification's derivation) | 260.334 x 260.55 um, 67,830 um2, aspect 1.001, 52.9% at scan size |
+| setup, func mode, SS, TT and FF, 5% OCV | at least 0 (goals to come) | +37.2 ps (SS), +262.0 ps (TT), +337.8 ps (FF) |
+| hold, func mode | at least 0 (goals to come) | +10.8 ps (FF), +21.0 ps (TT), +33.7 ps (SS) |
+| hold, shift mode | at least 0 (goals to come) | +3.3 ps (FF), +17.4 ps (TT), +31.0 ps (SS) |
+| recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass |
+| port budgets, slew, capacitance, port buffers | in the SDC, within limits | sdc 21 of 21, clocks 13 of 13, electrical 13 of 13 items pass; worst clock slew 51.1 ps at TT |
+| core clock insertion from the PLL pin (`make check-clock LEVEL=edec4`) | at most 350 ps; first pass at most 335 ps | 332.2 ps SS (R36: 341.0), 263.9 TT, 228.3 FF |
+| core clock skew (`make check-clock LEVEL=edec4`) | at most 80 ps | 40.7 ps SS, 35.6 TT, 34.9 FF |
+| power at the workload (TT) | goal at most 65 mW, derived from R36 | 62.96 mW: macros 46.24, registers 8.02, clock network 7.52, logic 1.19 |
+| leakage at TT (`make check-leakage LEVEL=edec4`, equal to sign-off's figure) | goal at most 2.30 mW, derived from R36 | 2.2685 mW: SRAMs and PLL 2.1913, clock network 0.0601, data cells 0.0171 |
+| SLVT share (`make check-slvt LEVEL=edec4`) | at most 25%; the project's bar 2% | 1.40% (1,459 cells, all in the clock network) |
+| static IR drop on VDD, VSS, VDDPLL (`make check-ir LEVEL=edec4`) | at most 2% each | 0.59%, 1.29%, 0.73% |
+| PLL keep-out (`make check-keepout LEVEL=edec4`) | clean | clean |
+| DRC and LVS | clean | DRC 0 violations on 146 of 729 windows; LVS 7 of 7 items pass |
+| clock-domain crossings | clean | 8 of 8 items pass |
+| spare cells (`make check-spares LEVEL=edec4`) | every logic cell within 25 um of a group | 97 groups (0.70% of cell area), largest distance 20.6 um; the self-test refuses a copy without `u_regs`'s groups |
+| SRAMs clocked through their own gate (`make check-sram-gates LEVEL=edec4`) | each | 17 of 17, and the self-test's rewired macro caught |
+| RTL check and equivalence | proved | rtl 7 of 7 (184 of 66,898 compare points held by random cycles) and equiv 6 of 6 items pass; the placed netlist proved against the RTL (`make equivalence LEVEL=edec4`, 238 s) |
+| coverage, mutants | 90%; 85% and 70% | 96.1% lines, 95.6% branches; 29 of 30, control 19 of 20 |
+| scan shift, reset simulation (`make check-scan check-reset-x LEVEL=edec4`) | clean | 16 chains of 1,362 and 1,363 flops, no miss; control outputs known; both self-tests catch their bad inputs |
+| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items (R36: 13 of 24, the final netlist's functional run out of time) |
+
+R39 ended **SIGNOFF PASS edec4: 29 passed; not applicable: frozen, antenna, levels, faults,
+record** in 9,226 s at `-j 8`; the machine had at most 31.4 GB in use, with CI beside it for part of
+the run. Record was not applicable because this run wrote edec4's 18 figures into
+`runs/signoff.csv`. R36, the first whole run, on the layout before the clock ECO, had ended SIGNOFF
+FAIL with gatesim out of time (the final netlist's functional run reached 519 of its 957 us in the
+20 minutes allowed) and record without a row; `signoff/edec4.toml` now gives gate-level simulation
+three times its time (`patience = 3`), and the row is written. R36's routed tree read 341.0 ps at
+SS, over the first pass's 335 ps: all of lane 0's late registers hung behind one BUFx8 that drove a
+lower tree stretched over two regions. The functional ECO round now sizes up the slowest small buffer
+on the clock path of every register later than 330 ps at SS (seven BUFx8 to BUFx12f here), which
+left 332.2 ps (R38, R39).
+
+Open for edec4 (closure and release follow in their own work):
+
+- Setup and hold goals of edec4 are not set. Shift hold at FF is +3.3 ps, under the 5 ps goal of
+  `edec`, and setup at SS +37.2 ps.
+- Clock insertion is 332.2 ps at SS, 2.8 ps inside the first pass's 335 ps; closure keeps the 15 ps
+  up to 350 ps. The cause in the tree script (leaf clones keep their original's regional feed) is
+  not mended: two changes that would mend it made the tree later on the first placement (R38).
+
+Known weaknesses of edec4: mutant 102 survives at four lanes (lane 3 one cycle slower a sample, which
+the bench measures and does not fail on; only sign-off's goals catch it); the two reset runs decode
+the three-lane workload case, so lane 3 idles in them; the RTL check holds 184 of 66,898 compare
+points by random cycles; DRC ran on 146 of 729 windows; the grid leaves one M9 shape 9 nm past the die's
+top edge on the VSS finger at x = 20 um, which the router counted as its one violation and sign-off's
+routing check (0 router violations) did not; the layout is rebuilt byte for byte only at `THREADS=6`, the count that made
+it; the power and leakage goals rest on the SRAMs' typical-only views; the clock ECO picks buffers by
+the flow's timing at the ECO round, so another layout may get other buffers sized.
+
 ## RTL freeze
 
 The RTL is frozen at commit b7f1c0f. The outline is fixed with it at 224.964 x 245.16 um (4,166
@@ -149,7 +228,8 @@ a75b514 (release 1.0.1).
 
 | folder | content |
 |---|---|
-| `rtl/` | the RTL, one module per file (`edec.sv` is the top, `LANES` = 3) |
+| `rtl/` | the RTL, one module per file (`edec.sv` is the top, `LANES` from the define `EDEC_LANES`, 3 by default) |
+| `designs/` | the design file of edec4 (`edec4.json`); edec's is `design.json` |
 | `tb/` | the self-checking top-level testbench and the simulation models of the macros |
 | `model/` | the reference model, the stream writer, the case generator, and the firmware model that splits files of the JPEG XL reference encoder into the block's sections |
 | `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
@@ -157,7 +237,7 @@ a75b514 (release 1.0.1).
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout scripts: floorplan, scan, power grid, placement with the spare cells, clock tree, routing, finishing, ECO, leakage recovery, views, and the correlation of the flow's timing with sign-off's |
 | `checks/` | the project's own checks (floorplan and scan, clock insertion and skew, SLVT, leakage, keep-out, IR and its budget by layer, scan chains, netlist simulations, parasitics comparison, clock arrivals by unit, SRAM clock gates, spare cells, power split and budget) |
-| `views/edec/` | the committed hand-off views (LEF, Liberty at three corners, SDC, netlist), written by `make views` |
+| `views/edec/`, `views/edec4/` | the committed hand-off views of each level (LEF, Liberty at three corners, SDC, netlist), written by `make views` |
 | `views/edec_pll/` | the PLL's abstract, Liberty at three corners and black-box netlist (generated by `make_views.py`) |
 | `signoff/` | sign-off configuration, the specification's limits, and the open items (`pending`) |
 | `tools/` | the calls of the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
@@ -173,7 +253,8 @@ simulation and equivalence tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command, as CI runs it: `signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its own stops, equivalence, `signoff run --early` on the placed design, the floorplan check with its bad input, the scan shift and reset simulations of the placed netlist with their bad inputs, the unit benches of the top level, the top-level bench in four-state simulation, the model's tests, and the model on files of the JPEG XL reference encoder (installs `libjxl-tools`) |
+| `bash .ci/run` | the test command, as CI runs it: `signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants` and the same on `signoff/edec4.toml`, the flow through placement with its own stops, equivalence, `signoff run --early` on the placed design, the floorplan check with its bad input, the scan shift and reset simulations of the placed netlist with their bad inputs, edec4's flow through placement with its equivalence, `--early` sign-off, floorplan check and scan shift and reset simulations, the unit benches of the top level, the top-level bench in four-state simulation, the model's tests, and the model on files of the JPEG XL reference encoder (installs `libjxl-tools`) |
+| `make TARGET LEVEL=edec4` | any target below for the four-lane level, into `build/edec4/` (`make signoff LEVEL=edec4`, `make check-clock LEVEL=edec4`, ...) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make gds` | the stages after placement (tree, shift hold, routing, finishing, ECO rounds, leakage recovery) and the GDS of the hand-off, into `build/backend/` |
 | `make signoff` | the whole flow to GDS, the full sign-off run and the project's own checks |
