@@ -269,7 +269,9 @@ R39: the first full pass with the clock ECO, its whole sign-off run and the proj
 R39 rebuilt edec4's layout at 327b2bd (``make gds views LEVEL=edec4 THREADS=6``, 951 s from
 synthesis; every stage up to finishing gave R36's database again, SHA-256 d0963f6e... of
 ``final.odb``), then ran the whole sign-off ``signoff run -j 8 --record signoff/edec4.toml`` on it
-at 2e09955 (the same layout inputs, with the views written by ``make views``). The hand-off DEF and
+at f1582ca (the same layout inputs, with the views written by ``make views``; the run's
+checkout also held the parasitics and the views' own constraints that ``make views`` writes beside
+them, which the commit leaves to the build and sign-off does not read). The hand-off DEF and
 GDS have the SHA-256 sums 32bdc43a... and c05c15b7.... The run took 9,226 s, with CI and the
 project's checks beside it for part of the time, and the machine had at most 31.4 GB in use. Lines
 from its log:
@@ -337,5 +339,6 @@ The same checkout rebuilt ``edec`` at 327b2bd with ``make gds`` into an empty ``
 R31's DEF (e4a1410b...) and GDS (5e9f0609...) byte for byte, since edec sets no clock aim for the
 ECO round.
 
-CI (``.ci/run``) on a clean clone of da0b2af with an empty HOME passed 23 of 23 steps in 2,168 s,
-while the sign-off run took eight cores beside it.
+CI (``.ci/run``) on a clean clone of a commit of the same files passed 23 of 23 steps in 2,168 s
+while the sign-off run took eight cores beside it, and on a clean clone of 02d074c, with the
+records of this run, 23 of 23 in 1,653 s on an otherwise idle machine; both with an empty HOME.

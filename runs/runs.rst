@@ -38,7 +38,7 @@ R33  4f36659, edec rebuilt, lanes by define  GDS            +39.5      0    +8.0
 R35  4f36659, edec4 synthesis, tree trials   placement      +59.1      0    --        --        --       36,485
 R36  390ba52, edec4 first full pass          sign-off       +37.2      0    +3.5      0         0        37,274
 R38  327b2bd, clock ECO on R36's layout      ECO            +35.0      0    +5.3      0         1        --
-R39  2e09955, edec4 whole run, --record      sign-off       +37.2      0    +3.3      0         0        37,276
+R39  f1582ca, edec4 whole run, --record      sign-off       +37.2      0    +3.3      0         0        37,276
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
 R33 to R39 are recorded in ``runs/r33_r39_edec4.rst``: R33 and R37 rebuilt edec byte for byte after

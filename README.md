@@ -70,10 +70,9 @@ layout, and all passed except leakage at TT (below), so it exited 1. R32, the re
 passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
 (20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
 results.
-CI (`.ci/run`), which runs both levels, passed on a clean clone of da0b2af on this machine with an
-empty HOME: 23 passed, 0 failed, in 2,168 s, while a whole sign-off run of edec4 took eight cores
-beside it; the later commits change documents, the open items and the sign-off record, which CI
-does not run. The change that takes the lane count from the level's design file, and the clock ECO
+CI (`.ci/run`), which runs both levels, passed on a clean clone of 02d074c on this machine with an
+empty HOME: 23 passed, 0 failed, in 1,653 s, with the machine otherwise idle; the later commit
+changes documents alone. The change that takes the lane count from the level's design file, and the clock ECO
 of edec4, left `edec` as it was: R33, R37 and R39 rebuilt it into an empty `build/` from 4f36659,
 390ba52 and 327b2bd and gave R31's DEF (e4a1410b...) and GDS (5e9f0609...) byte for byte, and the
 source checks still pass (R34, `runs/r33_r39_edec4.rst`).
@@ -129,7 +128,7 @@ it as `LEVEL=edec4`. The specification chapter `doc/edec4.rst` derives its outli
 clock tree budget, grid, scan and power goals. Its first full pass ended **SIGNOFF PASS**; it is not
 released, and its own setup and hold goals are not set yet. Figures come from R39 unless another
 run is named: the layout of 327b2bd (the functional ECO round sizes the clock buffers that made
-lane 0 late) and its whole sign-off run `signoff run -j 8 --record signoff/edec4.toml` at 2e09955,
+lane 0 late) and its whole sign-off run `signoff run -j 8 --record signoff/edec4.toml` at f1582ca,
 with the project's own checks on the same layout. R36 is the first layout at 390ba52, R35 the tree
 trials and R34 the source checks (`runs/r33_r39_edec4.rst`).
 
