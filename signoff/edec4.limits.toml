@@ -68,3 +68,10 @@ min = 77.2
 [[goal]]
 figure = "bench_msps"
 min = 308.8                        # four lanes: 4 x 850 MHz / 11 cycles = 309.1 Msamples/s
+
+# outline fixed at RTL freeze: 260.334 x 260.55 um (4,821 sites by 965 rows), aspect 1.001, from 53% utilization
+# of the first synthesis at scan size (14,925 um2 of cells and 20,960 um2 of SRAMs and PLL)
+[[goal]]
+figure = "die_area_um2"
+min = 67828
+max = 67833
