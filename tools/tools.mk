@@ -5,6 +5,9 @@ EQUIVALENCE := eqcheck
 VIEWER := openroad
 
 THREADS ?= 4
+# Synthesis and layout repeat exactly only at a fixed thread count, so each level pins its own (FLOW_THREADS,
+# set by level in the Makefile); THREADS serves sign-off, the checks and equivalence.
+FLOW_THREADS ?= $(THREADS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
@@ -34,7 +37,7 @@ export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_MACRO_LIBS = $(SRAM_LIBS) $(PLL_LIB)
 export SYNTH_DONT_USE SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_MAX_BITS SYNTH_GATE_EXCEPT
 export SYNTH_EFFORT
-export SYNTH_THREADS = $(THREADS)
+export SYNTH_THREADS = $(FLOW_THREADS)
 export TMPDIR = /tmp
 
 # synthesis: $(call run_synthesis,top,sdc,outdir,rtl files)
@@ -47,7 +50,7 @@ endef
 
 # one layout stage: $(call run_layout,script,log)
 define run_layout
-	$(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	$(LAYOUT) -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # picture of a DEF: $(call run_picture,script,log)
