@@ -6,12 +6,15 @@ TOP := edec
 # Levels: edec has three lanes and edec4 four, from the same RTL. Each level has its own design file, flow
 # settings, sign-off configuration, build folder and views; edec keeps the folders of its releases.
 LEVEL ?= edec
+# thread count of synthesis and layout: the one that made the level's released layout
 ifeq ($(LEVEL),edec)
+FLOW_THREADS := 4
 BUILD := build/flow
 BACKEND := build/backend
 DESIGN_JSON := design.json
 FLOW_SETTINGS := flow/settings.tcl
 else
+FLOW_THREADS := 6
 BUILD := build/$(LEVEL)/flow
 BACKEND := build/$(LEVEL)/backend
 DESIGN_JSON := designs/$(LEVEL).json
