@@ -5,14 +5,26 @@ source flow/read_corners.tcl
 set mode $env(ECO_MODE)
 read_db $env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc [dict get [list func $env(FUNC_SDC) shift $env(SHIFT_SDC)] $mode]
-set_propagated_clock [all_clocks]
+set sdc [dict get [list func $env(FUNC_SDC) shift $env(SHIFT_SDC)] $mode]
+
+# The SDC takes each port budget's reference register from the clock arrivals it finds when it is read.
+# Sign-off reads it on its extracted parasitics, so a level that sets eco_sdc_on_parasitics reads it after
+# the parasitics here too, and again after the clock buffers are sized. edec's released rounds read it first.
+set sdc_on_parasitics [expr {[info exists eco_sdc_on_parasitics] && $eco_sdc_on_parasitics}]
+if {!$sdc_on_parasitics} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # extracted parasitics, one file a corner
 foreach {corner path} [list slow $env(ECO_SPEF_SLOW) fast $env(ECO_SPEF_FAST)] {
     if {![file exists $path]} { error "eco: no parasitics $path" }
     read_spef -corner $corner $path
+}
+if {$sdc_on_parasitics} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
 report_stage "$mode, before the ECO"
 
@@ -98,6 +110,10 @@ if {$mode eq "func" && [info exists eco_clock_insertion_aim]} {
         puts "eco: clock buffer $name ($what) to BUFx12f_ASAP7_75t_SL"
         replace_cell $name BUFx12f_ASAP7_75t_SL
     }
+    if {$sdc_on_parasitics} {
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
     report_stage "$mode, after the clock buffers"
 }
 if {$mode eq "func"} {
@@ -125,7 +141,8 @@ if {$mode eq "func"} {
 } else {
     # Shift paths are timed only here, and sign-off's extraction read them up to 14 ps worse than the
     # flow's estimate after the tree.
-    repair_timing -hold -hold_margin 10 -hold_missed_only
+    set shift_margin [expr {[info exists eco_shift_hold_margin] ? $eco_shift_hold_margin : 10}]
+    repair_timing -hold -hold_margin $shift_margin -hold_missed_only
 }
 set locked {}
 foreach inst [$block getInsts] {

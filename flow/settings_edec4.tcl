@@ -17,3 +17,7 @@ set unit_gate_split_sinks 3000
 # The functional ECO round sizes up the slowest small buffer on the clock path of each register of clk_core
 # that arrives later than this at SS, in ps: 5 ps under the first full pass's 335 ps, for the rounds after it.
 set eco_clock_insertion_aim 330.0
+# The ECO rounds read the SDC on their parasitics, as sign-off does, and the shift round repairs hold to 12 ps:
+# sign-off's goal of 5 ps at FF and up to 5.9 ps between the flow's extraction and sign-off's (R27).
+set eco_sdc_on_parasitics 1
+set eco_shift_hold_margin 12
