@@ -352,6 +352,55 @@ foreach {net_name column} [list VDD $bump_vdd_x VSS $bump_vss_x] {
 }
 puts "grid: $pads bump pads on M9"
 
+# pdngen runs the M9 stripes, and their pins, to the ends of the rails, which stand half a rail past the
+# north and south edges. A level that sets grid_m9_to_die cuts them back to the die. edec's released grid
+# keeps them as they are.
+if {[info exists grid_m9_to_die] && $grid_m9_to_die} {
+    set die [$block getDieArea]
+    proc clipped {box die} {
+        list [expr {max([lindex $box 0], [$die xMin])}] [expr {max([lindex $box 1], [$die yMin])}] \
+            [expr {min([lindex $box 2], [$die xMax])}] [expr {min([lindex $box 3], [$die yMax])}]
+    }
+    proc past {box die} {
+        expr {[lindex $box 0] < [$die xMin] || [lindex $box 1] < [$die yMin] || [lindex $box 2] > [$die xMax]
+              || [lindex $box 3] > [$die yMax]}
+    }
+    set cut 0
+    foreach net_name {VDD VSS VDDPLL} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {![past $corners $die]} continue
+                odb::dbSBox_create $swire $m9 {*}[clipped $corners $die] [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                incr cut
+            }
+        }
+        foreach bterm [[$block findNet $net_name] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set shapes {}
+                set changed 0
+                foreach box [$bpin getBoxes] {
+                    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {[$box getTechLayer] eq $m9 && [past $corners $die]} {
+                        set corners [clipped $corners $die]
+                        incr changed
+                    }
+                    lappend shapes [list [$box getTechLayer] {*}$corners]
+                }
+                if {!$changed} continue
+                odb::dbBPin_destroy $bpin
+                set bpin [odb::dbBPin_create $bterm]
+                foreach shape $shapes { odb::dbBox_create $bpin {*}$shape }
+                $bpin setPlacementStatus FIRM
+                incr cut $changed
+            }
+        }
+    }
+    puts "grid: $cut M9 shapes cut back to the die"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_power_grid -net VDDPLL

@@ -8,6 +8,10 @@ set outline_sites 4821
 set outline_rows 965
 set north_band 75.5
 
+# grid
+# pdngen's M9 stripes and pins end at the die's edge, not at the ends of the rails 9 nm past it
+set grid_m9_to_die 1
+
 # clock tree: one arm for each lane column from the centre buffer, on the centre's row
 set clock_arms lanes
 # A unit gate of this many registers or more gets a copy for each region of its registers wider than the
