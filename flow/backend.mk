@@ -29,7 +29,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-outline check-outline-selftest check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -91,6 +91,9 @@ views: $(HANDOFF_DB)
 
 
 # sign-off
+# edec's released layout keeps the rows and rails of its outer rows half a rail past the die, so the outline
+# check runs on the later levels only.
+LEVEL_CHECKS := $(if $(filter edec,$(LEVEL)),,check-outline check-outline-selftest)
 # SIGNOFF_ARGS passes options to the sign-off run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
@@ -99,7 +102,7 @@ SIGNOFF_ARGS ?=
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(PLACED_DEF) views
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) || status=1; \
-	for check in check-selftest check-clock check-slvt check-leakage check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest; do \
+	for check in check-selftest check-clock check-slvt check-leakage check-keepout check-ir check-floorplan check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -180,6 +183,15 @@ check-spares: $(HANDOFF_DEF)
 # the same check on a copy without the register port's spares must fail
 check-spares-selftest: $(HANDOFF_DEF)
 	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) --self-test --region u_regs
+
+# no shape of the hand-off GDS past the die outline, and a layout with one shape across the edge fails
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+check-outline: $(HANDOFF_GDS) $(HANDOFF_DEF)
+	mkdir -p $(CHECKS)
+	$(PYTHON_KLAYOUT) checks/die_outline.py --gds $(HANDOFF_GDS) --def $(HANDOFF_DEF) --report $(CHECKS)/die_outline.txt
+
+check-outline-selftest:
+	$(PYTHON_KLAYOUT) checks/die_outline.py --self-test
 
 check-ir:
 	mkdir -p $(CHECKS)
