@@ -43,14 +43,27 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 timeout "${SIM_TIMEOUT:-900}" poppy sim -f "$out/files.f" --top edec_tb --timescale 1ns/1ps --seed 1 \
   --threads "${THREADS:-4}" --build-threads "${THREADS:-4}" +test=workload +period_ns=$period > "$out/sim.log" 2>&1
 status=$?
-if [ $status -ne 0 ] || ! tail -1 "$out/sim.log" | grep -q "BENCH PASS"; then
+lane=$(sed -n 's/^FIGURE lane_msps \([0-9.]*\).*/\1/p' "$out/sim.log" | tail -1)
+total=$(sed -n 's/^FIGURE msps \([0-9.]*\).*/\1/p' "$out/sim.log" | tail -1)
+last=$(tail -1 "$out/sim.log")
+
+# A run that failed on the sample-loop bound alone, with every other check passed, is slow rather
+# than broken, so it is judged here as a throughput failure.
+failures=$(grep -c '^BENCH FAIL at' "$out/sim.log")
+bound=$(grep -c '^BENCH FAIL at [0-9.]* ns: sample loop bound: ' "$out/sim.log")
+if [ $status -eq 0 ] && [ "$last" = "BENCH FAIL workload" ] && [ "$bound" -gt 0 ] && [ "$bound" -eq "$failures" ] &&
+   grep -q "^checks: [0-9]*, failures: $bound\$" "$out/sim.log" && [ -n "$lane" ]; then
+    grep '^BENCH FAIL at' "$out/sim.log"
+    echo "throughput: FAIL, lane_msps $lane (msps $total) with a lane over the sample-loop bound, goal at least $goal"
+    exit 1
+fi
+
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
     echo "throughput: cannot run, the workload run did not pass (exit $status, see $out/sim.log)"
     tail -5 "$out/sim.log"
     exit 2
 fi
 
-lane=$(sed -n 's/^FIGURE lane_msps \([0-9.]*\).*/\1/p' "$out/sim.log" | tail -1)
-total=$(sed -n 's/^FIGURE msps \([0-9.]*\).*/\1/p' "$out/sim.log" | tail -1)
 [ -n "$lane" ] || { echo "throughput: cannot run, no FIGURE lane_msps in $out/sim.log"; exit 2; }
 if python3 -c "import sys; sys.exit(0 if $lane >= $goal else 1)"; then
     echo "throughput: PASS, lane_msps $lane (msps $total) against a goal of at least $goal"
