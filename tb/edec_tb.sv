@@ -66,6 +66,7 @@ module edec_tb;
   bit flag_poll_on;
   bit flag_poll_active;
   longint pass_start_cycle;
+  bit loop_watch;
 
   // clocks
   initial begin
@@ -386,6 +387,7 @@ module edec_tb;
     u_smp.ready_percent = options.ready_percent;
     u_cs.gap_percent = options.gap_percent;
     u_smp.open_case();
+    open_loop_watch(options.measure);
     flags_seen_count = 0;
 
     if (options.early_dma) begin
@@ -523,8 +525,10 @@ module edec_tb;
         fail($sformatf("case %s: reg_irq stays high after pass_done was cleared", name));
     end
 
-    if (options.measure)
+    if (options.measure) begin
       report_throughput(pass_start_cycle, end_cycle);
+      check_loop_bound();
+    end
 
     u_smp.mode = u_smp.MODE_IDLE;
     passed = error_count == errors_before;
@@ -626,6 +630,77 @@ module edec_tb;
     $display("FIGURE window_start_ns %0.1f", first_time);
     $display("FIGURE window_end_ns %0.1f", last_time);
   endtask
+
+  // sample-loop bound
+  // The specification ("The sample loop") bounds the loop at 11 core cycles on a four-node tree
+  // path, which every path of the workload tree is, and rows and channels add no cycle
+  // ("Decoding lane", "The sample loop"). Each lane is timed from a stream's first sample beat
+  // to its last, against 11 cycles for each sample after the first beat. That beat waits for
+  // the ninth sample while the last leaves a cycle after its own, so the merge unit's latency
+  // has one sample's cycles of room.
+  localparam int LOOP_BOUND_CYCLES = 11;
+
+  longint loop_first [MAX_STREAMS];
+  longint loop_last [MAX_STREAMS];
+  longint loop_samples [MAX_STREAMS];
+
+  function automatic void open_loop_watch(bit on);
+    for (int s = 0; s < MAX_STREAMS; s++) begin
+      loop_first[s] = -1;
+      loop_last[s] = -1;
+      loop_samples[s] = 0;
+    end
+    loop_watch = on;
+  endfunction
+
+  // The receiver counts each beat as it takes it, so smp_tready is not sampled a second time.
+  always @(u_smp.beats_total) begin
+    logic [187:0] beat;
+    int stream;
+    beat = pack_sample(smp_tlast, smp_tkeep, smp_tuser, smp_tdata);
+    if (loop_watch && !beat[128 + 31] && !beat[128 + 21]) begin
+      stream = -1;
+      for (int s = 0; s < stream_count && stream < 0; s++)
+        if (stream_key[s] == sample_key(beat))
+          stream = s;
+      if (stream >= 0) begin
+        if (loop_first[stream] < 0) begin
+          loop_first[stream] = core_cycles;
+        end else begin
+          loop_last[stream] = core_cycles;
+          loop_samples[stream] += beat_samples(beat);
+        end
+      end
+    end
+  end
+
+  function automatic void check_loop_bound();
+    longint cycles [LANES];
+    longint samples [LANES];
+    loop_watch = 0;
+    for (int l = 0; l < LANES; l++) begin
+      cycles[l] = 0;
+      samples[l] = 0;
+    end
+    for (int s = 0; s < stream_count; s++) begin
+      if (!stream_key[s][16] && stream_lane[s] >= 0 && loop_last[s] > loop_first[s]) begin
+        cycles[stream_lane[s]] += loop_last[s] - loop_first[s];
+        samples[stream_lane[s]] += loop_samples[s];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      check_count++;
+      if (samples[l] == 0) begin
+        fail($sformatf("sample loop bound: lane %0d sent no group samples to time", l));
+        continue;
+      end
+      note($sformatf("sample loop: lane %0d, %0d samples in %0d cycles, %0.3f cycles a sample",
+                     l, samples[l], cycles[l], real'(cycles[l]) / real'(samples[l])));
+      if (cycles[l] > LOOP_BOUND_CYCLES * samples[l])
+        fail($sformatf("sample loop bound: lane %0d took %0d cycles for %0d samples, above %0d at %0d cycles a sample",
+                       l, cycles[l], samples[l], LOOP_BOUND_CYCLES * samples[l], LOOP_BOUND_CYCLES));
+    end
+  endfunction
 
   // runs
   function automatic void split_names(string text, ref string names [$]);
@@ -1108,7 +1183,7 @@ module edec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("case_root=%s", case_root));
-    traffic_case = "workload";
+    traffic_case = workload_case();
     void'($value$plusargs("traffic=%s", traffic_case));
     small_case = "small_mixed";
     void'($value$plusargs("small=%s", small_case));
@@ -1128,6 +1203,7 @@ module edec_tb;
     core_reset_window = 1'b0;
     flag_poll_on = 0;
     flag_poll_active = 0;
+    loop_watch = 0;
     test_mode = test_name == "test_mode";
     scan_en = 1'b0;
     scan_in = '0;
@@ -1150,7 +1226,7 @@ module edec_tb;
       "workload": begin
         bring_up();
         options.measure = 1;
-        run_cases(LANES == 3 ? "workload" : $sformatf("workload%0d", LANES), options, -1);
+        run_cases(workload_case(), options, -1);
       end
       "functional": begin
         bring_up();

@@ -45,6 +45,11 @@ package edec_tb_pkg;
   // this many lanes. The global section stays on lane 0.
   int lane_rotation = 0;
 
+  // The workload case of a level has two groups a lane, written for its lane count.
+  function automatic string workload_case();
+    return LANES == 3 ? "workload" : $sformatf("workload%0d", LANES);
+  endfunction
+
   // results
   int error_count;
   int check_count;
