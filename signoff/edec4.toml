@@ -53,6 +53,18 @@ max = 65.0
 figure = "leakage_power_mw"
 max = 2.30
 
+# Setup and hold margins at sign-off, worst over both modes and every corner, as edec keeps them. The 30 ps of
+# setup leave room for a metal-only fix on the spare cells, and the flow keeps them by the repair margins that
+# come from edec's setup correlation (R27). Hold keeps 5 ps at the fast corner. Both ECO rounds aim at 12 ps,
+# because the flow's extraction reads hold up to 5.9 ps better than sign-off's.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Bumps: each digital rail on a 50 um grid (VDD columns from x = 45 um, VSS from x = 70 um, rows from y = 25 um)
 # and the PLL's supply on two of its own over its keep-out. Each digital bump lands on a 16 um pad drawn on M9
 # (five 2 um fingers joined by bars, flow/grid.tcl) and is fed at the pad's fingers on its row and on both bars;
@@ -249,6 +261,50 @@ scheme = "reset"
 from = ["u_clocking.u_core_reset_sync.last[0]"]
 modes = ["func"]
 reason = "the core's reset state reaches the status register through u_core_in_reset_sync"
+
+# Faults of this level, each planted in a copy of the project with its build
+[[fault]]
+name = "cell_in_pll_keepout"
+build = "python3 tests/faults/cell_in_keepout.py --def build/edec4/backend/eco.def --settings flow/settings_edec4.tcl"
+fails = "placement:legal"
+release = true
+
+[[fault]]
+name = "cell_in_pll_keepout_own_check"
+build = "python3 tests/faults/cell_in_keepout.py --def build/edec4/backend/eco.def --settings flow/settings_edec4.tcl"
+command = "make --no-print-directory LEVEL=edec4 -o build/edec4/backend/eco.def check-keepout"
+says = "standard cells within 10 um: 1"
+release = true
+
+[[fault]]
+name = "vddpll_joined_to_vdd"
+build = "python3 tests/faults/vddpll_short.py --def build/edec4/backend/eco.def"
+command = "make --no-print-directory LEVEL=edec4 -o build/edec4/backend/eco.def check-floorplan-routed"
+says = "FAIL supply: digital VDD shapes over the PLL region"
+release = true
+
+[[fault]]
+name = "lock_synchronizer_bypassed"
+patch = "tests/faults/lock_sync_bypass.patch"
+build = "sh tests/faults/lock_sync_build.sh --level edec4"
+fails = "crossings:synchroniser/u_clocking.u_pll.lock"
+release = true
+
+# lane 3's tree SRAM clocked from its gate's input
+[[fault]]
+name = "lane3_sram_clocked_past_its_gate"
+build = "python3 tests/faults/sram_gate_bypass.py --netlist build/edec4/backend/eco.v --macro 'g_lane[3].u_lane.u_tree.u_macro'"
+command = "make --no-print-directory LEVEL=edec4 -o build/edec4/backend/eco.v check-sram-gates"
+says = "FAIL g_lane[3].u_lane.u_tree.u_macro"
+needs = ["build/edec4/backend/eco.v"]
+release = true
+
+[[fault]]
+name = "sample_loop_extra_cycle"
+patch = "tests/faults/sample_loop_cycle.patch"
+command = "env DESIGN_JSON=designs/edec4.json LIMITS_TOML=signoff/edec4.limits.toml sh tools/workload_throughput.sh"
+says = "throughput: FAIL"
+release = true
 
 # hand-off views, committed and rebuilt by make views
 [[rebuilt]]

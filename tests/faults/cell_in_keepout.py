@@ -12,12 +12,25 @@ SITE_UM = 0.054
 ROW_UM = 0.27
 
 
-def setting(path, name):
+def settings_lines(path):
     for line in open(path):
+        # a level's settings source edec's and set their own values after it
+        included = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if included:
+            yield from settings_lines(included.group(1))
+        else:
+            yield line
+
+
+def setting(path, name):
+    value = None
+    for line in settings_lines(path):
         match = re.match(r"\s*set\s+%s\s+(\S+)" % name, line)
         if match:
-            return float(match.group(1))
-    raise ValueError("%s sets no %s" % (path, name))
+            value = float(match.group(1))
+    if value is None:
+        raise ValueError("%s sets no %s" % (path, name))
+    return value
 
 
 def lef_size(path, macro):
