@@ -273,3 +273,51 @@ pass are in the specification chapter "Four-lane derivative edec4". The routed t
 341.0 ps latest at SS (R36); the functional ECO round now sizes up the slowest small buffer on the
 clock path of each register later than 330 ps at SS, which took seven BUFx8 of lane 0's lower tree
 to BUFx12f and left 332.2 ps latest and 40.7 ps of skew at SS (R39).
+
+Buffer sizes in the lower trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lower trees of ``edec4`` are built from BUFx8, BUFx12f and BUFx16f (``clock_tree_buffers``).
+Without BUFx8 the tree comes out later, although each of its stages is faster. R40 rebuilt both
+forms on the first placement and read them at SS on the placement estimate. The trunk, the arms and
+the unit gates are the same in both, and the gates take their clock at the same times, so the
+whole difference lies below the gates.
+
+The leaf clusters come out the same in both forms, 388 leaf buffers below the lane, setup and merge
+gates with 21.8 loads each, and the difference lies in the branches above them. The tree builder
+gives a branch net about the same load in both forms, 17.9 fF of pins and wire with BUFx8 against
+16.6 fF without. BUFx12f and BUFx16f have 2.34 fF at their input against 0.85 fF for BUFx8, so
+without BUFx8 a branch buffer drives 4.6 loads instead of 6.1, and 11 of these 15 trees gain one to
+three levels. The builder also evens out the branches to leaf gates with a single BUFx12f beside the
+gate, which takes 15 to 24 ps with almost no load. A register then passes 4.38 buffers below its
+gate or tap instead of 3.54. Each stage is faster without BUFx8 (26.4 ps at a leaf buffer against
+32.7 ps), but the extra level costs more than that saves, and the registers arrive 13 ps later on
+average. The latest register sits behind a leaf gate in lane 3's gated tree, which went from five
+buffer levels to six.
+
+========================================================  ===============  ===============  =====
+figure (SS, placement estimate)                           BUFx8 to         BUFx12f and      run
+                                                          BUFx16f (built)  BUFx16f
+========================================================  ===============  ===============  =====
+latest register                                           351.8 ps         367.6 ps         R40
+mean of all registers                                     326.1 ps         339.0 ps         R40
+skew                                                      50.5 ps          54.8 ps          R40
+buffers of the tree builder                               724              856              R40
+buffers between a unit gate or tap and a register, mean   3.54             4.38             R40
+time from a unit gate or tap to its registers, mean       153.7 ps         166.7 ps         R40
+loads of a branch buffer below a unit gate, mean          6.1              4.6              R40
+load of such a branch net with pins and wire, mean        17.9 fF          16.6 fF          R40
+single buffers in front of a leaf gate                    8                38               R40
+stage at a leaf buffer below a unit gate, mean            32.7 ps          26.4 ps          R40
+========================================================  ===============  ===============  =====
+
+BUFx8 therefore stays in the list for its small input capacitance, although a BUFx8 that drives a
+large load is the slowest stage of the tree. The trade runs the other way as well. With BUFx10 and
+BUFx12 in place of BUFx12f and BUFx16f, whose inputs are half as large, a branch buffer drove 7.4
+loads and a register passed 3.42 buffers below its gate or tap, but a stage at a leaf buffer took
+36.8 ps, and the latest register came at 372.4 ps with 71.3 ps of skew (R40). Sizing all of the
+built tree's BUFx8 to BUFx12f once the tree stands, tried in the timer alone, moved the latest
+register only from 351.8 to 349.2 ps, since the late paths of lanes 0 and 3 owe more to their number
+of levels than to the BUFx8 stages on them. None of the three lists brings the tree to the first
+pass's 335 ps before the ECO, and neither does the sizing, so the clock ECO of the functional round
+stays.
