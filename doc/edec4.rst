@@ -77,6 +77,14 @@ a square's height follows the cell area too. It was fixed after the tree had bee
 first placement (see Clock tree), and it becomes the goal on ``die_area_um2``: 67,830 um2 for the
 specification's limits.
 
+The rows reach the north and south edges, as in ``edec``. A row's rails, and the outer shapes of
+the cells on it, stand 9 nm past the row's edge, so the outer rows leave shapes past the die in the
+GDS (28,555 by ``make check-outline LEVEL=edec4``, R42). The grid cuts its M9 stripes and pins back
+to the die (``grid_m9_to_die``), which pdngen would run on to the rails' ends. Rows one row short of
+both edges leave no shape past the die, but they moved the whole placement, and the tree then came
+out past the 350 ps limit (R41). The rows stay at the edges until the tree is made robust to such a
+change, and the shapes of the outer rows are an open item of release 2.0.
+
 Floorplan
 ---------
 
@@ -208,6 +216,14 @@ keeps the 15 ps up to the limit of 350 ps. Two changes of the tree script that w
 in their regions were tried on the first placement and made the tree later (R38), because the tree
 builder balances gated branches against the rest of the tree and a change in one region moved
 others by 10 to 30 ps.
+Bigger buffers in the lower trees make the tree later because each branch then takes fewer loads
+and the trees grow a level (R40, clock tree document, section "Buffer sizes in the lower trees").
+
+Both ECO rounds read the SDC after their extracted parasitics, and the functional round again after
+the clock sizing (``eco_sdc_on_parasitics``), because the port budgets take their reference register
+from the clock arrivals found when the SDC is read. Read before the parasitics, the shift round saw
+its worst scan-in hold paths 4.9 ps better than with them, which let R39 reach sign-off at +3.3 ps.
+The shift round repairs hold to 12 ps (``eco_shift_hold_margin``), as the functional round does (R42).
 
 Power grid and scan
 -------------------
