@@ -101,8 +101,8 @@ reading) that each run covers.
      - review findings
    * - workload
      - Six 256 x 24 groups, two a lane, DMA following ``cs_req``, no back-pressure. Prints the
-       throughput figures below, and checks STATUS, CORE_STATE (all lanes busy) and CORE_SAMPLES in
-       mid-pass.
+       throughput figures below, holds each lane to the sample-loop bound, and checks STATUS,
+       CORE_STATE (all lanes busy) and CORE_SAMPLES in mid-pass.
      - DR-3 (L = 7)
    * - functional
      - rANS at L = 5, 6, 7 and 8, prefix codes, LZ77 at distances 1, 2, 3 and 1,024, every LZ77
@@ -153,7 +153,9 @@ reading) that each run covers.
      - One full 256 x 256 group.
      - DR-1
 
-In the three reset runs the DMA stops, and three beats of a group section for lane 0 (its
+The three reset runs (reset_port, reset_core and lock_glitch) start the level's workload case and
+reset once a sixth of its beats have come out, so every lane is decoding a group when the reset
+comes. The DMA then stops, and three beats of a group section for lane 0 (its
 descriptor and two data beats) are held on the codestream port through the reset. They must
 wait while ``cs_tready`` is 0, and the ingest must take and drop them after the reset, because
 it discards beats until a global descriptor. Otherwise the setup unit would read them in place
@@ -230,11 +232,20 @@ At four lanes (level ``edec4``) the bench takes the lane count from the same def
 the workload run decodes ``workload4``, a 2,048 x 24 frame in eight 256 x 24 groups, two a lane,
 written by the case generator with its lane count. Its figures from the sign-off command's bench run
 of R36 and R39 are ``msps`` 308.99, ``lane_msps`` 77.25 (goals 308.8 and 77.2), ``cycles`` 138,849 and a
-window from 6,330.5 to 165,238.7 ns. Every other run decodes the same cases at both levels. The two
-reset runs decode the three-lane ``workload`` case at four lanes as well, so lane 3 idles in them.
-The bench prints the throughput and does not judge it, so a change that costs lane 3 one cycle a
-sample (mutant 102 at four lanes, 302.51 Msamples/s) passes every run and is caught only by the goals
-of a whole sign-off run.
+window from 6,330.5 to 165,238.7 ns. The three reset runs decode ``workload4`` too. Every other run
+decodes the same cases at both levels.
+
+The figures themselves are judged only by the goals of a whole sign-off run, so the workload run
+holds each lane to the sample-loop bound of the specification as well: 11 core cycles a sample on a
+four-node tree path, which is every path of the workload tree. Each group stream is timed at the
+sample port from its first sample beat to its last, and a lane fails the run when its streams take
+more than 11 cycles for each sample after their first beat. Rows and channels add no cycle in the
+loop. The first beat leaves with the ninth sample and the last one a cycle after its own last sample,
+so the merge unit's latency has about one sample's cycles of room. The check reads only the ports
+and holds in gate-level simulation as well. In R44 every lane at both levels sent 12,272 timed
+samples in 134,972 cycles (10.998 a sample, 20 cycles inside the bound). Mutant 102 of edec4's mutant
+check, planted in lane 3 of a copy of the RTL, gives 147,242 cycles against the bound of 134,992 and
+ends the workload run with ``BENCH FAIL``, where it had passed every run at 302.51 Msamples/s.
 
 Mutants and coverage
 --------------------
@@ -587,10 +598,12 @@ those whether or not the synchronizer is there. Built the same way without the p
 scratch copy of the project, the placed netlist passed all 8 items of crossings
 (``signoff run signoff/edec.toml --only crossings``, 204 s).
 
-The sign-off goals check can't be named for a fault, and the testbench passes with the extra
-cycle, because it judges only the output. The throughput fault is therefore caught by a test of
-our own: ``workload_throughput.sh`` runs the workload run on the RTL in the simulator and compares
-``FIGURE lane_msps`` with the ``bench_lane_msps`` goal of the limits file. It takes about 5 s.
+The sign-off goals check can't be named for a fault, so the throughput fault is caught by a test
+of our own: ``workload_throughput.sh`` runs the workload run on the RTL in the simulator and compares
+``FIGURE lane_msps`` with the ``bench_lane_msps`` goal of the limits file. It takes about 5 s. With
+the extra cycle the workload run also fails on the sample-loop bound. The script takes a run whose
+only failures are the bound's as a throughput failure and prints their lines, while any other failure
+of the run still ends in ``cannot run`` (exit 2).
 
 The sign-off command takes ``--release`` only for a whole run, so the faults were tried in a run
 of the faults check alone, on a copy of the configuration without the release lines:
