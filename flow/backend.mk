@@ -88,6 +88,10 @@ views: $(HANDOFF_DB)
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_typical.log)
 	@VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(SRAM_LIBS) $(PLL_LIB_FAST)" VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF)_fast.spef \
 	  $(call run_layout,flow/views.tcl,$(BACKEND)/views_fast.log)
+	cd $(BACKEND) && sha256sum $(notdir $(HANDOFF_DEF)) $(notdir $(HANDOFF_GDS)) > views/SHA256SUMS
+
+# the hand-off DEF and GDS, whose sums the views carry
+views: $(HANDOFF_GDS)
 
 
 # sign-off

@@ -322,3 +322,8 @@ built = "build/edec4/backend/views/edec.sdc"
 [[rebuilt]]
 committed = "views/edec4/edec.v"
 built = "build/edec4/backend/views/edec.v"
+
+# SHA-256 sums of the hand-off DEF and GDS, so that a rebuild must give the recorded layout byte for byte
+[[rebuilt]]
+committed = "views/edec4/SHA256SUMS"
+built = "build/edec4/backend/views/SHA256SUMS"
