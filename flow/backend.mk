@@ -29,7 +29,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLL_LEF)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-outline check-outline-selftest check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
+.PHONY: cts hold-shift route finish gds eco views signoff backend-checks check-clock check-slvt check-leakage check-keepout check-ir check-outline check-outline-selftest check-gate-copies check-gate-copies-selftest check-selftest check-floorplan-routed check-sram-gates check-sram-gates-selftest check-spares check-spares-selftest
 
 # sources of each stage, stamped by content as in the Makefile
 SOURCES_cts := flow/cts.tcl $(BACKEND_READ) $(FUNC_SDC) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
@@ -97,7 +97,7 @@ views: $(HANDOFF_GDS)
 # sign-off
 # edec's released layout keeps the rows and rails of its outer rows half a rail past the die, so the outline
 # check runs on the later levels only.
-LEVEL_CHECKS := $(if $(filter edec,$(LEVEL)),,check-outline check-outline-selftest)
+LEVEL_CHECKS := $(if $(filter edec,$(LEVEL)),,check-outline check-outline-selftest check-gate-copies check-gate-copies-selftest)
 # SIGNOFF_ARGS passes options to the sign-off run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 # The whole run of the sign-off command on the final layout, then the project's own checks: clock insertion and
@@ -187,6 +187,15 @@ check-spares: $(HANDOFF_DEF)
 # the same check on a copy without the register port's spares must fail
 check-spares-selftest: $(HANDOFF_DEF)
 	python3 checks/spare_cells.py --def $(HANDOFF_DEF) --lef $(PLL_LEF) --settings $(FLOW_SETTINGS) --self-test --region u_regs
+
+# every regional copy of a unit clock gate the same cell as its original, with inputs from the same sources,
+# and a copy whose enable is moved fails
+check-gate-copies: $(HANDOFF).v
+	mkdir -p $(CHECKS)
+	python3 checks/gate_copies.py --netlist $(HANDOFF).v --report $(CHECKS)/gate_copies.txt
+
+check-gate-copies-selftest: $(HANDOFF).v
+	python3 checks/gate_copies.py --netlist $(HANDOFF).v --self-test
 
 # no shape of the hand-off GDS past the die outline, and a layout with one shape across the edge fails
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
