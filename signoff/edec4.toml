@@ -226,6 +226,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in by the layout flow after synthesis"
 
+# The tree script splits each lane's unit gate into regional copies, each fed from its nearest arm. The RTL
+# check pairs some of the copies with no register of the RTL, so the registers and SRAM clocks behind them
+# rest on its random runs. Each copy is the original's cell with inputs from the same sources
+# (make check-gate-copies LEVEL=edec4).
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_clock_gate.u_icg", "g_lane[1].u_lane.u_clock_gate.u_icg",
+             "g_lane[2].u_lane.u_clock_gate.u_icg", "g_lane[3].u_lane.u_clock_gate.u_icg"]
+reason = "the layout flow's clock tree copies each lane's unit clock gate into regional copies on the same enable and clock"
+
 # crossings between the reference and core domains
 [[crossing]]
 scheme = "other"
