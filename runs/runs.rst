@@ -39,6 +39,9 @@ R35  4f36659, edec4 synthesis, tree trials   placement      +59.1      0    --  
 R36  390ba52, edec4 first full pass          sign-off       +37.2      0    +3.5      0         0        37,274
 R38  327b2bd, clock ECO on R36's layout      ECO            +35.0      0    +5.3      0         1        --
 R39  f1582ca, edec4 whole run, --record      sign-off       +37.2      0    +3.3      0         0        37,276
+R42  03595ac, edec4 closure layout            sign-off       +37.2      0    +10.8     0         0        --
+R46  895bc1c, R42 rebuilt, new machine        GDS            +35.0      0    +12.1     0         0        --
+R47  895bc1c, edec4 whole run, --record      sign-off       +37.2      0    +10.8     0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
 R33 to R39 are recorded in ``runs/r33_r39_edec4.rst``: R33 and R37 rebuilt edec byte for byte after
@@ -73,3 +76,12 @@ DRC column is the detailed router's count; the sign-off decks' figures are in R0
 R20 is a partial sign-off run (slack, clocks, IR drop and power) on the release layout of 7f6c4e5.
 Its power, 79.74 mW, is split by part and unit in ``runs/r20_power_split.rst``, with the budget of
 clock gating for the next release.
+
+R40 to R48 are recorded in ``runs/r40_r47_edec4_closure.rst``: R40 read why bigger buffers made the
+lower trees later, R41 tried rows inset from the die's edges and was set aside, R42 is the closure
+layout (M9 cut back to the die, ECO rounds on their own parasitics, 12 ps of shift hold) with a
+whole run that failed ``rtl`` alone, R43 a whole run cut off by a machine stop, R44 the bench's
+sample-loop bound and the faults, R45 and R48 rebuilt edec byte for byte, R46 rebuilt R42's layout
+byte for byte on a new machine, and R47 is its whole run with ``--record``, which ended SIGNOFF PASS.
+R46's figures are the flow's own after leakage recovery; R42's and R47's are sign-off's. R40, R41,
+R43, R44, R45 and R48 built no layout of their own that was kept, and have no row.
