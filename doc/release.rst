@@ -1,6 +1,165 @@
 Release notes
 =============
 
+Version 2.0 (candidate of edec4)
+--------------------------------
+
+Version 2.0 is the level ``edec4``: the RTL of 1.2 built with four lanes and 17 SRAMs on a
+260.334 x 260.55 um die, for 309 Msamples/s at the sustained workload. Its ports, register map,
+PLL, test modes and constraints are those of 1.2, with lane 3's request, destination and state bit
+added ("Interface"). It is a candidate, not yet a release: the recording run below ended
+SIGNOFF PASS, 29 passed, and the release run (``make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"``
+in a clean checkout of the release commit with an empty ``build/``) has not been made. Until it
+has ended SIGNOFF PASS, with lock, the six planted faults and ``record`` among its passed checks,
+2.0 is not released, and these notes say so.
+
+Runs and verdicts:
+
+=====  ==========  ===========================================================================
+run    commit      what and verdict
+=====  ==========  ===========================================================================
+R39    f1582ca     first full pass, whole run with ``--record``: SIGNOFF PASS, 29 passed
+R42    03595ac     closure layout (f1e27ca, 811f27a), whole run: SIGNOFF FAIL on ``rtl`` alone
+                   (five regional copies of the lanes' unit gates unpaired), every other check
+                   passed
+R43    895bc1c     whole run with the unit gates listed as retimed: cut off by a machine stop,
+                   no verdict
+R46    895bc1c     ``make gds views LEVEL=edec4`` from an empty ``build/`` on a new machine:
+                   R42's DEF and GDS byte for byte
+R47    895bc1c     whole run with ``--record`` on R46's layout: SIGNOFF PASS, 29 passed
+=====  ==========  ===========================================================================
+
+What changed since the first full pass (R39), class by class (the run record "R40 to R47: closure
+of edec4 for release 2.0"):
+
+- Hold in shift mode at FF rose from +3.3 to +10.8 ps. The ECO rounds took the port
+  budgets' reference register before the extracted parasitics were read, so they timed the scan
+  inputs against another clock arrival than sign-off. They now read the SDC on their parasitics and
+  again after the clock sizing, and the shift round repairs hold to 12 ps.
+- The M9 stripes and their pins are cut back to the die: the router's one violation is gone
+  (0 in R42). The rows' own rails, the cells of the outer rows and the M5 straps' via stacks still
+  stand 9 to 23 nm past the north and south edges (28,555 shapes, ``make check-outline LEVEL=edec4``
+  fails), and stay open.
+- Clock: insertion 332.2 ps at SS and skew 40.7 ps, as R39. The cause of the later lower trees with
+  bigger buffers is in the clock tree document; no mend of the tree script reached 335 ps, so the
+  clock ECO stays.
+- The bench times each lane's samples against the specification's sample-loop bound of 11 cycles a
+  sample, so mutant 102 (lane 3 one cycle slower) is caught at four lanes; the reset runs decode the
+  four-lane workload case.
+- The thread count of synthesis and layout is pinned by level (six for edec4, four for edec), so
+  ``make signoff LEVEL=edec4`` with no other argument rebuilds the recorded layout.
+- Six faults of edec4's own, and goals of 30 ps setup and 5 ps hold.
+
+=================================  ===========================  ===========================
+figure                             2.0 candidate (R47)          first full pass (R39)
+=================================  ===========================  ===========================
+setup, func, SS / TT / FF          +37.2 / +262.0 / +337.8 ps   +37.2 / +262.0 / +337.8 ps
+hold, func, FF / TT / SS           +10.8 / +21.0 / +33.7 ps     +10.8 / +21.0 / +33.7 ps
+hold, shift, FF / TT / SS          +10.8 / +21.0 / +33.7 ps     +3.3 / +17.4 / +31.0 ps
+insertion and skew, SS             332.2 ps and 40.7 ps         332.2 ps and 40.7 ps
+router's violations                0                            1 (M9 past the north edge)
+shapes past the die (own check)    28,555                       28,574
+power at the workload, TT          62.96 mW                     62.96 mW
+leakage at TT / SS (own check)     2.2685 / 2.7865 mW           2.2685 / 2.7865 mW
+static IR, VDD / VSS / VDDPLL      0.59 / 1.29 / 0.73%          0.59 / 1.29 / 0.73%
+mutants, all / control             29 of 30 / 20 of 20          29 of 30 / 19 of 20
+goals                              8 of 8 items                 4 of 4 items
+standard cells placed              104,445                      104,442
+throughput                         308.99 Msamples/s            308.99 Msamples/s
+=================================  ===========================  ===========================
+
+How to rebuild it: ``make gds views LEVEL=edec4`` in a checkout with an empty ``build/`` (about 11
+minutes in R46, synthesis included), then ``make signoff LEVEL=edec4`` for the whole sign-off and
+the project's own checks. ``views/edec4/SHA256SUMS`` holds the sums of the hand-off DEF
+(4c6c3e86...) and GDS (405406f0...), and sign-off's ``rebuilt`` check compares each rebuild with
+them. ``edec`` still rebuilds as release 1.2 (``make gds views``: DEF e4a1410b..., GDS
+5e9f0609...).
+
+Faults: ``signoff/edec4.toml`` lists six, each built on edec4's own layout and paths: a standard
+cell in the PLL keep-out (for sign-off's placement check and for ``make check-keepout``), VDDPLL
+joined to VDD (``make check-floorplan-routed``), the lock synchronizer bypassed (``crossings``), the
+extra cycle in the sample loop (the throughput run against the goals), and, for the fourth lane,
+lane 3's tree SRAM clocked from its gate's input (``make check-sram-gates``). Sign-off plants them
+only at a release; each was caught from a copy of the configuration without the release lines
+(R44), and the release run is the first to plant them as configured.
+
+What stays open:
+
+- The release run itself, above.
+- ``make check-outline LEVEL=edec4`` fails on 28,555 shapes 9 to 23 nm past the north and south
+  edges: the outer rows' M1 and M2 rails and the cells drawn on them, and the M5 straps' via stacks.
+  Rows inset by one row at both edges removed them but made the tree later than the limit after the
+  ECO (R41). ``edec`` 1.2 has 25,476 of the same kind, unjudged.
+
+Known weaknesses beside those of 1.2: the RTL check pairs the regional copies of the lanes' unit
+gates with their originals only when the gates are listed as retimed, and ``make
+check-gate-copies`` holds the copies in its place; 68 of 66,601 compare points rest on random
+cycles; DRC is sampled (146 of 729 windows in R47, 277 of 729 with two further draws, none with a
+violation), not run on the full die; the tree moves by tens of picoseconds with any change of placement and the clock ECO picks its
+buffers by the flow's timing; the sample-loop bound is judged on the workload case only; power and
+leakage rest on the SRAMs' typical-only views; the power split's probe counts a clock edge at every
+lane SRAM in every cycle of the workload window, which was not examined.
+
+The files of the candidate, built by R46 from 895bc1c:
+
+.. list-table:: Files of the 2.0 candidate
+   :header-rows: 1
+   :widths: 24 6 9 13 48
+
+   * - file
+     - run
+     - commit
+     - bytes
+     - SHA-256
+   * - ``eco.def``
+     - R46
+     - 895bc1c
+     - 196,467,202
+     - 4c6c3e8603f98ba7b0f4e5abb237ee25e2697a2e9ce8505739125435fecbb1bf
+   * - ``eco.gds``
+     - R46
+     - 895bc1c
+     - 196,735,408
+     - 405406f0043606b0f56be9f0434fdcc674058fa5323307ea7cf37defa77a0ada
+   * - ``edec.lef``
+     - R46
+     - 895bc1c
+     - 159,921
+     - 61694c734d12fc45e1873f4a1f777b71fa0db0def6985f15a4cb04e12e207f9e
+   * - ``edec_slow.lib``
+     - R46
+     - 895bc1c
+     - 329,380
+     - 948fd1b0194acfe507d32312813de52c8fd4911d48aa84087f2ee9a13038404c
+   * - ``edec_typical.lib``
+     - R46
+     - 895bc1c
+     - 328,897
+     - 6a786d8bfd1af5b5b60c68ca0224a25380cf0a48bf1e3c1d86cfa219e453fa21
+   * - ``edec_fast.lib``
+     - R46
+     - 895bc1c
+     - 330,378
+     - 0adafcaead0f7f308083e5a39293678dcba67b72b5b7b0d7b102f3ff2102dcae
+   * - ``edec.v``
+     - R46
+     - 895bc1c
+     - 13,931,862
+     - 0bc82c504fad3ceeaf2b40ed2123bcef917e3cb1663dad6df6f05582ce92cdac
+   * - ``edec.spef``
+     - R46
+     - 895bc1c
+     - 119,210,352
+     - b4287d70dd6917514a19bd07df0a51a479ba0c50b96276d8eb36e4c5ac485c1d
+   * - ``edec.sdc``
+     - R46
+     - 895bc1c
+     - 4,624
+     - dd3e6d3bb70a95b418f18a90a86010a96d759ac95ba2bc2fca54e0713cb9c1ef
+
+The DEF and GDS lie in ``build/edec4/backend/`` and the rest in ``build/edec4/backend/views/``; all
+but the DEF, GDS and parasitics are committed in ``views/edec4/``.
+
 Version 1.2
 -----------
 

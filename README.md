@@ -9,8 +9,8 @@ an 11-cycle sample loop. Samples leave on a tagged 128-bit stream. A 32-bit regi
 38.4 MHz reference clock programs the PLL that makes the 850 MHz core clock inside the block. The
 design is flat in ASAP7, with 13 SRAMs and the PLL as a black box. It comes as two levels of the
 same RTL: `edec`, three lanes, released as 1.2 and signed off, and `edec4`, four lanes and
-17 SRAMs for 309 Msamples/s, whose first full pass ended SIGNOFF PASS and which is not released
-(see [edec4](#edec4-the-four-lane-derivative)).
+17 SRAMs for 309 Msamples/s, whose closure layout ended SIGNOFF PASS (R47) and which is the
+candidate of release 2.0, its release run not yet made (see [edec4](#edec4-the-four-lane-derivative)).
 
 ![routed layout](doc/layout_routed.png)
 
@@ -124,70 +124,93 @@ Release 1.1 stays buildable from its commit: `git checkout 0d8cfdc`, then `make 
 and the goals of 77.2 Msamples/s a lane and 308.8 in all. It has its own flow settings
 (`flow/settings_edec4.tcl`), sign-off configuration (`signoff/edec4.toml`), build folder
 (`build/edec4/`), views (`views/edec4/`) and pictures (`doc/edec4/`), and every make target takes
-it as `LEVEL=edec4`. The specification chapter `doc/edec4.rst` derives its outline, floorplan,
-clock tree budget, grid, scan and power goals. Its first full pass ended **SIGNOFF PASS**; it is not
-released, and its own setup and hold goals are not set yet. Figures come from R39 unless another
-run is named: the layout of 327b2bd (the functional ECO round sizes the clock buffers that made
-lane 0 late) and its whole sign-off run `signoff run -j 8 --record signoff/edec4.toml` at f1582ca,
-with the project's own checks on the same layout. R36 is the first layout at 390ba52, R35 the tree
-trials and R34 the source checks (`runs/r33_r39_edec4.rst`).
+it as `LEVEL=edec4`. The specification chapter "Four-lane derivative edec4" derives its outline,
+floorplan, clock tree budget, grid, scan and power goals. It is the **candidate of release 2.0**:
+its closure layout ended **SIGNOFF PASS** with every goal met, and its release run has not been made
+yet, so it is not released.
+
+Figures come from R47 unless another run is named: the closure layout of f1e27ca and 811f27a (R42),
+rebuilt at 895bc1c from an empty `build/` by `make gds views LEVEL=edec4` on a new machine (R46:
+DEF 4c6c3e86..., GDS 405406f0..., equal to R42's and to `views/edec4/SHA256SUMS`), its whole run
+`signoff run -j 8 --record signoff/edec4.toml` at 895bc1c, and the project's own checks on the same
+layout. The record of R40 to R48 is `runs/r40_r47_edec4_closure.rst`; R33 to R39, the first full
+pass, are in `runs/r33_r39_edec4.rst`.
 
 ![edec4 routed layout](doc/edec4/layout_routed.png)
 
-| target | limit | edec4 (R39) |
+| target | limit | edec4 (R47, at 895bc1c) |
 |---|---|---|
-| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 308.8 | 77.25 a lane, 308.99 Msamples/s |
-| cells, sign-off's count | at most 100,000 | 88,371 (synthesis 88,389), 104,442 standard cells placed |
-| outline | aspect 1.0 to 1.25; area from 53% at scan size (the specification's derivation) | 260.334 x 260.55 um, 67,830 um2, aspect 1.001, 52.9% at scan size |
-| setup, func mode, SS, TT and FF, 5% OCV | at least 0 (goals to come) | +37.2 ps (SS), +262.0 ps (TT), +337.8 ps (FF) |
-| hold, func mode | at least 0 (goals to come) | +10.8 ps (FF), +21.0 ps (TT), +33.7 ps (SS) |
-| hold, shift mode | at least 0 (goals to come) | +3.3 ps (FF), +17.4 ps (TT), +31.0 ps (SS) |
+| throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 308.8 | 77.25 a lane, 308.99 Msamples/s; every lane 12,272 samples in 134,972 cycles, inside the sample-loop bound of 11 cycles a sample |
+| cells, sign-off's count | at most 100,000 | 88,371 (synthesis 88,389), 104,445 standard cells placed |
+| outline (`die_area_um2`) | 67,828 to 67,833 um2 (260.334 x 260.55 um) | 260.334 x 260.55 um, 67,830 um2, aspect 1.001 |
+| setup, func mode, SS, TT and FF, 5% OCV | goal at least 30 ps | +37.2 ps (SS), +262.0 ps (TT), +337.8 ps (FF) |
+| hold, func mode | goal at least 5 ps | +10.8 ps (FF), +21.0 ps (TT), +33.7 ps (SS) |
+| hold, shift mode | goal at least 5 ps | +10.8 ps (FF), +21.0 ps (TT), +33.7 ps (SS); R39: +3.3 ps at FF |
 | recovery, removal, gating, pulse width | at least 0 | slack 48 of 48 items pass |
 | port budgets, slew, capacitance, port buffers | in the SDC, within limits | sdc 21 of 21, clocks 13 of 13, electrical 13 of 13 items pass; worst clock slew 51.1 ps at TT |
-| core clock insertion from the PLL pin (`make check-clock LEVEL=edec4`) | at most 350 ps; first pass at most 335 ps | 332.2 ps SS (R36: 341.0), 263.9 TT, 228.3 FF |
+| core clock insertion from the PLL pin (`make check-clock LEVEL=edec4`) | at most 350 ps; aim 335 ps | 332.2 ps SS, 263.9 TT, 228.3 FF |
 | core clock skew (`make check-clock LEVEL=edec4`) | at most 80 ps | 40.7 ps SS, 35.6 TT, 34.9 FF |
-| power at the workload (TT) | goal at most 65 mW, derived from R36 | 62.96 mW: macros 46.24, registers 8.02, clock network 7.52, logic 1.19 |
-| leakage at TT (`make check-leakage LEVEL=edec4`, equal to sign-off's figure) | goal at most 2.30 mW, derived from R36 | 2.2685 mW: SRAMs and PLL 2.1913, clock network 0.0601, data cells 0.0171 |
+| power at the workload (TT) | goal at most 65 mW | 62.96 mW: macros 46.24, registers 8.02, clock network 7.52, logic 1.19 |
+| leakage at TT (`make check-leakage LEVEL=edec4`, equal to sign-off's figure) | goal at most 2.30 mW | 2.2685 mW: SRAMs and PLL 2.1913, clock network 0.0601, data cells 0.0171 |
 | SLVT share (`make check-slvt LEVEL=edec4`) | at most 25%; the project's bar 2% | 1.40% (1,459 cells, all in the clock network) |
 | static IR drop on VDD, VSS, VDDPLL (`make check-ir LEVEL=edec4`) | at most 2% each | 0.59%, 1.29%, 0.73% |
 | PLL keep-out (`make check-keepout LEVEL=edec4`) | clean | clean |
-| DRC and LVS | clean | DRC 0 violations on 146 of 729 windows; LVS 7 of 7 items pass |
+| DRC and LVS | clean | DRC 0 violations on 146 of 729 windows (R47) and on two further draws of 146 (seeds 2 and 3), 277 of 729 windows together; LVS 7 of 7 items pass |
+| shapes past the die (`make check-outline LEVEL=edec4`) | none | **28,555: open** (rows' rails and cells, M5 via stacks; the M9 stripes are cut back to the die) |
 | clock-domain crossings | clean | 8 of 8 items pass |
 | spare cells (`make check-spares LEVEL=edec4`) | every logic cell within 25 um of a group | 97 groups (0.70% of cell area), largest distance 20.6 um; the self-test refuses a copy without `u_regs`'s groups |
 | SRAMs clocked through their own gate (`make check-sram-gates LEVEL=edec4`) | each | 17 of 17, and the self-test's rewired macro caught |
-| RTL check and equivalence | proved | rtl 7 of 7 (184 of 66,898 compare points held by random cycles) and equiv 6 of 6 items pass; the placed netlist proved against the RTL (`make equivalence LEVEL=edec4`, 238 s) |
-| coverage, mutants | 90%; 85% and 70% | 96.1% lines, 95.6% branches; 29 of 30, control 19 of 20 |
-| scan shift, reset simulation (`make check-scan check-reset-x LEVEL=edec4`) | clean | 16 chains of 1,362 and 1,363 flops, no miss; control outputs known; both self-tests catch their bad inputs |
-| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items (R36: 13 of 24, the final netlist's functional run out of time) |
+| regional copies of the lanes' unit gates (`make check-gate-copies LEVEL=edec4`) | each its original's cell and sources | 9 of 9, and the self-test's moved enable caught |
+| RTL check and equivalence | proved | rtl 7 of 7 (68 of 66,601 compare points held by random cycles; the lanes' unit gates listed as retimed) and equiv 6 of 6 items pass; the placed netlist proved against the RTL (`make equivalence LEVEL=edec4`, 92 s) |
+| coverage, mutants | 90%; 85% and 70% | 96.1% lines, 95.6% branches; 29 of 30, control 20 of 20 (mutant 102, lane 3 one cycle slower, caught by the sample-loop bound) |
+| scan shift, reset simulation (`make check-scan check-reset-x LEVEL=edec4`) | clean | 16 chains of 1,362 and 1,363 flops, no miss; the reset runs decode the four-lane workload case; both self-tests catch their bad inputs |
+| gate-level simulation, synthesized and final netlists | clean | 24 of 24 items |
+| faults planted at a release | each caught | six faults listed; each caught from a copy of the configuration without the release lines (R44); not yet planted by a release run |
 
-R39 ended **SIGNOFF PASS edec4: 29 passed; not applicable: frozen, antenna, levels, faults,
-record** in 9,226 s at `-j 8`; the machine had at most 31.4 GB in use, with CI beside it for part of
-the run. Record was not applicable because this run wrote edec4's 18 figures into
-`runs/signoff.csv`. R36, the first whole run, on the layout before the clock ECO, had ended SIGNOFF
-FAIL with gatesim out of time (the final netlist's functional run reached 519 of its 957 us in the
-20 minutes allowed) and record without a row; `signoff/edec4.toml` now gives gate-level simulation
-three times its time (`patience = 3`), and the row is written. R36's routed tree read 341.0 ps at
-SS, over the first pass's 335 ps: all of lane 0's late registers hung behind one BUFx8 that drove a
-lower tree stretched over two regions. The functional ECO round now sizes up the slowest small buffer
-on the clock path of every register later than 330 ps at SS (seven BUFx8 to BUFx12f here), which
-left 332.2 ps (R38, R39).
+R47 ended **SIGNOFF PASS edec4: 29 passed; not applicable: frozen, antenna, levels, faults,
+record** in 4,530 s at `-j 8`, with at most 23.4 GB of the machine's memory in use; record wrote
+edec4's 18 figures into `runs/signoff.csv`. `make signoff LEVEL=edec4` runs the project's own checks
+after it, and all pass but `check-outline` (below). `edec` still rebuilds byte for byte: R48 built it
+at 895bc1c into an empty `build/` and got release 1.2's DEF and GDS and views.
 
-Open for edec4 (closure and release follow in their own work):
+What closure changed since the first full pass (R39, SIGNOFF PASS at f1582ca):
 
-- Setup and hold goals of edec4 are not set. Shift hold at FF is +3.3 ps, under the 5 ps goal of
-  `edec`, and setup at SS +37.2 ps.
-- Clock insertion is 332.2 ps at SS, 2.8 ps inside the first pass's 335 ps; closure keeps the 15 ps
-  up to 350 ps. The cause in the tree script (leaf clones keep their original's regional feed) is
-  not mended: two changes that would mend it made the tree later on the first placement (R38).
+- Shift hold at FF from +3.3 to +10.8 ps. The ECO rounds took the port budgets' reference register
+  before their parasitics were read, so they timed the scan inputs against another clock arrival
+  than sign-off; they now read the SDC after the parasitics and again after the clock sizing, and
+  the shift round repairs hold to 12 ps.
+- The M9 stripes and pins are cut back to the die: the router's one violation is gone.
+- Goals of 30 ps setup and 5 ps hold, as `edec` keeps them, and six faults of edec4's own.
+- The bench holds each lane to the specification's sample-loop bound, which catches mutant 102,
+  and the reset runs decode the four-lane workload case.
+- Synthesis and layout run at the thread count that each level pins (six for edec4, four for edec),
+  so `make signoff LEVEL=edec4` with no other argument gives the recorded layout.
+- The cause of the later lower trees with bigger buffers is in the clock tree document; no mend of
+  the tree script reached 335 ps (R40), and rows inset from the edges made the tree later (R41).
 
-Known weaknesses of edec4: mutant 102 survives at four lanes (lane 3 one cycle slower a sample, which
-the bench measures and does not fail on; only sign-off's goals catch it); the two reset runs decode
-the three-lane workload case, so lane 3 idles in them; the RTL check holds 184 of 66,898 compare
-points by random cycles; DRC ran on 146 of 729 windows; the grid leaves one M9 shape 9 nm past the die's
-top edge on the VSS finger at x = 20 um, which the router counted as its one violation and sign-off's
-routing check (0 router violations) did not; the layout is rebuilt byte for byte only at `THREADS=6`, the count that made
-it; the power and leakage goals rest on the SRAMs' typical-only views; the clock ECO picks buffers by
-the flow's timing at the ECO round, so another layout may get other buffers sized.
+Open for edec4:
+
+- The release run of 2.0 (`make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"` in a clean
+  checkout of the release commit with an empty `build/`) has not been made: lock, the six planted
+  faults and `record` are still to pass in it.
+- `make check-outline LEVEL=edec4` fails: 28,555 shapes of the hand-off GDS lie 9 to 23 nm past the
+  north and south edges (the outer rows' M1 and M2 rails and their cells, the M5 straps' via stacks).
+  Insetting the rows by one row removed them all but made the tree 22 ps later, over the 350 ps
+  limit after the ECO (R41), so it was set aside. `edec` 1.2 has 25,476 shapes of the same kind,
+  which no check of its release judges.
+
+Known weaknesses of edec4: sign-off's RTL check pairs the regional copies of the lanes' unit gates
+with their original only when the gates are listed as retimed (R42's run without that entry failed
+`rtl` on five copies), so what they feed rests partly on random runs and `make check-gate-copies`
+holds the copies; 68 of 66,601 compare points rest on random cycles; DRC is sampled, 146 of 729
+windows in the whole run and 277 of 729 together with two further draws, not a full-die DRC; the tree moves by tens of picoseconds
+with any change of placement, and the clock ECO picks its buffers by the flow's timing; the
+sample-loop bound leaves about 11 cycles a group stream of slack and is judged on the workload case
+only; the faults were tried only from a copy of the configuration, not yet planted by a release
+run; the power and leakage goals rest on the SRAMs' typical-only views; the power split's probe
+counts a clock edge at every lane SRAM in every cycle of the workload window, against at most 27.3%
+of cycles with an access, which was not examined; the worst setup path starts at a table SRAM
+clocked 60 ps after its capturing register.
 
 ## RTL freeze
 
@@ -222,6 +245,12 @@ the layout of release 1.2 with figures of R31. The spare groups, their cells and
 there for a metal-only fix (`doc/spare_groups.rst`, written by `make check-spares`). The notes of
 the 1.1 layout are in commit 0d8cfdc, and those of the 1.0 layout, measured in R20, in commit
 a75b514 (release 1.0.1).
+
+edec4's views are in `views/edec4/` (written by `make views LEVEL=edec4`), with `SHA256SUMS` of its
+hand-off DEF and GDS, which sign-off's `rebuilt` check compares with each rebuild. Its hand-off notes
+for the SoC's integrator, `doc/integration_edec4.rst` (pins and bumps, the clock at each corner,
+port budgets, scan, power and leakage, IR by rail, spares, open items and the differences from
+`edec` 1.2), give the figures of R47.
 
 ## Layout of the repository
 
