@@ -70,12 +70,15 @@ layout, and all passed except leakage at TT (below), so it exited 1. R32, the re
 passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
 (20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
 results.
-CI (`.ci/run`), which runs both levels, passed on a clean clone of 02d074c on this machine with an
-empty HOME: 23 passed, 0 failed, in 1,653 s, with the machine otherwise idle; the later commit
-changes documents alone. The change that takes the lane count from the level's design file, and the clock ECO
+CI (`.ci/run`), which runs both levels, passed on a clean clone of d4fd7c3 on this machine with an
+empty HOME: 24 passed, 0 failed, in 1,167 s (about 20 minutes), with two DRC draws of sign-off
+beside it for its first 12 minutes; the later commits add documents and the DRC window count,
+which CI does not run. The change that takes the lane count from the level's design file, and the clock ECO
 of edec4, left `edec` as it was: R33, R37 and R39 rebuilt it into an empty `build/` from 4f36659,
 390ba52 and 327b2bd and gave R31's DEF (e4a1410b...) and GDS (5e9f0609...) byte for byte, and the
-source checks still pass (R34, `runs/r33_r39_edec4.rst`).
+source checks still pass (R34, `runs/r33_r39_edec4.rst`). After edec4's closure, with the thread
+count pinned at four for `edec`, R45 and R48 rebuilt it the same way from 4677a98 and 895bc1c (R48
+on a new machine) and got the same DEF, GDS and views (`runs/r40_r47_edec4_closure.rst`).
 
 How 1.2 got there: the correlation R27 (`runs/r27_r28_correlation.rst`) showed that the flow's
 estimates read sign-off's worst paths 11 to 18 ps worse on average and never more than 1.8 ps better,
