@@ -110,19 +110,19 @@ level pins six), in 848 s. Both gave the same files:
    4c6c3e8603f98ba7b0f4e5abb237ee25e2697a2e9ce8505739125435fecbb1bf  build/edec4/backend/eco.def
    405406f0043606b0f56be9f0434fdcc674058fa5323307ea7cf37defa77a0ada  build/edec4/backend/eco.gds
 
-==========================================  ===============  ===============
-figure (flow's view, SS unless named)       R39              R42
-==========================================  ===============  ===============
-hold WNS, shift, FF, shift round's view     +10.2 ps         +12.0 ps
-hold WNS, shift, FF, hand-off               +5.3 ps          +12.1 ps
-hold WNS, func, FF, hand-off                +11.7 ps         +12.1 ps
-setup WNS, func, hand-off                   +35.0 ps         +35.0 ps
-detailed route violations                   1 (M9)           0
-shapes past the die, ``make check-outline``  28,574           28,555
-clock insertion, ``make check-clock``       332.2 ps         332.2 ps
-skew, SS / TT / FF                          40.7 / 35.6 /    40.7 / 35.6 /
-                                            34.9 ps          34.9 ps
-==========================================  ===============  ===============
+============================================  ===============  ===============
+figure (flow's view, SS unless named)         R39              R42
+============================================  ===============  ===============
+hold WNS, shift, FF, shift round's view       +10.2 ps         +12.0 ps
+hold WNS, shift, FF, hand-off                 +5.3 ps          +12.1 ps
+hold WNS, func, FF, hand-off                  +11.7 ps         +12.1 ps
+setup WNS, func, hand-off                     +35.0 ps         +35.0 ps
+detailed route violations                     1 (M9)           0
+shapes past the die (``make check-outline``)  28,574           28,555
+clock insertion, ``make check-clock``         332.2 ps         332.2 ps
+skew, SS / TT / FF                            40.7 / 35.6 /    40.7 / 35.6 /
+                                              34.9 ps          34.9 ps
+============================================  ===============  ===============
 
 The outline check still fails, on the rows' shapes of R41's list less the 19 stripes. It stays open.
 
