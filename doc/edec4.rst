@@ -307,3 +307,13 @@ define as the RTL, and its workload run decodes ``workload4`` at four lanes: a 2
 eight 256 x 24 groups, two a lane, written by ``model/gen_cases.py`` with its lane count. All twelve
 bench runs pass at three and at four lanes. At four lanes the workload run gives 308.99 Msamples/s
 and 77.25 a lane, against the goals of 308.8 and 77.2 (R34).
+
+Sign-off's RTL check compares the final netlist with the RTL register by register. The regional
+copies of the lane gates have no RTL register of their own, and without a setting the check paired
+five of the nine with none and failed ``rtl`` on them and on the SRAM wrapper gates behind them
+(R42). ``signoff/edec4.toml`` therefore lists the four lane gates under ``[[retimed]]``, so that
+what they feed rests on the check's random runs where it is not proved, and R47 passed ``rtl`` so.
+That each copy is its original's cell with the same enable, test enable and clock sources is held by
+the project's own check, ``make check-gate-copies LEVEL=edec4``, with a self-test on a copy whose
+enable is moved to another net; ``make equivalence LEVEL=edec4`` proves the placed netlist, before
+the tree and its copies, against the RTL.
