@@ -97,8 +97,9 @@ check-gate-copies`` holds the copies in its place; 68 of 66,601 compare points r
 cycles; DRC is sampled (146 of 729 windows in R47, 277 of 729 with two further draws, none with a
 violation), not run on the full die; the tree moves by tens of picoseconds with any change of placement and the clock ECO picks its
 buffers by the flow's timing; the sample-loop bound is judged on the workload case only; power and
-leakage rest on the SRAMs' typical-only views; the power split's probe counts a clock edge at every
-lane SRAM in every cycle of the workload window, which was not examined.
+leakage rest on the SRAMs' typical-only views; the power split counts each SRAM's clock edges at
+its wrapper's input, ahead of the wrapper's own gate, so it does not show how often the macros
+themselves are clocked.
 
 The files of the candidate, built by R46 from 895bc1c:
 

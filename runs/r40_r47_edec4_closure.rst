@@ -323,10 +323,11 @@ power-split                     split total 62.9566 mW, equal to sign-off's powe
 
 ``check-leakage``, run first while R47 was still going, took the cells' input states from the timer,
 since sign-off's activity file was not yet written, and read 2.2617 mW; run again after R47, with
-the workload's states, it gave sign-off's figure, as in the table. The power split's probe counts a
-clock edge at every lane SRAM in every core cycle of the workload window (100.0%) against 0 to
-27.3% of cycles with an access, the window memories included; this was read from the split's tables
-and not examined further.
+the workload's states, it gave sign-off's figure, as in the table. The power split's SRAM table gives
+100.0% of the window's cycles with a clock edge at every lane SRAM, against 0 to 27.3% with an
+access. Its probe (``checks/power_probe.py``) counts those edges at each wrapper's clock input, ahead
+of the wrapper's own gate, as R20's split did before the gates came, so the column does not show how
+often the macros themselves are clocked; the gated edges at the macros were not counted.
 
 R48: edec rebuilt on the new machine
 ------------------------------------

@@ -210,9 +210,9 @@ windows in the whole run and 277 of 729 together with two further draws, not a f
 with any change of placement, and the clock ECO picks its buffers by the flow's timing; the
 sample-loop bound leaves about 11 cycles a group stream of slack and is judged on the workload case
 only; the faults were tried only from a copy of the configuration, not yet planted by a release
-run; the power and leakage goals rest on the SRAMs' typical-only views; the power split's probe
-counts a clock edge at every lane SRAM in every cycle of the workload window, against at most 27.3%
-of cycles with an access, which was not examined; the worst setup path starts at a table SRAM
+run; the power and leakage goals rest on the SRAMs' typical-only views; the power split counts each
+SRAM's clock edges at its wrapper's input, ahead of the wrapper's own gate, so it does not show how
+often the macros themselves are clocked; the worst setup path starts at a table SRAM
 clocked 60 ps after its capturing register.
 
 ## RTL freeze
