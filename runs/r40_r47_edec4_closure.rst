@@ -360,3 +360,30 @@ the sets intersected), and together they fall mostly in the northern half: the n
 hold 35 of the 277 windows, and the second row from the south none. Why sign-off's draw falls so
 was not looked into. No draw found a violation, so nothing was mended before the
 release run. This widens the sample; it is not a full-die DRC.
+
+R49: the release run of 2.0
+---------------------------
+
+In a clean clone of 19d44b2 at ``/work/release-2.0``, with an empty ``build/`` and the locked files
+beside it, ``make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"`` ran synthesis and every layout
+stage, which gave R46's DEF (4c6c3e86...) and GDS (405406f0...) byte for byte, then the whole
+sign-off with the release bars and the six faults planted, then the project's own checks. It took
+5,409 s in all, with at most 27.5 GB of the machine's memory in use and nothing else heavy running.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rtl          7 of 7 items passed, 2604 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 358 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS edec4: 31 passed; not applicable: frozen, antenna, levels
+
+The faults were caught as configured: the cell in the keep-out by ``placement`` and by
+``check-keepout`` (1 cell within 10 um), VDDPLL joined to VDD by ``check-floorplan-routed``, the
+lock synchronizer bypassed by ``crossings``, the extra cycle in the sample loop by the throughput
+check ("throughput: FAIL"), and lane 3's tree SRAM clocked past its gate by ``check-sram-gates``.
+``record`` found each of the 20 figures equal to R47's. The project's checks after it all passed
+but ``check-outline`` (28,555 shapes past the die, the open item above), so ``make signoff`` exited
+2.

@@ -42,6 +42,7 @@ R39  f1582ca, edec4 whole run, --record      sign-off       +37.2      0    +3.3
 R42  03595ac, edec4 closure layout            sign-off       +37.2      0    +10.8     0         0        --
 R46  895bc1c, R42 rebuilt, new machine        GDS            +35.0      0    +12.1     0         0        --
 R47  895bc1c, edec4 whole run, --record      sign-off       +37.2      0    +10.8     0         0        --
+R49  19d44b2, release 2.0 of edec4           sign-off       +37.2      0    +10.8     0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
 R33 to R39 are recorded in ``runs/r33_r39_edec4.rst``: R33 and R37 rebuilt edec byte for byte after
@@ -77,11 +78,12 @@ R20 is a partial sign-off run (slack, clocks, IR drop and power) on the release 
 Its power, 79.74 mW, is split by part and unit in ``runs/r20_power_split.rst``, with the budget of
 clock gating for the next release.
 
-R40 to R48 are recorded in ``runs/r40_r47_edec4_closure.rst``: R40 read why bigger buffers made the
+R40 to R49 are recorded in ``runs/r40_r47_edec4_closure.rst``: R40 read why bigger buffers made the
 lower trees later, R41 tried rows inset from the die's edges and was set aside, R42 is the closure
 layout (M9 cut back to the die, ECO rounds on their own parasitics, 12 ps of shift hold) with a
 whole run that failed ``rtl`` alone, R43 a whole run cut off by a machine stop, R44 the bench's
 sample-loop bound and the faults, R45 and R48 rebuilt edec byte for byte, R46 rebuilt R42's layout
-byte for byte on a new machine, and R47 is its whole run with ``--record``, which ended SIGNOFF PASS.
-R46's figures are the flow's own after leakage recovery; R42's and R47's are sign-off's. R40, R41,
+byte for byte on a new machine, R47 is its whole run with ``--record``, which ended SIGNOFF PASS,
+and R49 the release run of 2.0, which ended SIGNOFF PASS with the faults and the record.
+R46's figures are the flow's own after leakage recovery; R42's, R47's and R49's are sign-off's. R40, R41,
 R43, R44, R45 and R48 built no layout of their own that was kept, and have no row.
