@@ -17,7 +17,8 @@ at 895bc1c, which ended SIGNOFF PASS with 29 checks, and the project's own check
 layout. Its placement and clock tree are those of R39, the first full pass, so a row that names R39
 gives a figure that R47 did not read again and that the same placement and tree carry. The views
 committed in ``views/edec4/`` are those of this layout (sign-off's ``rebuilt`` check). edec4 is the
-candidate of release 2.0, not yet released: its release run has not been made.
+layout of release 2.0: its release run R49, from a clean checkout of 19d44b2, rebuilt it byte for
+byte and ended SIGNOFF PASS with the six planted faults caught and the record equal to R47's.
 
 Pins
 ----
@@ -341,8 +342,7 @@ throughput of the workload          231.7 Msamples/s                308.99 Msamp
 power at the workload, TT           48.70 mW                        62.96 mW
 leakage at TT                       1.73 mW                         2.27 mW
 static IR, VDD / VSS / VDDPLL       0.59 / 1.29 / 0.73%             0.59 / 1.29 / 0.73%
-state                               released                        candidate of 2.0, its release
-                                                                    run not yet made
+state                               released                        released as 2.0 (R49)
 ==================================  ==============================  ==============================
 
 Open items and known weaknesses
@@ -350,10 +350,6 @@ Open items and known weaknesses
 
 These describe the layout of R47 (R42's, rebuilt in R46).
 
-- Release 2.0's release run, ``make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"`` in a clean
-  checkout with an empty ``build/``, has not been made, so the six faults of edec4 have not yet been
-  planted by sign-off itself (each was caught from a copy of the configuration without the release
-  lines, R44) and ``record`` has not compared a rebuild with R47's figures.
 - Shapes past the die: the M1 and M2 rails of the first and last rows lie centred on the south and
   north edges, so half of each 18 nm rail, and the rails drawn in the cells of those rows, lie 9 nm
   outside the die; 46 of the 49 VDD straps on M5 end 23 nm past the north edge and 18 of the 49 VSS

@@ -1,17 +1,22 @@
 Release notes
 =============
 
-Version 2.0 (candidate of edec4)
---------------------------------
+Version 2.0 (edec4)
+-------------------
 
 Version 2.0 is the level ``edec4``: the RTL of 1.2 built with four lanes and 17 SRAMs on a
 260.334 x 260.55 um die, for 309 Msamples/s at the sustained workload. Its ports, register map,
 PLL, test modes and constraints are those of 1.2, with lane 3's request, destination and state bit
-added ("Interface"). It is a candidate, not yet a release: the recording run below ended
-SIGNOFF PASS, 29 passed, and the release run (``make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"``
-in a clean checkout of the release commit with an empty ``build/``) has not been made. Until it
-has ended SIGNOFF PASS, with lock, the six planted faults and ``record`` among its passed checks,
-2.0 is not released, and these notes say so.
+added ("Interface"). The release is the layout of commit 19d44b2: the whole run R47 (``signoff run
+-j 8 --record signoff/edec4.toml`` at 895bc1c, whose layout inputs are the same) signed it off with
+SIGNOFF PASS, 29 passed, and ``runs/signoff.csv`` is its record. R49 is the release run: in a clean
+checkout of 19d44b2 with an empty ``build/`` and the lock beside it, ``make signoff LEVEL=edec4
+SIGNOFF_ARGS="--release -j 8"`` rebuilt the layout with R46's DEF and GDS byte for byte (and the
+views equal to the committed ones), then ended SIGNOFF PASS with 31 checks passed, among them lock,
+the six planted faults and ``record`` (20 of 20 figures equal to R47's), and frozen, antenna and
+levels not applicable. ``make signoff`` then ran the project's own checks, and all passed but
+``check-outline``, the open item below, so it exited 2. The whole of it took 5,409 s at ``-j 8``,
+with at most 27.5 GB of memory in use.
 
 Runs and verdicts:
 
@@ -27,9 +32,11 @@ R43    895bc1c     whole run with the unit gates listed as retimed: cut off by a
 R46    895bc1c     ``make gds views LEVEL=edec4`` from an empty ``build/`` on a new machine:
                    R42's DEF and GDS byte for byte
 R47    895bc1c     whole run with ``--record`` on R46's layout: SIGNOFF PASS, 29 passed
+R49    19d44b2     release run from a clean checkout, ``--release``: SIGNOFF PASS, 31 passed,
+                   faults 6 of 6, record 20 of 20, layout byte-equal to R46's
 =====  ==========  ===========================================================================
 
-What changed since the first full pass (R39), class by class (the run record "R40 to R47: closure
+What changed since the first full pass (R39), class by class (the run record "R40 to R49: closure
 of edec4 for release 2.0"):
 
 - Hold in shift mode at FF rose from +3.3 to +10.8 ps. The ECO rounds took the port
@@ -51,7 +58,7 @@ of edec4 for release 2.0"):
 - Six faults of edec4's own, and goals of 30 ps setup and 5 ps hold.
 
 =================================  ===========================  ===========================
-figure                             2.0 candidate (R47)          first full pass (R39)
+figure                             2.0 (R47, R49)               first full pass (R39)
 =================================  ===========================  ===========================
 setup, func, SS / TT / FF          +37.2 / +262.0 / +337.8 ps   +37.2 / +262.0 / +337.8 ps
 hold, func, FF / TT / SS           +10.8 / +21.0 / +33.7 ps     +10.8 / +21.0 / +33.7 ps
@@ -81,11 +88,10 @@ joined to VDD (``make check-floorplan-routed``), the lock synchronizer bypassed 
 extra cycle in the sample loop (the throughput run against the goals), and, for the fourth lane,
 lane 3's tree SRAM clocked from its gate's input (``make check-sram-gates``). Sign-off plants them
 only at a release; each was caught from a copy of the configuration without the release lines
-(R44), and the release run is the first to plant them as configured.
+(R44), and R49 planted them as configured and caught all six.
 
 What stays open:
 
-- The release run itself, above.
 - ``make check-outline LEVEL=edec4`` fails on 28,555 shapes 9 to 23 nm past the north and south
   edges: the outer rows' M1 and M2 rails and the cells drawn on them, and the M5 straps' via stacks.
   Rows inset by one row at both edges removed them but made the tree later than the limit after the
@@ -101,9 +107,10 @@ leakage rest on the SRAMs' typical-only views; the power split counts each SRAM'
 its wrapper's input, ahead of the wrapper's own gate, so it does not show how often the macros
 themselves are clocked.
 
-The files of the candidate, built by R46 from 895bc1c:
+The files of the release, built by R46 from 895bc1c and again, byte for byte for the DEF, GDS and
+committed views, by R49 from 19d44b2:
 
-.. list-table:: Files of the 2.0 candidate
+.. list-table:: Files of release 2.0
    :header-rows: 1
    :widths: 24 6 9 13 48
 

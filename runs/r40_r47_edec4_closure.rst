@@ -1,5 +1,5 @@
-R40 to R47: closure of edec4 for release 2.0
-=============================================
+R40 to R49: closure and release 2.0 of edec4
+============================================
 
 The first full pass of edec4 (R39) ended SIGNOFF PASS with shift hold at +3.3 ps at FF, an M9 shape
 of the grid 9 nm past the die's top edge, a mutant that slows lane 3 surviving, and the reset runs

@@ -9,8 +9,8 @@ an 11-cycle sample loop. Samples leave on a tagged 128-bit stream. A 32-bit regi
 38.4 MHz reference clock programs the PLL that makes the 850 MHz core clock inside the block. The
 design is flat in ASAP7, with 13 SRAMs and the PLL as a black box. It comes as two levels of the
 same RTL: `edec`, three lanes, released as 1.2 and signed off, and `edec4`, four lanes and
-17 SRAMs for 309 Msamples/s, whose closure layout ended SIGNOFF PASS (R47) and which is the
-candidate of release 2.0, its release run not yet made (see [edec4](#edec4-the-four-lane-derivative)).
+17 SRAMs for 309 Msamples/s, released as 2.0 and signed off: its release run R49 ended SIGNOFF PASS from a clean
+checkout of 19d44b2 (see [edec4](#edec4-the-four-lane-derivative)).
 
 ![routed layout](doc/layout_routed.png)
 
@@ -128,20 +128,25 @@ and the goals of 77.2 Msamples/s a lane and 308.8 in all. It has its own flow se
 (`flow/settings_edec4.tcl`), sign-off configuration (`signoff/edec4.toml`), build folder
 (`build/edec4/`), views (`views/edec4/`) and pictures (`doc/edec4/`), and every make target takes
 it as `LEVEL=edec4`. The specification chapter "Four-lane derivative edec4" derives its outline,
-floorplan, clock tree budget, grid, scan and power goals. It is the **candidate of release 2.0**:
-its closure layout ended **SIGNOFF PASS** with every goal met, and its release run has not been made
-yet, so it is not released.
+floorplan, clock tree budget, grid, scan and power goals. It is **released as 2.0**, the layout of
+commit 19d44b2: the whole run R47 ended **SIGNOFF PASS** with every goal met, and the release run
+R49 (`make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"` in a clean checkout of 19d44b2 with an
+empty `build/`, 5,409 s, at most 27.5 GB) rebuilt the layout byte for byte and ended **SIGNOFF PASS
+edec4: 31 passed; not applicable: frozen, antenna, levels**, with lock, the six planted faults and
+`record` (20 of 20 figures equal to R47's) among the passed checks. Of the project's checks after it
+only `check-outline` failed (open, below).
 
 Figures come from R47 unless another run is named: the closure layout of f1e27ca and 811f27a (R42),
 rebuilt at 895bc1c from an empty `build/` by `make gds views LEVEL=edec4` on a new machine (R46:
 DEF 4c6c3e86..., GDS 405406f0..., equal to R42's and to `views/edec4/SHA256SUMS`), its whole run
 `signoff run -j 8 --record signoff/edec4.toml` at 895bc1c, and the project's own checks on the same
-layout. The record of R40 to R48 is `runs/r40_r47_edec4_closure.rst`; R33 to R39, the first full
+layout; R49 gave the same figures from the release commit. The record of R40 to R49 is
+`runs/r40_r47_edec4_closure.rst`; R33 to R39, the first full
 pass, are in `runs/r33_r39_edec4.rst`.
 
 ![edec4 routed layout](doc/edec4/layout_routed.png)
 
-| target | limit | edec4 (R47, at 895bc1c) |
+| target | limit | edec4 2.0 (R47 at 895bc1c; R49 at 19d44b2) |
 |---|---|---|
 | throughput of the sustained workload (`bench_lane_msps`, `bench_msps`) | at least 77.2 and 308.8 | 77.25 a lane, 308.99 Msamples/s; every lane 12,272 samples in 134,972 cycles, inside the sample-loop bound of 11 cycles a sample |
 | cells, sign-off's count | at most 100,000 | 88,371 (synthesis 88,389), 104,445 standard cells placed |
@@ -168,7 +173,7 @@ pass, are in `runs/r33_r39_edec4.rst`.
 | coverage, mutants | 90%; 85% and 70% | 96.1% lines, 95.6% branches; 29 of 30, control 20 of 20 (mutant 102, lane 3 one cycle slower, caught by the sample-loop bound) |
 | scan shift, reset simulation (`make check-scan check-reset-x LEVEL=edec4`) | clean | 16 chains of 1,362 and 1,363 flops, no miss; the reset runs decode the four-lane workload case; both self-tests catch their bad inputs |
 | gate-level simulation, synthesized and final netlists | clean | 24 of 24 items |
-| faults planted at a release | each caught | six faults listed; each caught from a copy of the configuration without the release lines (R44); not yet planted by a release run |
+| faults planted at a release | each caught | faults 6 of 6 items pass (R49): keep-out cell (sign-off and own check), VDDPLL joined to VDD, lock synchronizer bypassed, extra cycle in the sample loop, lane 3's SRAM clocked past its gate |
 
 R47 ended **SIGNOFF PASS edec4: 29 passed; not applicable: frozen, antenna, levels, faults,
 record** in 4,530 s at `-j 8`, with at most 23.4 GB of the machine's memory in use; record wrote
@@ -193,9 +198,6 @@ What closure changed since the first full pass (R39, SIGNOFF PASS at f1582ca):
 
 Open for edec4:
 
-- The release run of 2.0 (`make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"` in a clean
-  checkout of the release commit with an empty `build/`) has not been made: lock, the six planted
-  faults and `record` are still to pass in it.
 - `make check-outline LEVEL=edec4` fails: 28,555 shapes of the hand-off GDS lie 9 to 23 nm past the
   north and south edges (the outer rows' M1 and M2 rails and their cells, the M5 straps' via stacks).
   Insetting the rows by one row removed them all but made the tree 22 ps later, over the 350 ps
@@ -209,8 +211,7 @@ holds the copies; 68 of 66,601 compare points rest on random cycles; DRC is samp
 windows in the whole run and 277 of 729 together with two further draws, not a full-die DRC; the tree moves by tens of picoseconds
 with any change of placement, and the clock ECO picks its buffers by the flow's timing; the
 sample-loop bound leaves about 11 cycles a group stream of slack and is judged on the workload case
-only; the faults were tried only from a copy of the configuration, not yet planted by a release
-run; the power and leakage goals rest on the SRAMs' typical-only views; the power split counts each
+only; the power and leakage goals rest on the SRAMs' typical-only views; the power split counts each
 SRAM's clock edges at its wrapper's input, ahead of the wrapper's own gate, so it does not show how
 often the macros themselves are clocked; the worst setup path starts at a table SRAM
 clocked 60 ps after its capturing register.
