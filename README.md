@@ -198,7 +198,7 @@ What closure changed since the first full pass (R39, SIGNOFF PASS at f1582ca):
 
 Open for edec4:
 
-- `make check-outline LEVEL=edec4` fails: 28,555 shapes of the hand-off GDS lie 9 to 23 nm past the
+- `make check-outline LEVEL=edec4` fails (row `outline-edec4` of `signoff/pending`): 28,555 shapes of the hand-off GDS lie 9 to 23 nm past the
   north and south edges (the outer rows' M1 and M2 rails and their cells, the M5 straps' via stacks).
   Insetting the rows by one row removed them all but made the tree 22 ps later, over the 350 ps
   limit after the ECO (R41), so it was set aside. `edec` 1.2 has 25,476 shapes of the same kind,
