@@ -70,10 +70,10 @@ layout, and all passed except leakage at TT (below), so it exited 1. R32, the re
 passed; not applicable: frozen, antenna, levels**, with lock, the five planted faults and `record`
 (20 of 20 figures within tolerance) among the passed checks; the project's own checks gave R31's
 results.
-CI (`.ci/run`), which runs both levels, passed on a clean clone of d4fd7c3 on this machine with an
-empty HOME: 24 passed, 0 failed, in 1,167 s (about 20 minutes), with two DRC draws of sign-off
-beside it for its first 12 minutes; the later commits add documents and the DRC window count,
-which CI does not run. The change that takes the lane count from the level's design file, and the clock ECO
+CI (`.ci/run`), which runs both levels, passed on a clean clone of b943efb on this machine with an
+empty HOME: 24 passed, 0 failed, in 840 s (14 minutes), with the machine otherwise idle; on d4fd7c3
+it had taken 1,167 s with two DRC draws of sign-off beside it. The later commit changes this
+paragraph alone. The change that takes the lane count from the level's design file, and the clock ECO
 of edec4, left `edec` as it was: R33, R37 and R39 rebuilt it into an empty `build/` from 4f36659,
 390ba52 and 327b2bd and gave R31's DEF (e4a1410b...) and GDS (5e9f0609...) byte for byte, and the
 source checks still pass (R34, `runs/r33_r39_edec4.rst`). After edec4's closure, with the thread
