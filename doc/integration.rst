@@ -232,7 +232,8 @@ timing, SS/TT/FF   ``edec_pll_ss.lib``,    setup and hold of every input to ``re
 black box          ``edec_pll.v``          the seven ports
 =================  ======================  ==============================================================
 
-``clk_core_out`` is stopped while the PLL is disabled or not yet locked, and it may glitch
+``clk_core_out`` is stopped while the PLL is disabled. It runs from the PLL's enable and may
+have any frequency until lock, because the block does not gate it by lock, and it may glitch
 while lock is lost. The DMA and the sample writer must be held in reset, or at least ignore
 the stream ports, until firmware has released the core.
 
@@ -274,15 +275,17 @@ R = 48, F = 2125 and Q = 2: 38.4 MHz x 2125 / (48 x 2) = 81,600 / 96 = 850.0 MHz
 reset values of PLL_DIV, whose word is Q << 24 | F << 8 | R = 0x02000000 + 0x00084D00 + 0x30 =
 0x02084D30, the value that the testbench writes. The constraints time the core at 1,176 ps,
 just under the 1,176.5 ps of 850 MHz. R, F and Q have 6, 12 and 3 bits. The ranges the PLL
-accepts and its lock time are the clock team's figures and are not in its views. The PLL model
-of the testbench locks 1 us after it is enabled, and the bench polls STATUS up to 4,000 times.
+accepts and its lock time are the clock team's figures and are not in its views. Any core
+frequency up to 850 MHz that the PLL makes may be used, also below ``ref_clk``, and only
+850 MHz is signed off. The PLL model of the testbench locks 1 us after it is enabled, and the
+bench polls STATUS up to 4,000 times.
 
 Bring-up after ``rst_n``:
 
 ====  ================================  ============  ==============================================
 step  access                            value         note
 ====  ================================  ============  ==============================================
-1     ``rst_n`` low, ``ref_clk``        at least 4    the register port answers from the third
+1     ``rst_n`` low, ``ref_clk``        at least 4    the register port answers from the fourth
       running                           cycles        ``ref_clk`` edge after the release; CTRL then
                                                       reads 0x1 and STATUS 0x04
 2     write PLL_DIV                     0x02084D30    only needed for a frequency other than

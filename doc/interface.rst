@@ -86,9 +86,12 @@ a section. The global section must come on lane 0.
 descriptor bits     meaning
 ==================  =========================================================================
 ``[3:0]``           kind: 0 global section, 1 group section; any other kind is reported by the
-                    lane with reason 14 and the section is skipped
+                    lane with reason 14 and the section is skipped. Its stream-end beat carries
+                    the descriptor's group index and global bit 0, and counts as one of the
+                    pass's streams
 ``[15:4]``          0
-``[31:16]``         group index, copied into the tags of the section's samples
+``[31:16]``         group index, copied into the tags of the section's samples; 0 in a
+                    global-section descriptor
 ``[127:32]``        0
 ==================  =========================================================================
 
@@ -254,14 +257,17 @@ addr   name          access     fields (reset value)
                                 [30] global section, [31] valid
 0x09   FLAG_POP      WO         a write removes the head of the flag FIFO
 0x10   CORE_SAMPLES  RO, core   samples sent on the sample port since the last START
-0x11   CORE_STATE    RO, core   [3:0] lane busy, [4] setup unit busy, [5] pass failed
+0x11   CORE_STATE    RO, core   [3:0] lane busy: lane i holds a section, including the
+                                rest of a flagged one, or has output not yet handed on;
+                                [4] setup unit busy, [5] pass failed
 =====  ============  =========  ==========================================================
 
 Bits not listed read 0 and ignore writes, and so do the addresses not listed from 0x0A to 0x0F,
 the write-only registers when read, and the read-only registers when written. Core addresses
 other than 0x10 and 0x11 read 0. Bit depth in FRAME is stored for firmware and not used by the
 core, because samples leave as 17-bit values whatever the depth. PLL_DIV goes to the PLL's pins
-directly and may only change while CTRL.pll_enable is 0. IMAGE_SIZE and FRAME may only change
+directly and may only change while CTRL.pll_enable is 0. CTRL.pll_enable may be cleared only while
+CTRL.core_reset is 1, or in the same write that sets it. IMAGE_SIZE and FRAME may only change
 while no pass runs. ``f_out = f_ref x F / (R x Q)``, and the reset values give 850 MHz from
 38.4 MHz.
 
@@ -282,7 +288,8 @@ bit  STATUS field     access       meaning
 
 A W1C bit is cleared by writing 1 to it. When a set and a clearing write fall on the same edge,
 the set wins and the bit stays 1. ``reg_irq`` is registered and is the OR of STATUS[7:1] AND
-IRQ_ENABLE[7:1]. It is 0 while the reference domain is in reset.
+IRQ_ENABLE[7:1]. It follows STATUS and IRQ_ENABLE one ``ref_clk`` cycle later, and it is 0 while
+the reference domain is in reset.
 
 A pass is done when the sample port has sent as many stream-end beats as the pass has streams.
 A frame of W x H samples with group size G has ``ceil(W / G) x ceil(H / G)`` groups. With more
@@ -378,9 +385,10 @@ A core reset ends two to five core cycles after its cause goes away. ``cs_tready
 in the first core cycle after that and 1 from the second, and ``cs_req`` shows the FIFOs' room
 from the second cycle. STATUS.core_in_reset falls two to three ``ref_clk`` cycles after the
 core reset ends, and a core register read seen from then on is answered normally. After
-``rst_n`` rises, the register port answers a request seen at the third rising edge of
-``ref_clk`` or later. The PLL is then off and the core stays in reset until firmware has
-enabled the PLL, seen lock and cleared CTRL.core_reset.
+``rst_n`` rises, the register port answers a request seen at the fourth rising edge of
+``ref_clk`` or later, because the reference reset synchronizer has three stages. The PLL is
+then off and the core stays in reset until firmware has enabled the PLL, seen lock and cleared
+CTRL.core_reset.
 
 While the core is in reset, every toggle edge detector on both sides of the crossings loads its
 synchronized input, and the core's own toggles are reset by ``rst_n`` alone. A START, a read
