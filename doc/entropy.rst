@@ -2,7 +2,7 @@ Entropy path
 ============
 
 Each lane reads its section through a bit reader and turns the bits into values with a symbol
-decoder. The bit reader (``edec_bitreader``) holds the lane's input FIFO and a 64-bit buffer,
+decoder. The bit reader (``edec_bitreader``) holds the lane's input FIFO and an 80-bit buffer,
 and it shows the next 32 bits of the section to whoever reads. The symbol decoder
 (``edec_symdec``) decodes one value at a time with rANS or prefix codes, applies the hybrid
 integer rule and runs LZ77 copies through a 1,024-value window. It holds the lane's table memory
@@ -18,9 +18,10 @@ Bit reader
 
 Beats from the ingest wait in an eight-beat FIFO of flip-flops. A descriptor beat opens a
 section, and the bit reader then cuts the section's data beats into 32-bit words, with the bytes
-that ``in_keep`` leaves out set to 0. A word is appended to the buffer whenever fewer than 32 bits
-are buffered, so after a consume the buffer is full again within a cycle or two as long as the
-FIFO has data.
+that ``in_keep`` leaves out set to 0. A word is appended to the buffer in every cycle in which
+fewer than 48 bits are buffered and no consume is taken, so after a consume the buffer holds 48
+bits again within two free cycles as long as the FIFO has data. The 48 bits let the symbol
+decoder take 16 bits in one cycle and up to 32 in the next.
 
 A reader sees ``br_peek``, the next 32 bits with the first bit of the stream in bit 0, and may
 take 0 to 32 of them in a cycle in which ``br_avail`` is 1. ``br_avail`` says that the peek is
@@ -143,11 +144,12 @@ stages follow the lane's sample loop:
      - frequency times state[31:12] in three partial products, and the token's nbits
      - code length and canonical index, read of the symbol slot
    * - C7
-     - new state, renormalization decision, value head and extra-bit count
-     - value head and extra-bit count from the slot
+     - new state, renormalization decision, value head and extra-bit count. With 16 or more
+       extra bits, 16 bits are taken ahead
+     - the code bits are taken. Value head and extra-bit count from the slot
    * - C8
-     - renormalization bits and extra bits taken in one consume
-     - code bits and extra bits taken in one consume
+     - the other renormalization and extra bits taken in one consume
+     - extra bits taken in one consume
    * - C9
      - ``sd_done`` with the value
      - ``sd_done`` with the value
@@ -156,10 +158,18 @@ The next value's table read needs the new state only at its own C4, so the multi
 the sample-to-sample path. Every step from one memory read to the next is one register stage.
 
 ``sd_done`` therefore comes five cycles after the start, and ``sd_ready`` is 1 again in the same
-cycle, so the next command may start there. Each cycle in which C8 (and for prefix codes C4)
-waits for ``br_avail`` adds one. When the bits in front of the extra bits (16 renormalization
-bits, or the prefix code's length) and the extra bits add up to more than 32, C8 takes them in
-two consumes and one more cycle.
+cycle, so the next command may start there. Each cycle in which C7 or C8 (and for prefix codes
+C4) waits for ``br_avail`` adds one.
+
+A value can need 47 bits (16 renormalization bits and 31 extra bits) or 46 (a 15-bit code and 31
+extra bits), more than the peek shows. The C7 take moves the reader on first, so that C8 needs
+at most 31 bits. A prefix code takes its code bits there, which C4 has already registered. An
+ANS value takes 16 bits there when its nbits, known from C6, is 16 or more. These are the
+renormalization bits when the new state needs them and otherwise the first 16 extra bits, and C8
+then takes nbits or nbits - 16 bits and puts the value together from the C7 peek and its own.
+An ANS value with fewer extra bits takes everything in C8, at most 16 + 15 bits. With the buffer
+at 48 bits before C7, neither take waits, so at one value every 11 cycles from a source at full
+rate every value takes five cycles, whatever its width.
 
 ``sd_value`` is valid with ``sd_done`` and is held until the next start. During an LZ77 length
 command it holds the copy length.
@@ -430,7 +440,9 @@ The decoder raises these flags with ``sd_done``:
        state other than 0x130000
 
 A command with a fault still ends normally, and its value is not defined. The first fault of a
-command is reported. Reason 12 is the lane's, from ``br_overrun`` at ``sd_done``.
+command is reported. An LZ77 length with 32 or more extra bits ends its command at once, without
+the distance, so that no bits are read behind the fault. Reason 12 is the lane's, from
+``br_overrun`` at ``sd_done``.
 
 Verification
 ------------
@@ -445,4 +457,14 @@ reference model makes from a random entropy code (rANS at L = 5 to 8 or prefix c
 clusters, with and without LZ77) and a random bit stream. Each run has up to six streams, each an
 init, up to 400 values with random clusters and a final check, and compares every value and flag.
 Tables are written over both write ports and read back through the setup port, and commands come
-through both command ports, some in the cycle of the previous ``sd_done``.
+through both command ports, some in the cycle of the previous ``sd_done``. The bit reader must
+never overrun. Directed codes run with the source at full rate and a start every 11 cycles, and
+there every value must take exactly five cycles:
+
+- prefix codes of lengths 1 to 11 and 13, and of 1 to 14 and 14, each symbol in turn,
+- a prefix code of up to 15 bits on tokens with 16 to 31 extra bits (up to 46 bits a value),
+- an ANS code whose tokens carry 17 to 31 extra bits,
+- a section that ends on an LZ77 length with 33 extra bits, which is flagged with reason 14.
+
+The two codes with values of more than 32 bits run once more from a source with gaps of up to 95
+cycles between beats, so that the C7 and C8 takes also wait for bits.

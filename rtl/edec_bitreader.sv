@@ -1,8 +1,8 @@
 // Lane input FIFO and bit reader
 //
 // Beats from the ingest wait in an eight-beat FIFO. A descriptor beat opens a
-// section, and the section's data beats are cut into 32-bit words that feed a
-// 64-bit buffer, least significant bit first. Consumers see the next 32 bits
+// section, and the section's data beats are cut into 32-bit words that feed an
+// 80-bit buffer, least significant bit first. Consumers see the next 32 bits
 // and take 0 to 32 of them a cycle. Nothing past the section's last beat is
 // ever taken, so the next section's descriptor stays in the FIFO until the
 // current section is skipped.
@@ -86,15 +86,15 @@ module edec_bitreader (
   logic         beat_done;
 
   // bit buffer
-  logic [63:0]  buffer;
+  logic [79:0]  buffer;
   logic [6:0]   count;
   logic         data_done;
   logic         append;
-  logic [63:0]  inserted;
+  logic [79:0]  inserted;
   logic         request;
   logic [5:0]   request_bits;
   logic         take;
-  logic [63:0]  shifted;
+  logic [79:0]  shifted;
   logic         overrun_now;
 
   // byte count of a beat
@@ -231,11 +231,11 @@ module edec_bitreader (
 
   // bit buffer
   assign data_done = !fetching && !word_valid;
-  // A word goes in only while fewer than 32 bits wait and the section has
-  // more, and br_avail is 0 then. Insertion and consume never meet in one
-  // cycle, so neither shifter sits behind the other.
-  assign append = word_valid && (count[6:5] == 2'd0);
-  assign inserted = buffer | ({32'd0, word_data} << count[4:0]);
+  // The buffer is topped up to 48 bits, so that the symbol decoder can take 16
+  // bits in one cycle and up to 32 in the next. A take wins the cycle and the
+  // word waits, which keeps either shifter from sitting behind the other.
+  assign append = word_valid && (count < 7'd48) && !take;
+  assign inserted = buffer | ({48'd0, word_data} << count[5:0]);
 
   assign br_peek = buffer[31:0];
   assign br_avail = sec_active && ((count >= 7'd32) || data_done);
@@ -251,17 +251,17 @@ module edec_bitreader (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer <= 64'd0;
+      buffer <= 80'd0;
       count <= 7'd0;
       br_overrun <= 1'b0;
     end else if (skip || take_descriptor) begin
-      buffer <= 64'd0;
+      buffer <= 80'd0;
       count <= 7'd0;
       if (take_descriptor) begin
         br_overrun <= 1'b0;
       end
     end else if (overrun_now) begin
-      buffer <= 64'd0;
+      buffer <= 80'd0;
       count <= 7'd0;
       br_overrun <= 1'b1;
     end else if (take) begin

@@ -1,10 +1,10 @@
 // Lane symbol decoder: rANS or prefix codes, hybrid integers and LZ77
 //
 // One command runs at a time. A value reads the table in its start cycle (loop
-// cycle C4), picks the symbol in C5, multiplies in C6, adds in C7 and takes the
-// renormalization and extra bits in C8, so it is out in C9. Prefix codes spend
-// the same cycles on a three-read search. An LZ77 length token decodes its
-// distance and returns the first copied value, and the window gives the rest.
+// cycle C4), picks the symbol in C5, multiplies in C6, adds in C7 and takes its
+// bits in C7 and C8, so it is out in C9. Prefix codes spend the same cycles on a
+// three-read search. An LZ77 length token decodes its distance and returns the
+// first copied value, and the window gives the rest.
 module edec_symdec (
   input  logic        clk,
   input  logic        rst,
@@ -190,8 +190,6 @@ module edec_symdec (
   logic [15:0] token_head;
   logic [31:0] value_base;
   logic [31:0] extra_mask;
-  logic [5:0]  plain_total;
-  logic [5:0]  renorm_total;
   logic        renorm_now;
   logic [5:0]  consume_bits_reg;
   logic [5:0]  renorm_bits_reg;
@@ -200,20 +198,20 @@ module edec_symdec (
 
   logic [31:0] base_reg;
   logic [3:0]  lsb_reg;
-  logic [4:0]  skip_reg;
-  logic        renorm_split_reg;
-  logic [4:0]  skip;
-  logic        split;
   logic [4:0]  nbits_reg;
-  logic        split_reg;
-  logic        second_reg;
   logic        wide_reg;
   logic        length_reg_flag;
   logic        renorm_reg;
 
+  // early take in C7
+  logic        lead_next;
+  logic        lead_pending;
+  logic        ans_lead;
+  logic [5:0]  lead_width;
+  logic [15:0] lead_peek;
+
   logic        bits_step;
-  logic [4:0]  skip_now;
-  logic [31:0] extra_bits;
+  logic [31:0] extra_window;
   logic [31:0] value;
   logic        value_final;
   logic [11:0] distance_value;
@@ -331,7 +329,7 @@ module edec_symdec (
       default: select_addr = {cluster[2:0], symbol[7:0]};
     endcase
     if (use_prefix) begin
-      select_addr = {cluster, 4'd0, group + 2'd1};
+      select_addr = {cluster, 3'd0, {1'b0, group} + 3'd1};
     end
   end
 
@@ -397,7 +395,7 @@ module edec_symdec (
       copy_step <= 1'b0;
     end else begin
       table_step <= (accept && (start_op == OP_VALUE)) || (step == S_READ) || (step == S_COPY)
-                    || ((step == S_BITS) && value_final && length_reg_flag)
+                    || ((step == S_BITS) && value_final && length_reg_flag && !wide_reg)
                     || ((step == S_SELECT) && use_prefix);
       copy_step <= (step == S_LOAD);
     end
@@ -474,30 +472,43 @@ module edec_symdec (
     end
   end
 
-  assign plain_total = {1'b0, nbits} + (use_prefix ? {2'd0, length_reg} : 6'd0);
-  assign renorm_total = {1'b0, nbits} + 6'd16;
   assign next_state = {product_high, 9'd0} + {3'd0, product_middle, 4'd0} + {8'd0, product_low} + {20'd0, offset_reg};
+
+  // A value's bits can reach 47 (16 renormalization bits and 31 extra bits, or a
+  // 15-bit code and 31 extra bits), more than the peek shows. So a lead take in C7
+  // moves the reader on first: a prefix code's own bits, or 16 bits of an ANS value
+  // with 16 or more extra bits, which are its renormalization bits or the first of
+  // its extra bits. C8 then takes at most 31 bits and sees all of them.
+  assign lead_next = !copying && (use_prefix ? !single_reg : (ans_nbits_code[5:4] == 2'b01));
+  assign lead_width = use_prefix ? {2'd0, length_reg} : 6'd16;
 
   // C8 extra bits
   assign bits_step = (step == S_BITS);
-  assign skip = renorm_reg ? 5'd16 : skip_reg;
-  assign split = renorm_reg ? renorm_split_reg : split_reg;
-  assign skip_now = second_reg ? 5'd0 : skip;
-  assign extra_bits = br_peek >> skip_now;
-  assign extra_mask = (32'd1 << nbits_reg) - 32'd1;
-  assign value = copying ? {16'd0, copy_value_reg} : (base_reg | ((extra_bits & extra_mask) << lsb_reg));
-  assign value_final = bits_step && (copying || (br_avail && (!split || second_reg)));
 
-  // The consume request and both bit counts are flops, because they steer the
+  always_comb begin
+    if (ans_lead) begin
+      extra_window = renorm_reg ? br_peek : {br_peek[15:0], lead_peek};
+    end else begin
+      extra_window = renorm_reg ? {16'd0, br_peek[31:16]} : br_peek;
+    end
+  end
+
+  assign extra_mask = (32'd1 << nbits_reg) - 32'd1;
+  assign value = copying ? {16'd0, copy_value_reg} : (base_reg | ((extra_window & extra_mask) << lsb_reg));
+  assign value_final = bits_step && (copying || (br_avail && !lead_pending));
+
+  // The consume request and the bit counts are flops, because they steer the
   // bit reader's shifter. Only the renormalization choice comes from C7's sum.
   assign renorm_now = !use_prefix && (next_state[31:16] == 16'd0);
-  assign plain_bits = (plain_total > 6'd32) ? {2'd0, length_reg} & {6{use_prefix}} : plain_total;
-  assign renorm_bits = (renorm_total > 6'd32) ? 6'd16 : renorm_total;
-  assign sd_consume_bits = (renorm_reg && !second_reg) ? renorm_bits_reg : consume_bits_reg;
+  assign plain_bits = ans_lead ? {1'b0, nbits} - 6'd16 : {1'b0, nbits};
+  assign renorm_bits = ans_lead ? {1'b0, nbits} : {1'b0, nbits} + 6'd16;
+  assign sd_consume_bits = lead_pending ? lead_width : renorm_reg ? renorm_bits_reg : consume_bits_reg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sd_consume <= 1'b0;
+      lead_pending <= 1'b0;
+      ans_lead <= 1'b0;
       consume_bits_reg <= 6'd32;
       renorm_bits_reg <= 6'd16;
     end else if (accept && (start_op == OP_INIT)) begin
@@ -505,16 +516,27 @@ module edec_symdec (
       consume_bits_reg <= 6'd32;
     end else if ((step == S_INIT) && br_avail) begin
       sd_consume <= 1'b0;
+    end else if (step == S_MULTIPLY) begin
+      sd_consume <= lead_next;
+      lead_pending <= lead_next;
+      ans_lead <= lead_next && !use_prefix;
     end else if ((step == S_ADD) && !copying) begin
       sd_consume <= 1'b1;
+      lead_pending <= lead_pending && !br_avail;
       consume_bits_reg <= plain_bits;
       renorm_bits_reg <= renorm_bits;
     end else if (bits_step && br_avail) begin
-      if (split && !second_reg) begin
-        consume_bits_reg <= {1'b0, nbits_reg};
+      if (lead_pending) begin
+        lead_pending <= 1'b0;
       end else begin
         sd_consume <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lead_pending && br_avail) begin
+      lead_peek <= br_peek[15:0];
     end
   end
 
@@ -697,7 +719,6 @@ module edec_symdec (
       dist_width <= 16'd0;
       fault <= 1'b0;
       fault_reason <= REASON_NONE;
-      second_reg <= 1'b0;
       renorm_reg <= 1'b0;
       sd_done <= 1'b0;
       sd_value <= 32'd0;
@@ -749,23 +770,21 @@ module edec_symdec (
             state <= next_state;
           end
           renorm_reg <= renorm_now && !copying;
-          second_reg <= 1'b0;
           step <= S_BITS;
         end
 
         S_BITS: begin
-          if (!copying && br_avail && split && !second_reg) begin
-            second_reg <= 1'b1;
-          end
-          if (!copying && br_avail && !second_reg && renorm_reg) begin
-            state <= {state[15:0], br_peek[15:0]};
+          if (!copying && br_avail && !lead_pending && renorm_reg) begin
+            state <= {state[15:0], ans_lead ? lead_peek : br_peek[15:0]};
           end
           if (value_final) begin
             if (wide_reg && !fault) begin
               fault <= 1'b1;
               fault_reason <= REASON_UNSUPPORTED;
             end
-            if (length_reg_flag) begin
+            // A length with too many extra bits ends the command, so that no
+            // distance bits are read behind the fault.
+            if (length_reg_flag && !wide_reg) begin
               sd_value <= value;
               decoding_distance <= 1'b1;
               cluster <= distance_cluster;
@@ -909,9 +928,6 @@ module edec_symdec (
       nbits_reg <= nbits;
       wide_reg <= too_wide && !copying;
       length_reg_flag <= length_symbol && !copying;
-      skip_reg <= use_prefix ? {1'b0, length_reg} : 5'd0;
-      split_reg <= (plain_total > 6'd32);
-      renorm_split_reg <= (renorm_total > 6'd32);
     end
 
     // distance token value, held at 4,095

@@ -183,8 +183,110 @@ def directed_lz77(rng, code):
     return code.clusters - 1
 
 
+class BitWriter:
+    def __init__(self):
+        self.bits = []
+
+    def write(self, width, value):
+        self.bits += [(value >> j) & 1 for j in range(width)]
+
+    def write_code(self, length, code):
+        self.bits += [(code >> j) & 1 for j in reversed(range(length))]
+
+    def data(self):
+        data = bytearray((len(self.bits) + 7) // 8)
+        for position, bit in enumerate(self.bits):
+            data[position >> 3] |= bit << (position & 7)
+        return data
+
+
+def directed_prefix(rng, kind):
+    """A prefix code and a plan of (cluster, symbol) whose bits are written out.
+
+    long: codes of lengths 1 to 11 and 13 (cluster 0) and 1 to 14, 14 (cluster 1),
+    every symbol in turn and then at random.
+    wide: tokens 28 to 43 with split exponent 4 get codes of 1 to 15 bits, so code
+    and extra bits reach 46.
+    fault: an LZ77 length whose extra-bit count is 33 ends the section.
+    """
+    code = m.EntropyCode()
+    code.prefix = True
+    code.log_alpha_size = 15
+    code.min_symbol = 0
+    code.min_length = 0
+    code.length_config = m.HybridConfig(0, 0, 0)
+    plan = []
+    if kind == "long":
+        code.clusters = 2
+        code.configs = [m.HybridConfig(15, 0, 0), m.HybridConfig(15, 0, 0)]
+        lengths = [list(range(1, 12)) + [13] * 4, list(range(1, 15)) + [14]]
+        for _ in range(8):
+            for symbol in range(15):
+                plan += [(0, symbol), (1, symbol)]
+        plan += [(c, rng.randrange(15)) for c in (rng.randrange(2) for _ in range(400))]
+    elif kind == "wide":
+        code.clusters = 1
+        code.configs = [m.HybridConfig(4, 0, 0)]
+        lengths = [[0] * 28 + list(range(1, 15)) + [15, 15]]
+        plan = [(0, 28 + rng.randrange(16)) for _ in range(600)]
+    else:
+        code.clusters = 2
+        code.lz77 = True
+        code.min_symbol = 16
+        code.min_length = 3
+        code.configs = [m.HybridConfig(4, 0, 0), m.HybridConfig(4, 0, 0)]
+        lengths = [[1, 2, 3, 4, 5] + [0] * 11 + [6] + [0] * 33 + [7, 7], [1, 2, 3, 3]]
+        plan = [(0, rng.randrange(5)) for _ in range(60)]
+    code.context_map = list(range(code.clusters)) + [code.clusters - 1]
+    codes = [m.canonical_codes(cluster_lengths) for cluster_lengths in lengths]
+    code.prefix_codes = [{c: s for s, c in cluster_codes.items()} for cluster_codes in codes]
+    tables = [prefix_entries(cluster_lengths, False, code.configs[c], code.lz77, code.min_symbol, code.length_config)
+              for c, cluster_lengths in enumerate(lengths)]
+
+    writer = BitWriter()
+    for cluster, symbol in plan:
+        writer.write_code(*codes[cluster][symbol])
+        nbits = nbits_code(code.configs[cluster], symbol)
+        if nbits < 32:
+            writer.write(nbits, rng.getrandbits(nbits))
+    if kind == "fault":
+        # literals of the 1-bit code until the length ends on a byte boundary
+        while (len(writer.bits) + codes[0][50][0]) % 8 != 0:
+            plan.append((0, 0))
+            writer.write_code(*codes[0][0])
+        plan.append((0, 50))
+        writer.write_code(*codes[0][50])
+    return code, tables, plan, writer.data()
+
+
+def directed_ans_wide(rng, code):
+    """An ANS code at L = 6 whose tokens 29 to 43 (split exponent 4) carry 17 to 31 extra bits."""
+    code.prefix = False
+    code.log_alpha_size = 6
+    code.clusters = rng.randint(1, 3)
+    code.lz77 = False
+    code.configs = [m.HybridConfig(4, 0, 0) for _ in range(code.clusters)]
+    code.counts = []
+    for _ in range(code.clusters):
+        counts = [0] * 64
+        for token in range(29, 44):
+            counts[token] = rng.randint(100, 300)
+        for token in rng.sample(range(29), 6):
+            counts[token] = rng.randint(1, 60)
+        counts[29] += 4096 - sum(counts)
+        code.counts.append(counts)
+    code.tables = [m.build_alias_table(c, code.log_alpha_size) for c in code.counts]
+    code.min_symbol = 0
+    code.min_length = 0
+    code.length_config = m.HybridConfig(0, 0, 0)
+
+
 def make(seed, folder, directed):
     rng = random.Random(seed)
+    if directed in ("long", "wide", "fault"):
+        code, tables, plan, data = directed_prefix(rng, directed)
+        write_vectors(seed, folder, code, code.context_map[-1], tables, data, plan, name=directed)
+        return
     code = m.EntropyCode()
     code.prefix = rng.random() < 0.45
     small = rng.random() < 0.7
@@ -197,8 +299,11 @@ def make(seed, folder, directed):
     code.configs = [random_config(rng, code.log_alpha_size, small) for _ in range(code.clusters)]
     code.lz77 = rng.random() < 0.5
     distance_cluster = rng.randrange(code.clusters)
-    if directed:
+    if directed == "lz77":
         distance_cluster = directed_lz77(rng, code)
+    elif directed == "ans_wide":
+        directed_ans_wide(rng, code)
+        distance_cluster = 0
     code.context_map = list(range(code.clusters)) + [distance_cluster]
     sizes = []
     tables = []
@@ -234,7 +339,15 @@ def make(seed, folder, directed):
                                          code.min_symbol, code.length_config))
     else:
         tables = [ans_entries(c, code.log_alpha_size) for c in code.counts]
+    data = bytearray(rng.getrandbits(8) for _ in range(6000))
+    write_vectors(seed, folder, code, distance_cluster, tables, data, None, rng, directed == "lz77", directed)
 
+
+def write_vectors(seed, folder, code, distance_cluster, tables, data, plan, rng=None, long_copies=False, name=None):
+    """Decodes the bits with the model and writes the testbench's files.
+
+    A plan gives the clusters of one stream's value commands, else they are random.
+    """
     # register and table writes
     entries = 64 if code.prefix else 1 << code.log_alpha_size
     config_writes = [(c, config_word(code.configs[c])) for c in range(code.clusters)]
@@ -247,14 +360,17 @@ def make(seed, folder, directed):
             table_writes.append((cluster * entries + i, word))
 
     # bits and the command list
-    data = bytearray(rng.getrandbits(8) for _ in range(6000))
     reader = m.BitReader(data)
     commands = []
     results = []
-    dist_width = rng.choice([1, 8, 64, 256, rng.randint(1, 65535)])
-    streams = rng.randint(1, 6)
+    if plan:
+        dist_width = 1
+        streams = 1
+    else:
+        dist_width = rng.choice([1, 8, 64, 256, rng.randint(1, 65535)])
+        streams = rng.randint(1, 6)
     most = 400
-    if directed:
+    if long_copies:
         dist_width = rng.choice([1024, 1021, 1, 2, 7, 256])
         streams = rng.randint(2, 3)
         most = 3000
@@ -263,7 +379,9 @@ def make(seed, folder, directed):
     for stream in range(streams):
         if failed:
             break
-        if not code.prefix and streams > 1 and rng.random() < 0.3:
+        if plan:
+            values = len(plan)
+        elif not code.prefix and streams > 1 and rng.random() < 0.3:
             set_bits(data, reader.pos, 32, m.ANS_FINAL_STATE)
             reader.data = bytes(data) + bytes(8)
             values = 0
@@ -271,32 +389,35 @@ def make(seed, folder, directed):
             values = rng.randint(1, most)
         commands.append((1, 0, dist_width))
         symbols = m.SymbolReader(code, reader, dist_width=dist_width, main=True)
-        results.append((0, 0, 0))
-        for _ in range(values):
-            cluster = rng.randrange(code.clusters - int(directed))
+        results.append((0, 0, 0, 0))
+        for index in range(values):
+            cluster = plan[index][0] if plan else rng.randrange(code.clusters - int(long_copies))
             commands.append((0, cluster, 0))
             try:
                 running = symbols.copy_left
+                position = reader.pos
                 value = symbols.read(cluster)
                 if running == 0 and symbols.copy_left:
                     copies.append(symbols.copy_distance)
             except m.Fault as fault:
                 assert fault.reason != m.REASON_ENDED_EARLY
-                results.append((1, fault.reason, 0))
+                results.append((1, fault.reason, 0, 0))
                 # A new stream may follow a fault found after all of the
                 # command's bits were read. An nbits fault stops the run,
                 # because the model stops reading at once.
                 failed = fault.note == "extra bits"
                 break
-            results.append((0, 0, value))
+            # the bits of one symbol and its extra bits, beyond the peek
+            wide = int(not code.lz77 and reader.pos - position > 32)
+            results.append((0, 0, value, wide))
         if failed or len(results) < len(commands):
             continue
         commands.append((2, 0, 0))
         try:
             symbols.check_final()
-            results.append((0, 0, 0))
+            results.append((0, 0, 0, 0))
         except m.Fault as fault:
-            results.append((1, fault.reason, 0))
+            results.append((1, fault.reason, 0, 0))
 
     # section beats: descriptor then data
     beats = [(1, 0, 0xFFFF, (0x1234 << 16) | 1)]
@@ -324,15 +445,17 @@ def make(seed, folder, directed):
         for op, cluster, width in commands:
             f.write(f"{op:01x}{cluster:02x}{width:04x}\n")
     with open(os.path.join(folder, "expect.hex"), "w") as f:
-        for flag, reason, value in results:
-            f.write(f"{flag:01x}{reason:02x}{value:08x}\n")
+        for flag, reason, value, wide in results:
+            f.write(f"{flag | (wide << 1):01x}{reason:02x}{value:08x}\n")
     kind = "prefix" if code.prefix else f"ANS L={code.log_alpha_size}"
     lz77 = f"LZ77 min_symbol {code.min_symbol} min_length {code.min_length} dist_width {dist_width}" if code.lz77 else "no LZ77"
     flags = sum(r[0] for r in results)
     near = sum(1 for d in copies if d < 8)
     far = sum(1 for d in copies if d >= 1021)
-    print(f"seed {seed}: {kind}, {code.clusters} clusters, {lz77}, {len(commands)} commands, {flags} flagged, "
-          f"{len(copies)} copies ({near} below 8, {far} from 1,021)")
+    wide = sum(r[3] for r in results)
+    label = f" ({name})" if name else ""
+    print(f"seed {seed}{label}: {kind}, {code.clusters} clusters, {lz77}, {len(commands)} commands, {flags} flagged, "
+          f"{len(copies)} copies ({near} below 8, {far} from 1,021), {wide} over 32 bits")
 
 
 def main():
@@ -340,8 +463,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lz77", action="store_true", help="a code whose copies reach 1,024 back")
+    parser.add_argument("--directed", choices=["ans_wide", "long", "wide", "fault"],
+                        help="ans_wide and wide: values of more than 32 bits, long: prefix codes of 13 to 15 bits, "
+                             "fault: a section ending on an LZ77 length with too many extra bits")
     args = parser.parse_args()
-    make(args.seed, args.out, args.lz77)
+    make(args.seed, args.out, "lz77" if args.lz77 else args.directed)
 
 
 if __name__ == "__main__":

@@ -101,13 +101,26 @@ module tb_symdec;
   int           fast = 0;
   int           slow = 0;
   int           longest = 0;
+  int           wide = 0;
+  int           cycle = 0;
+  // +full_rate: beats without gaps and a start every 11 cycles, as in the lane's
+  // sample loop, and then every value must take exactly 5 cycles
+  bit           full_rate;
+  // +slow_source: long gaps between beats, so that the decoder waits for bits in every step
+  bit           slow_source;
 
   task automatic tick();
     @(posedge clk);
     #1;
   endtask
 
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
   initial begin
+    full_rate = $test$plusargs("full_rate");
+    slow_source = $test$plusargs("slow_source");
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors=FOLDER");
     end
@@ -128,8 +141,11 @@ module tb_symdec;
     in_desc = 1'b0;
     wait (!rst);
     for (int b = 0; b < int'(counts[2]); b++) begin
-      while ($urandom % 3 == 0) begin
+      while (($urandom % 3 == 0) && !full_rate) begin
         @(posedge clk);
+      end
+      if (slow_source) begin
+        repeat ($urandom % 96) @(posedge clk);
       end
       in_valid <= 1'b1;
       in_desc <= beat_words[b][145];
@@ -151,6 +167,7 @@ module tb_symdec;
     logic [31:0] expected_value;
     logic        expected_flag;
     logic [7:0]  expected_reason;
+    int          last_start;
 
     lane_start = 1'b0;
     lane_op = '0;
@@ -226,9 +243,14 @@ module tb_symdec;
       while (!sd_ready) begin
         tick();
       end
-      if ($urandom % 4 == 0) begin
+      if (full_rate) begin
+        while ((c > 0) && (cycle - last_start < 11)) begin
+          tick();
+        end
+      end else if ($urandom % 4 == 0) begin
         repeat ($urandom % 12) tick();
       end
+      last_start = cycle;
 
       // the setup port takes some commands
       setup_active <= ($urandom % 5 == 0) && (op != 2'd1);
@@ -262,10 +284,18 @@ module tb_symdec;
         end else begin
           slow++;
         end
-        if (latency < 5) begin
+        if ((latency < 5) || (full_rate && (latency != 5))) begin
           $error("command %0d: done after %0d cycles", c, latency);
           errors++;
         end
+        if (expect_words[c][41]) begin
+          wide++;
+        end
+      end
+      // the vectors never read past the section's end
+      if (br_overrun) begin
+        $error("command %0d: bit reader overrun", c);
+        errors++;
       end
       if ((sd_flag !== expected_flag) || (expected_flag && (sd_reason !== expected_reason)) || (!expected_flag && (sd_value !== expected_value))) begin
         $error("command %0d (op %0d): value %0d flag %b reason %0d, expected value %0d flag %b reason %0d",
@@ -275,7 +305,8 @@ module tb_symdec;
       checked++;
     end
 
-    $display("symdec %s: %0d commands checked, %0d values in 5 cycles, %0d slower (longest %0d), %0d errors", folder, checked, fast, slow, longest, errors);
+    $display("symdec %s: %0d commands checked, %0d values in 5 cycles, %0d slower (longest %0d), %0d over 32 bits%s, %0d errors",
+             folder, checked, fast, slow, longest, wide, full_rate ? " at full rate" : "", errors);
     if (errors != 0) begin
       $fatal(1, "FAIL");
     end
