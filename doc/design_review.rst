@@ -69,8 +69,8 @@ First review
        pass by itself, missed a short lock glitch, and could hang a register access.
      - high
      - Sticky asynchronous lock-lost flag that holds the core in reset; edge detectors load
-       their inputs during reset; waiting accesses end with an error; the core-reset bit is
-       synchronized to ``clk_core``.
+       their inputs during reset; waiting accesses end with an error; the core-reset bit
+       asserts the core reset at once and the reset synchronizer releases it on ``clk_core``.
      - bench runs ``reset_port``, ``reset_core``, ``lock_glitch`` and ``registers``, each
        reset in mid-traffic and followed by an access on every port in the first cycle after it
    * - DR-8

@@ -235,8 +235,9 @@ write to a core address           in the cycle after the request is seen, with n
 "Core in reset" means that STATUS.core_in_reset reads 1 at the edge at which the request is
 seen. When the core enters reset while a core read waits, the read ends in the cycle after
 STATUS.core_in_reset becomes 1, with ``reg_rdata`` = 0 and STATUS.access_error set, so
-``reg_ack`` never waits on a stopped clock. A register read returns the state at the edge at
-which the request is seen, and a write takes effect at that edge.
+``reg_ack`` never waits on a stopped clock. A read whose answer reaches the reference domain
+before STATUS.core_in_reset rises ends normally, with that answer. A register read returns the
+state at the edge at which the request is seen, and a write takes effect at that edge.
 
 Register map
 ~~~~~~~~~~~~
@@ -307,7 +308,8 @@ START while STATUS.pass_busy or STATUS.core_in_reset is 1  ignored, access_error
 core register read while STATUS.core_in_reset is 1         acknowledged at once with 0,
                                                            access_error set
 core enters reset while a core read waits                  acknowledged with 0 when
-                                                           core_in_reset rises, access_error set
+                                                           core_in_reset rises, access_error
+                                                           set, unless the answer came first
 W1C write and a new event on the same edge                 the bit stays 1
 CTRL.core_reset or lock_lost while a pass runs             the pass is abandoned, pass_busy
                                                            clears, pass_done is not set
@@ -367,9 +369,9 @@ reset             reference domain                            core domain and st
 ``rst_n`` low     registers to reset values, ``reg_ack``,     ``cs_tready``, ``cs_req`` and
                   ``reg_rdata`` and ``reg_irq`` 0 at once,    ``smp_tvalid`` 0 at once; PLL disabled
                   requests ignored
-CTRL.core_reset   runs; STATUS.core_in_reset rises after two  ports fall on a core clock edge two to
-                  or three cycles, pass_busy clears, core     three core cycles after the write's edge;
-                  reads end with an error                     held while the bit is 1
+CTRL.core_reset   runs; STATUS.core_in_reset rises after two  ports fall at once, asynchronously, even
+                  or three cycles, pass_busy clears, core     with the clock stopped; held while the
+                  reads end with an error                     bit is 1
 lock lost         runs; the lock_lost flag is set at once,    ports fall at once, asynchronously, even
                   and STATUS.lock_lost and core_in_reset      with the clock stopped; held until
                   read 1 two or three cycles later            lock_lost is cleared
@@ -377,11 +379,12 @@ lock lost         runs; the lock_lost flag is set at once,    ports fall at once
 
 A core reset empties the ingest, the lane FIFOs and the merge unit. Beats taken but not yet
 decoded are lost, a stream being sent stops without its stream-end beat, a flag on its way to
-the reference domain is lost, and the sample counter returns to 0. After the reset the
-codestream port drops beats until the next global-section descriptor, so a pass must start again
-from its global section. The writer behind the sample port must drop any stream it holds open.
+the reference domain is either kept whole or lost, and the sample counter returns to 0. After
+the reset the codestream port drops beats until the next global-section descriptor, so a pass
+must start again from its global section. The writer behind the sample port must drop any
+stream it holds open.
 
-A core reset ends two to five core cycles after its cause goes away. ``cs_tready`` is still 0
+A core reset ends two to three core cycles after its cause goes away. ``cs_tready`` is still 0
 in the first core cycle after that and 1 from the second, and ``cs_req`` shows the FIFOs' room
 from the second cycle. STATUS.core_in_reset falls two to three ``ref_clk`` cycles after the
 core reset ends, and a core register read seen from then on is answered normally. After
@@ -391,6 +394,7 @@ then off and the core stays in reset until firmware has enabled the PLL, seen lo
 CTRL.core_reset.
 
 While the core is in reset, every toggle edge detector on both sides of the crossings loads its
-synchronized input, and the core's own toggles are reset by ``rst_n`` alone. A START, a read
-request or a flag report left over from before the reset is therefore never taken as new
-afterwards.
+synchronized input, and the core's own toggles are reset by ``rst_n`` alone, as are the read
+answer and the flag report that cross beside them, so neither word changes while its toggle
+crosses. A START, a read request or a flag report left over from before the reset is therefore
+never taken as new afterwards.

@@ -186,9 +186,10 @@ Resets act as follows.
 - ``rst_n`` low resets both domains. The reference domain releases through a synchronizer on
   its own clock. The core stays in reset until firmware clears the core-reset bit, which comes
   out of reset set.
-- The core-reset bit resets the core domain alone. It reaches the core reset through a two-flop
-  synchronizer on ``clk_core``, so the ports fall on a clock edge. The register file keeps its
-  contents, the flag FIFO and the configuration included.
+- The core-reset bit resets the core domain alone. It asserts the core reset at once, as loss of
+  lock does, because the write that sets it may also stop the PLL, and the core reset synchronizer
+  releases it on ``clk_core``. The register file keeps its contents, the flag FIFO and the
+  configuration included.
 - Loss of lock, while the PLL is enabled, sets a sticky flag asynchronously. The flag holds the
   core in reset until firmware clears it, so even a glitch shorter than a reference cycle is
   seen by the reference domain.

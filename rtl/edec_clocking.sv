@@ -1,9 +1,10 @@
 // Clock and reset generation of the entropy decoder
 //
 // The PLL makes the core clock and two static test muxes put both domains on scan_clk in test
-// mode. The reference domain resets from rst_n. The core resets from rst_n, the synchronized
-// core-reset bit and the sticky lock-lost flag, through one synchronizer with a last stage for
-// each port group. In test mode lock and the core-reset bit are ignored and the PLL is held off.
+// mode. The reference domain resets from rst_n. The core resets from rst_n, the core-reset bit
+// and the sticky lock-lost flag, which all assert it at once, through one synchronizer with a
+// last stage for each port group. In test mode lock and the core-reset bit are ignored and the
+// PLL is held off.
 module edec_clocking #(
   parameter int unsigned COPIES = 7
 ) (
@@ -42,7 +43,6 @@ module edec_clocking #(
   logic       lock_drop;
   logic       lock_lost;
   logic       lock_lost_sync;
-  logic       core_reset_sync;
   logic       core_reset_async;
 
   assign reset_pin = ~rst_n;
@@ -138,16 +138,9 @@ module edec_clocking #(
   assign lock_lost_status = lock_lost & lock_lost_sync;
 
   // core reset
-  edec_sync2 #(
-    .RESET_VALUE(1'b1)
-  ) u_core_reset_bit_sync (
-    .clk(clk_core),
-    .arst(reset_pin),
-    .d(core_reset_request),
-    .q(core_reset_sync)
-  );
-
-  assign core_reset_async = test_mode ? reset_pin : (reset_pin | lock_lost | core_reset_sync);
+  // The core-reset bit asserts the reset straight from its flop, like lock_lost. The write that
+  // sets it may also turn the PLL off, and a synchronizer on clk_core would then never pass it.
+  assign core_reset_async = test_mode ? reset_pin : (reset_pin | lock_lost | core_reset_request);
 
   edec_reset_sync #(
     .COPIES(COPIES)

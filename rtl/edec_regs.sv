@@ -2,7 +2,8 @@
 //
 // The register port and every register live on the reference clock. START, core register reads
 // and the flag and pass-done reports cross by toggles through two-flop synchronizers, and the
-// data beside each toggle is held until the far side has taken it. While the core is in reset
+// data beside each toggle is held until the far side has taken it, through a core reset too,
+// because the toggles themselves reset with rst_n alone. While the core is in reset
 // every edge detector loads its synchronized input, so no toggle left over from before the
 // reset is taken as an event, and an access waiting on the core ends with an error.
 module edec_regs
@@ -372,6 +373,7 @@ module edec_regs
   logic                   flag_ack_sync;
   logic                   flag_ack_seen;
   logic                   start_event;
+  logic                   read_edge;
   logic                   read_event;
   logic                   flag_ack_event;
 
@@ -427,7 +429,8 @@ module edec_regs
   end
 
   assign start_event = (start_sync ^ start_seen) & ~rst_core;
-  assign read_event = (read_sync ^ read_seen) & ~rst_core;
+  assign read_edge = read_sync ^ read_seen;
+  assign read_event = read_edge & ~rst_core;
   assign flag_ack_event = (flag_ack_sync ^ flag_ack_seen) & ~rst_core;
 
   // Pass start. The geometry registers are static while START travels, so taking them on the
@@ -516,10 +519,12 @@ module edec_regs
     lane_busy_field[LANES-1:0] = lane_busy;
   end
 
+  // The answer loads on the edge alone, with no core reset term, so that a reset asserted close
+  // to a clock edge can never flip the toggle without it.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_power) begin
       read_response_data <= 32'd0;
-    end else if (read_event) begin
+    end else if (read_edge) begin
       case (read_addr_ref)
         REG_CORE_SAMPLES: read_response_data <= sample_count;
         REG_CORE_STATE: read_response_data <= {26'd0, pass_failed, setup_busy, lane_busy_field};
@@ -528,8 +533,9 @@ module edec_regs
     end
   end
 
-  // The core's own toggles reset with rst_n only. A toggle that flipped back in a core reset
-  // could reach the reference side before the reset status does and look like an event.
+  // The core's own toggles reset with rst_n only, and so do the words beside them. A toggle
+  // that flipped back in a core reset could reach the reference side before the reset status
+  // does and look like an event, and a word cleared there would be taken in place of its data.
   always_ff @(posedge clk_core) begin
     if (rst_core_power) begin
       read_response_toggle <= 1'b0;
@@ -569,14 +575,11 @@ module edec_regs
       flag_busy <= 1'b0;
       flag_offer <= '0;
       flag_last <= SOURCE_BITS'(FLAG_SOURCES - 1);
-      flag_message <= '0;
     end else begin
       if (flag_fire) begin
         flag_busy <= 1'b1;
         flag_offer <= '0;
         flag_last <= flag_fire_index;
-        flag_message <= {flag_global[flag_fire_index], flag_reason[flag_fire_index],
-                         flag_group[flag_fire_index]};
       end else if (flag_busy) begin
         if (flag_ack_event) begin
           flag_busy <= 1'b0;
@@ -586,6 +589,15 @@ module edec_regs
         flag_offer[flag_next] <= 1'b1;
         flag_last <= flag_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_power) begin
+      flag_message <= '0;
+    end else if (flag_fire) begin
+      flag_message <= {flag_global[flag_fire_index], flag_reason[flag_fire_index],
+                       flag_group[flag_fire_index]};
     end
   end
 

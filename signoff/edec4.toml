@@ -244,8 +244,8 @@ reason = "loss of lock sets the lock-lost flag through its asynchronous set, so 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_pll.lock", "u_regs.core_reset_request", "u_regs.done_toggle", "u_regs.flag_ack_toggle", "u_regs.flag_request_toggle", "u_regs.read_response_toggle", "u_regs.read_toggle", "u_regs.start_toggle"]
-reason = "the PLL's lock, the core-reset bit and the toggles of the start, read and flag handshakes, each through a two-flop synchronizer"
+from = ["u_clocking.u_pll.lock", "u_regs.done_toggle", "u_regs.flag_ack_toggle", "u_regs.flag_request_toggle", "u_regs.read_response_toggle", "u_regs.read_toggle", "u_regs.start_toggle"]
+reason = "the PLL's lock and the toggles of the start, read and flag handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -261,9 +261,9 @@ reason = "read address, read data and flag reports are held while their toggle c
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_clocking.lock_lost"]
+from = ["rst_n", "u_clocking.lock_lost", "u_regs.core_reset_request"]
 modes = ["func"]
-reason = "the block reset and the lock-lost flag assert the resets asynchronously; the reset synchronizers release them on each clock"
+reason = "the block reset, the lock-lost flag and the core-reset bit assert the resets asynchronously; the reset synchronizers release them on each clock"
 
 [[crossing]]
 scheme = "reset"

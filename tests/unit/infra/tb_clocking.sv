@@ -119,16 +119,18 @@ module tb_clocking;
     #1;
     check(!core_in_reset_status, "core_in_reset cleared");
 
-    // core-reset bit alone: asserted on a core clock edge
+    // core-reset bit alone: asserted at once, released on a core clock edge
     @(posedge clk_reg);
     core_reset_request <= 1'b1;
-    @(posedge rst_core[0]);
-    check(clk_core === 1'b1, "core reset from the bit comes on a clock edge");
+    #0.5;
+    check(rst_core == '1, "core reset asserted at once by the bit");
     repeat (3) @(posedge ref_clk);
     #1;
     check(core_in_reset_status, "core_in_reset after the bit");
     @(posedge clk_reg);
     core_reset_request <= 1'b0;
+    @(negedge rst_core[0]);
+    check(clk_core === 1'b1, "core reset released on a clock edge");
     repeat (4) @(posedge ref_clk);
     #1;
     check(rst_core == '0 && !core_in_reset_status, "core back after the bit");
@@ -168,13 +170,16 @@ module tb_clocking;
     #1;
     check(rst_core == '0, "core back after a stopped clock");
 
-    // turning the PLL off does not set lock_lost
+    // core reset and PLL off in one write: the reset must not wait on the clock it stops
     @(posedge clk_reg);
     core_reset_request <= 1'b1;
     pll_enable <= 1'b0;
+    #0.5;
+    check(rst_core == '1, "core reset asserted by the write that stops the clock");
     repeat (6) @(posedge ref_clk);
     #1;
     check(!lock_status && !lock_lost_status, "PLL off without lock_lost");
+    check(rst_core == '1 && core_in_reset_status, "core held in reset with the PLL off");
 
     // test mode: both domains on scan_clk, resets from rst_n, PLL held off. The tester changes
     // test_mode only with rst_n low.

@@ -204,6 +204,7 @@ module tb_regs;
 
   initial begin
     logic [31:0] value;
+    logic [31:0] status;
     int cycles;
     inject_fault = $test$plusargs("inject_fault");
 
@@ -343,6 +344,51 @@ module tb_regs;
       $error("a stale START reached the core after its reset");
       errors++;
     end
+
+    // A core reset one to three reference cycles after the core took a flag: the flag arrives
+    // whole or not at all.
+    for (int offset = 0; offset < 4; offset++) begin
+      send_flag(1, 16'h0155, 8'd13, 1'b0);
+      repeat (offset) @(posedge clk_reg);
+      core_reset(1'b1);
+      repeat (4) @(posedge clk_reg);
+      core_reset(1'b0);
+      repeat (6) @(posedge clk_reg);
+      for (int entry = 0; entry < 3; entry++) begin
+        access(1'b0, REG_FLAG, 32'd0, value, cycles);
+        if (value == 32'd0) begin
+          break;
+        end
+        if (value != 32'h800d_0155 || entry > 0) begin
+          $error("flag entry %0d after a core reset at offset %0d: %08h", entry, offset, value);
+          errors++;
+        end
+        write_reg(REG_FLAG_POP, 32'd0);
+      end
+    end
+    expect_read(REG_STATUS, 32'h01);
+
+    // A core reset between a core read's event and its answer: the read ends with its data, or
+    // with 0 and access_error.
+    for (int offset = 1; offset < 6; offset++) begin
+      fork
+        access(1'b0, REG_CORE_SAMPLES, 32'd0, value, cycles);
+        begin
+          repeat (offset) @(posedge clk_reg);
+          core_reset(1'b1);
+        end
+      join
+      access(1'b0, REG_STATUS, 32'd0, status, cycles);
+      if (!(value == 32'h1234_5678 && !status[6]) && !(value == 32'd0 && status[6])) begin
+        $error("core read met by a core reset at offset %0d: %08h, access_error %b", offset, value,
+               status[6]);
+        errors++;
+      end
+      write_reg(REG_STATUS, 32'h40);
+      core_reset(1'b0);
+      repeat (4) @(posedge clk_reg);
+    end
+    expect_read(REG_STATUS, 32'h01);
 
     // reference reset in mid-traffic
     fork
