@@ -176,7 +176,8 @@ these steps, each of which can stop it with a fault:
 
 1. The channel list starts its base list. A group divides its index by the number of groups in a
    row, which takes 16 cycles and gives the group's column as the remainder and its row as the
-   quotient.
+   quotient. When the frame fits one group, stream 0 has coded all its channels and the group's
+   list is empty. Such a stream reads nothing, not even its header, and goes straight to step 6.
 2. The header parser reads the group header and hands each transform to the channel list, which
    checks it and applies it.
 3. The channel list marks the coded channels and finds the widest one, whose width goes to the
@@ -190,7 +191,9 @@ these steps, each of which can stop it with a fault:
 
 A read past the section's end sets the bit reader's ``br_overrun``. The header parser checks it
 before every field and the control checks it after the header, after op 1 and at every token, so
-reason 12 falls on the field or sample that ran out of bits.
+reason 12 falls on the field or sample that ran out of bits. ``br_overrun`` rises a cycle after
+the consume, so a field that the parser rejects (too many transforms, a transform id of 2 or 3)
+is flagged one cycle later, after that check.
 
 Group header and channel list
 -----------------------------
@@ -479,6 +482,12 @@ Every beat, palette write and flag is compared in order, with the merge unit's `
    * - ``setup``
      - a tree of 511 nodes flagged by the setup unit (reason 5), reason 13 on its groups
      - pass
+   * - ``one_group``
+     - a group section of one byte sent for a frame that fits one group
+     - only its stream-end beat, reason 0
+   * - ``header_cut``
+     - a transform count whose bits run past the section's end, a transform id of 3
+     - reasons 12 and 14
    * - ``faults_stalled``
      - ``faults`` with ``out_ready`` low 98% of the time
      - pass

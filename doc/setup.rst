@@ -225,6 +225,8 @@ ANS distributions
 
 Cluster c of a code with log_alpha_size L owns table entries (c << L) to (c << L) + 2^L - 1.
 The distribution is read into these entries first and the alias table is then built over them.
+A general distribution longer than 2^L, which is flagged once its counts are read, keeps its
+extra positions in the entries that follow, so that it reads the same bits as the model.
 
 A simple or flat distribution is written straight as frequencies in bits [37:25], one entry a
 cycle for positions below its length. A flat one needs 4096 / n first, which a restoring
@@ -319,7 +321,8 @@ reason condition
 12     ``br_overrun``: the section ended before the unit was done
 14     a first descriptor that is not the global section, LZ77 in the tree's or a map's code,
        an invalid hybrid config, an invalid distribution (equal simple symbols, shift above 13,
-       no omitted symbol, a sum of 4,096 or more, a length above 2^L), an invalid prefix code
+       no omitted symbol, an RLE code right after the omitted position, a sum of 4,096 or
+       more, a length above 2^L), an invalid prefix code
        (symbols out of the alphabet or repeated, an incomplete or overfull code, a repeat past
        the alphabet), a context map value of 256 or more or an unused cluster, a property above
        255, a leaf out of range, and faults that lane 0's symbol decoder reports (extra bits of
@@ -327,7 +330,10 @@ reason condition
 ====== =====================================================================================
 
 The checks are made at the same points of the section as in the reference model, so a section
-with several faults gives the reason of the first one the model meets.
+with several faults gives the reason of the first one the model meets. The first
+fault of a section is kept. A read past the end shows ``br_overrun`` a cycle after its consume,
+so a fault that the read's zero bits trip in that cycle gives way to reason 12, and checks that
+fire later on such bits leave the reason unchanged.
 
 Cycle cost
 ----------
@@ -383,6 +389,10 @@ is busy and that no read meets a write at a macro. Each case runs with the bit r
 ready and with 25% of its cycles not ready. Four runs start a second pass after a first one
 that failed (reasons 6, 12 and 14) or succeeded, and one run with a corrupted expectation must
 fail.
-The fixed cases cover reasons 3, 5, 6 (entries and clusters), 9 and 14 (leaf predictor, leaf
-offset, LZ77 in the tree's code, unused cluster), and 71 sections cut short at points spread
-over the tree's code, the tree and the main code give reason 12 as the model does.
+The fixed cases cover reasons 3, 5, 6 (entries and clusters, among them 16 clusters at L = 8
+and 32 at L = 7), 9 and 14 (leaf predictor, leaf offset, LZ77 in the tree's code, unused
+cluster, an RLE code right after the omitted position, equal simple symbols, an overfull prefix
+code made by a repeat run, general distributions longer than 2^L), and 71 sections cut short at
+points spread over the tree's code, the tree and the main code give reason 12 as the model does.
+Two more are cut inside the LfChannelDequantization values and before the last bit of a complex
+prefix code's lengths.

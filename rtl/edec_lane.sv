@@ -331,6 +331,7 @@ module edec_lane (
   logic [1:0]  stream_transform_count;
   logic        list_prepare;
   logic        list_ready;
+  logic        no_channels;
   logic        list_finish;
   logic        list_done;
   logic        list_fault;
@@ -409,6 +410,7 @@ module edec_lane (
     .global_transforms(global_transforms_in),
     .global_transform_count(global_transform_count_in),
     .ready(list_ready),
+    .no_channels(no_channels),
     .apply(apply),
     .transform(transform),
     .apply_done(apply_done),
@@ -565,6 +567,7 @@ module edec_lane (
     .use_global_tree(use_global_tree),
     .list_prepare(list_prepare),
     .list_ready(list_ready),
+    .no_channels(no_channels),
     .list_finish(list_finish),
     .list_done(list_done),
     .list_fault(list_fault),

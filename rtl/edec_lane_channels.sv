@@ -21,6 +21,7 @@ module edec_lane_channels (
   input  logic [49:0]  global_transforms,
   input  logic [1:0]   global_transform_count,
   output logic         ready,
+  output logic         no_channels,
   input  logic         apply,
   input  logic [24:0]  transform,
   output logic         apply_done,
@@ -67,6 +68,7 @@ module edec_lane_channels (
   logic [8:0]  frame_height_short;
 
   assign ready = state == OPEN;
+  assign no_channels = count == 4'd0;
   assign dim_log = group_dim_256 ? 4'd8 : 4'd7;
   assign dim = group_dim_256 ? 9'd256 : 9'd128;
   assign frame_width_short = frame_width > 16'd511 ? 9'd511 : frame_width[8:0];
@@ -383,7 +385,9 @@ module edec_lane_channels (
               end
             end
           end
-          // stream 0's list has at most one palette, so one meta-channel
+          // Stream 0's list has at most one palette, so one meta-channel. Its other
+          // channels are all of the frame's size, so stream 0 has coded them all when
+          // the frame fits one group, and the group's list is then empty.
           CROP: begin
             for (int i = 0; i < ENTRIES; i++) begin
               list[i] <= '0;
@@ -394,6 +398,9 @@ module edec_lane_channels (
               end
             end
             count <= count - meta_count;
+            if (frame_width_short <= dim && frame_height_short <= dim) begin
+              count <= '0;
+            end
             meta_count <= '0;
             state <= OPEN;
           end

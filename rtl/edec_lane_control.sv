@@ -37,6 +37,7 @@ module edec_lane_control (
   input  logic        use_global_tree,
   output logic        list_prepare,
   input  logic        list_ready,
+  input  logic        no_channels,
   output logic        list_finish,
   input  logic        list_done,
   input  logic        list_fault,
@@ -166,7 +167,7 @@ module edec_lane_control (
       default: begin
       end
     endcase
-    header_start = state == HEADER && list_ready && !header_started;
+    header_start = state == HEADER && list_ready && !no_channels && !header_started;
     list_finish = state == CHANNELS && !finish_sent;
   end
 
@@ -254,6 +255,9 @@ module edec_lane_control (
           end
           if (list_fault) begin
             reason <= list_reason;
+            state <= FINISH;
+          // a stream with an empty list reads not even its header
+          end else if (list_ready & no_channels & ~header_started) begin
             state <= FINISH;
           end else if (header_fault) begin
             reason <= header_reason;

@@ -47,7 +47,8 @@ module edec_lane_header (
     NUM_DELTAS,
     PALETTE_PREDICTOR,
     APPLY,
-    CHECK
+    CHECK,
+    REJECT
   } state_t;
 
   state_t      state;
@@ -58,6 +59,7 @@ module edec_lane_header (
   logic [16:0] colours;
   logic        deltas;
   logic [3:0]  predictor;
+  logic [7:0]  reject_reason;
 
   // field coding: plain bits, or U32 distributions by selector
   logic        u32_field;
@@ -262,9 +264,8 @@ module edec_lane_header (
                 state <= IDLE;
                 done <= 1'b1;
               end else if (held_value > 17'd2) begin
-                state <= IDLE;
-                fault <= 1'b1;
-                fault_reason <= REASON_UNSUPPORTED;
+                state <= REJECT;
+                reject_reason <= REASON_UNSUPPORTED;
               end else begin
                 state <= TRANSFORM_ID;
               end
@@ -278,13 +279,11 @@ module edec_lane_header (
               deltas <= 1'b0;
               predictor <= '0;
               if (held_selector == 2'd2) begin
-                state <= IDLE;
-                fault <= 1'b1;
-                fault_reason <= REASON_SQUEEZE;
+                state <= REJECT;
+                reject_reason <= REASON_SQUEEZE;
               end else if (held_selector == 2'd3) begin
-                state <= IDLE;
-                fault <= 1'b1;
-                fault_reason <= REASON_UNSUPPORTED;
+                state <= REJECT;
+                reject_reason <= REASON_UNSUPPORTED;
               end else begin
                 state <= BEGIN_CHANNEL;
               end
@@ -333,6 +332,13 @@ module edec_lane_header (
               remaining <= remaining - 2'd1;
               state <= CHECK;
             end
+          end
+          // A field is judged in the cycle that consumes it, and a read past the end
+          // shows one cycle later. The fault waits here so that ended-early wins.
+          REJECT: begin
+            state <= IDLE;
+            fault <= 1'b1;
+            fault_reason <= reject_reason;
           end
           CHECK: begin
             if (~apply_done) begin

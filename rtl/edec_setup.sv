@@ -942,7 +942,7 @@ module edec_setup
             cluster <= '0;
             config_alpha <= 4'd5 + {2'b00, bits_value[1:0]};
             state <= CONFIG_SPLIT;
-            if ((code == CODE_MAIN) && ((({6'd0, clusters} << (4'd5 + {2'b00, bits_value[1:0]})) > 12'd2048))) begin
+            if ((code == CODE_MAIN) && (({8'd0, clusters} << (4'd5 + {2'b00, bits_value[1:0]})) > 14'd2048)) begin
               fail <= 1'b1;
               fail_reason <= REASON_TABLE_SIZE;
             end
@@ -1188,6 +1188,12 @@ module edec_setup
           state <= state;
         end
       endcase
+
+      // A section keeps its first fault. The checks above may still fire on bits read
+      // after it, so their reasons are dropped.
+      if (fail) begin
+        fail_reason <= fail_reason;
+      end
 
       // faults from the lane and the builders
       // A read past the section's end shows br_overrun one cycle late, when its zero bits may

@@ -90,12 +90,13 @@ module edec_setup_hist #(
   logic        fetch_arrive;
   logic        entry_valid;
   logic [13:0] entry;
-  logic [8:0]  entry_next;
+  logic [9:0]  entry_next;
   logic [8:0]  position;
   logic [8:0]  fill_index;
   logic [3:0]  omit_log;
   logic        omit_found;
-  logic [7:0]  omit_position;
+  logic [8:0]  omit_position;
+  logic        rle_after_omit;
   logic [8:0]  run_length;
   logic [8:0]  repeat_left;
   logic [12:0] previous;
@@ -219,6 +220,12 @@ module edec_setup_hist #(
   assign log_finish = bits_done && (((state == LOG_PREFIX) && (log_length == 3'd3)) || (state == LOG_MORE));
   assign log_finished = (state == LOG_PREFIX) ? log_decoded : log_value;
 
+  // An RLE code right after the omitted position is invalid. The omitted position can
+  // still move to a later, larger log-count, which clears the fault.
+  logic        new_omit;
+
+  assign new_omit = !omit_found || (log_finished > omit_log);
+
   // small variable-length integer
   always_comb begin
     v8_finish = 1'b0;
@@ -254,7 +261,7 @@ module edec_setup_hist #(
       end
     end else if (repeat_left != 9'd0) begin
       count = previous;
-    end else if ({1'b0, omit_position} == position) begin
+    end else if (omit_position == position) begin
       count = '0;
     end else if (code == 4'd0) begin
       count = '0;
@@ -279,13 +286,13 @@ module edec_setup_hist #(
   assign fetch_arrive = wait_pipe[LATENCY-1];
   assign entry_valid = fetch_valid || fetch_arrive;
   assign entry = fetch_valid ? fetch_data : read_data;
-  assign entry_next = entry[4] ? (position + entry[13:5]) : (position + 9'd1);
+  assign entry_next = entry[4] ? ({1'b0, position} + {1'b0, entry[13:5]}) : ({1'b0, position} + 10'd1);
 
   always_comb begin
     read_enable = 1'b0;
     read_address = base_q;
     write_enable = 1'b0;
-    write_address = base_q | {2'b00, position};
+    write_address = base_q + {2'b00, position};
     write_data = '0;
     case (state)
       LOG_PREFIX, LOG_MORE: begin
@@ -301,8 +308,8 @@ module edec_setup_hist #(
         read_address = base_q;
       end
       COUNT_NEXT: begin
-        read_enable = (repeat_left == 9'd0) && entry_valid && (entry_next < length);
-        read_address = base_q | {2'b00, entry_next};
+        read_enable = (repeat_left == 9'd0) && entry_valid && (entry_next < {1'b0, length});
+        read_address = base_q + {2'b00, entry_next[8:0]};
       end
       COUNT_WRITE: begin
         write_enable = 1'b1;
@@ -310,7 +317,7 @@ module edec_setup_hist #(
       end
       OMITTED: begin
         write_enable = 1'b1;
-        write_address = base_q | {3'b000, omit_position};
+        write_address = base_q + {2'b00, omit_position};
         write_data = {1'b0, 13'd4096 - total, 25'd0};
       end
       FILL: begin
@@ -371,6 +378,7 @@ module edec_setup_hist #(
       omit_log <= '0;
       omit_found <= 1'b0;
       omit_position <= '0;
+      rle_after_omit <= 1'b0;
       run_length <= '0;
       repeat_left <= '0;
       previous <= '0;
@@ -392,6 +400,7 @@ module edec_setup_hist #(
       fill_index <= '0;
       omit_found <= 1'b0;
       omit_log <= '0;
+      rle_after_omit <= 1'b0;
       repeat_left <= '0;
       previous <= '0;
       total <= '0;
@@ -423,7 +432,7 @@ module edec_setup_hist #(
 
         SIMPLE_CHECK: begin
           length <= {1'b0, symbol_max} + 9'd1;
-          if ((two_symbols && (symbol0 == symbol1)) || ({1'b0, symbol_max} >= table_size)) begin
+          if ({1'b0, symbol_max} >= table_size) begin
             state <= FAIL;
           end else if (!two_symbols || (frequency0 == 13'd0)) begin
             single <= 1'b1;
@@ -502,17 +511,21 @@ module edec_setup_hist #(
             state <= LOG_MORE;
           end else if (log_finish) begin
             if (log_finished == 4'd13) begin
+              if (omit_found && (omit_position + 9'd1 == position)) begin
+                rle_after_omit <= 1'b1;
+              end
               after <= AFTER_RLE;
               state <= V8_FLAG;
             end else begin
-              if (!omit_found || (log_finished > omit_log)) begin
+              if (new_omit) begin
                 omit_found <= 1'b1;
                 omit_log <= log_finished;
-                omit_position <= position[7:0];
+                omit_position <= position;
+                rle_after_omit <= 1'b0;
               end
               if (position + 9'd1 >= length) begin
                 position <= '0;
-                state <= COUNT_START;
+                state <= (rle_after_omit && !new_omit) ? FAIL : COUNT_START;
               end else begin
                 position <= position + 9'd1;
                 state <= LOG_PREFIX;
@@ -522,9 +535,9 @@ module edec_setup_hist #(
         end
 
         RLE_STORE: begin
-          if (position + run_length >= length) begin
+          if ({1'b0, position} + {1'b0, run_length} >= {1'b0, length}) begin
             position <= '0;
-            state <= omit_found ? COUNT_START : FAIL;
+            state <= (omit_found && !rle_after_omit) ? COUNT_START : FAIL;
           end else begin
             position <= position + run_length;
             state <= LOG_PREFIX;
@@ -544,7 +557,7 @@ module edec_setup_hist #(
             if (entry[4]) begin
               repeat_left <= entry[13:5];
               state <= COUNT_WRITE;
-            end else if ((entry[3:0] >= 4'd2) && ({1'b0, omit_position} != position)) begin
+            end else if ((entry[3:0] >= 4'd2) && (omit_position != position)) begin
               state <= COUNT_BITS;
             end else begin
               state <= COUNT_WRITE;
@@ -578,7 +591,7 @@ module edec_setup_hist #(
         OMITTED: begin
           if (total == 13'd0) begin
             single <= 1'b1;
-            single_symbol <= omit_position;
+            single_symbol <= omit_position[7:0];
           end
           state <= (sum_over || too_long) ? FAIL : IDLE;
         end
@@ -611,9 +624,10 @@ module edec_setup_hist #(
             after <= AFTER_SYMBOL1;
             state <= two_symbols ? V8_FLAG : SIMPLE_CHECK;
           end
+          // equal symbols fail before the frequency is read
           AFTER_SYMBOL1: begin
             symbol1 <= v8_result[7:0];
-            state <= SIMPLE_FREQUENCY;
+            state <= (v8_result[7:0] == symbol0) ? FAIL : SIMPLE_FREQUENCY;
           end
           AFTER_FLAT: begin
             flat <= 1'b1;

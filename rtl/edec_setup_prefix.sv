@@ -96,7 +96,9 @@ module edec_setup_prefix #(
   logic [2:0]  cl_value;
 
   // symbol lengths
-  logic signed [16:0] space;
+  // A repeat run of up to 64 codes of length 1 can take the space down to -2^20
+  // before it is checked.
+  logic signed [21:0] space;
   logic [3:0]  previous_length;
   logic [3:0]  repeat_length;
   logic [9:0]  repeat_total;
@@ -612,7 +614,7 @@ module edec_setup_prefix #(
             end
             cl_index <= cl_index + 5'd1;
           end else begin
-            space <= 17'sd32768;
+            space <= 22'sd32768;
             previous_length <= 4'd8;
             repeat_total <= '0;
             repeat_length <= '0;
@@ -636,7 +638,7 @@ module edec_setup_prefix #(
               repeat_total <= '0;
               if (decoded_symbol != 5'd0) begin
                 previous_length <= decoded_length;
-                space <= space - (17'sd32768 >>> decoded_length);
+                space <= space - (22'sd32768 >>> decoded_length);
               end
               state <= LENGTH_CHECK;
             end else begin
@@ -665,15 +667,15 @@ module edec_setup_prefix #(
             symbol <= symbol + 7'd1;
             repeat_fill <= repeat_fill - 10'd1;
             if (repeat_length != 4'd0) begin
-              space <= space - (17'sd32768 >>> repeat_length);
+              space <= space - (22'sd32768 >>> repeat_length);
             end
           end
         end
 
         LENGTH_CHECK: begin
-          if ((symbol < size) && (space > 17'sd0)) begin
+          if ((symbol < size) && (space > 22'sd0)) begin
             state <= LENGTH_PREFIX;
-          end else if (space != 17'sd0) begin
+          end else if (space != 22'sd0) begin
             state <= FAIL;
           end else begin
             level <= 4'd1;

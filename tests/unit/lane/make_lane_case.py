@@ -135,6 +135,19 @@ def make_spec(name, rng):
         groups = [w.GroupSpec(0), w.GroupSpec(1)]
         main = w.CodeSpec(prefix=True, log_alpha_size=15, lz77=True, min_symbol=40, min_length=3)
         return w.FrameSpec(frame, planes, tree, tree_code, main, groups)
+    if name == "one_group":
+        # stream 0 codes every channel, so the group section reads nothing
+        frame = m.Frame(40, 9, 3, 8, 128)
+        planes = [smooth_plane(rng, 40, 9, 0, 255) for _ in range(3)]
+        rct = m.Transform("rct", 0, rct_type=6)
+        groups = [w.GroupSpec(0, raw=bytes([0x03]))]
+        return w.FrameSpec(frame, planes, tree, tree_code, main, groups, global_transforms=[rct])
+    if name == "header_cut":
+        # nb_transforms selector 3, whose 8 bits run past the section's end
+        frame = m.Frame(300, 10, 1, 8, 128)
+        planes = [smooth_plane(rng, 300, 10, 0, 255)]
+        groups = [w.GroupSpec(0), w.GroupSpec(1, raw=bytes([0x0F])), w.GroupSpec(2, raw=bytes([0x0B, 0x03]))]
+        return w.FrameSpec(frame, planes, tree, tree_code, main, groups)
     raise SystemExit(f"unknown case {name}")
 
 

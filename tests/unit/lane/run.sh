@@ -4,7 +4,7 @@
 set -eu
 : "${SIMULATE:?set SIMULATE to the simulator command}"
 cd "$(dirname "$0")/../../.."
-out=build/lane/unit
+out=${1:-build/lane/unit}
 mkdir -p "$out"
 failed=0
 
@@ -51,7 +51,8 @@ for token in 0x80000 0x200000 0x40001; do
 done
 
 # whole passes
-for case in small groups palette local locals faults leaves failed setup wide lz77 prefix prefix_lz77 workload; do
+for case in small groups palette local locals faults leaves failed setup wide lz77 prefix prefix_lz77 workload \
+        one_group header_cut; do
     python3 tests/unit/lane/make_lane_case.py --case $case --out "$out/case_$case" > /dev/null
     run $case $SIMULATE $rtl -f tests/unit/lane/lane.f --top tb_lane +case="$out/case_$case" +stall=40
 done

@@ -623,6 +623,142 @@ def node_words(tree, context_map):
     return words, leaves
 
 
+# main codes written field by field, for the flag rules
+
+def write_plain_map(writer, leaves, clusters):
+    """Simple context map: leaf k takes cluster min(k, clusters - 1)."""
+    if leaves == 1:
+        return
+    width = (clusters - 1).bit_length()
+    writer.write(1, 1)
+    writer.write(2, width)
+    for leaf in range(leaves):
+        writer.write(width, min(leaf, clusters - 1))
+
+
+def write_general_start(writer, shift, length):
+    writer.write(1, 0)
+    writer.write(1, 0)
+    log = (shift + 1).bit_length() - 1
+    for _ in range(log):
+        writer.write(1, 1)
+    if log < 3:
+        writer.write(1, 0)
+    writer.write(log, shift + 1 - (1 << log))
+    writer.v8(length - 3)
+
+
+def write_log_counts(writer, entries):
+    """Log-count codes, with ("rle", r) for an RLE code and its v8."""
+    for entry in entries:
+        if isinstance(entry, tuple):
+            writer.write_code(LOGCOUNT_BITS[13])
+            writer.v8(entry[1])
+        else:
+            writer.write_code(LOGCOUNT_BITS[entry])
+
+
+def main_ans_start(writer, leaves, clusters, log_alpha):
+    writer.write(1, 0)
+    write_plain_map(writer, leaves, clusters)
+    writer.write(1, 0)
+    writer.write(2, log_alpha - 5)
+    for _ in range(clusters):
+        write_config(writer, (log_alpha, 0, 0), log_alpha)
+
+
+def main_rle_after_omit(writer, leaves, start):
+    """Length 6: log-count 12, an RLE code with r = 0 right after it, then 3."""
+    main_ans_start(writer, leaves, 1, 5)
+    write_general_start(writer, 13, 6)
+    write_log_counts(writer, [12, ("rle", 0), 3])
+    writer.write(2, 1)
+
+
+def main_simple_equal(writer, leaves, start):
+    """Two equal simple symbols, flagged before the 12-bit frequency that the section lacks."""
+    main_ans_start(writer, leaves, 1, 5)
+    writer.write(1, 1)
+    writer.write(1, 1)
+    writer.v8(3)
+    writer.v8(3)
+
+
+def main_long_rle(writer, leaves, start):
+    """L = 8 and length 258, whose last RLE run ends at position 512 and no count bits."""
+    main_ans_start(writer, leaves, 1, 8)
+    write_general_start(writer, 13, 258)
+    write_log_counts(writer, [12, 0, ("rle", 247), ("rle", 255)])
+
+
+def main_long_second_cluster(writer, leaves, start):
+    """Cluster 1 at L = 5 with length 34, so positions 32 and 33 lie beyond its 32 entries.
+
+    Positions 0 and 1 have log-count 12 and position 33 none. The section ends after the
+    log-counts, so the count bits of position 1 run past its end.
+    """
+    main_ans_start(writer, leaves, 2, 5)
+    writer.write(1, 1)
+    writer.write(1, 0)
+    writer.v8(0)
+    write_general_start(writer, 13, 34)
+    write_log_counts(writer, [12, 12, ("rle", 27), 0])
+
+
+def main_space_wrap(writer, leaves, start):
+    """Complex prefix code: length 1, then six more by repeat code 16, which overfills the code.
+
+    Three more codes of length 1 follow and would complete the code if the overfill were missed.
+    """
+    writer.write(1, 0)
+    write_plain_map(writer, leaves, 1)
+    writer.write(1, 1)
+    write_config(writer, (15, 0, 0), 15)
+    writer.write(1, 1)
+    writer.write(4, 3)
+    writer.write(3, 7)
+    writer.write(2, 0)
+    for value in (1, 0, 0, 0, 0, 0, 0, 0, 1):
+        writer.write_code(CODE_LENGTH_BITS[value])
+    for bit in (0, 1):
+        writer.write(1, bit)
+    writer.write(2, 3)
+    for _ in range(3):
+        writer.write(1, 0)
+
+
+def main_prefix_cut(writer, leaves, start):
+    """Complex prefix code of lengths 1, 2, 2 cut before its last bit, which falls on a byte
+    boundary. The zero read past the end would make the code overfull.
+
+    The alphabet size (16 or 17) and the config bits move the cut onto the boundary.
+    """
+    for extra in range(8):
+        trial = BitWriter()
+        trial.write(1, 0)
+        write_plain_map(trial, leaves, 1)
+        trial.write(1, 1)
+        split = {0: 15, 2: 1, 4: 3, 6: 7}[extra & 6]
+        write_config(trial, (split, 0, 0), 15)
+        trial.write(1, 1)
+        if extra & 1:
+            trial.write(4, 4)
+            trial.write(4, 0)
+        else:
+            trial.write(4, 3)
+            trial.write(3, 7)
+        trial.write(2, 0)
+        for value in (1, 1):
+            trial.write_code(CODE_LENGTH_BITS[value])
+        for bit in (0, 1, 1):
+            trial.write(1, bit)
+        cut = start + len(trial.bits) - 1
+        if cut % 8 == 0:
+            writer.bits += trial.bits
+            return cut
+    raise AssertionError("no alignment")
+
+
 # cases
 
 def table_words(code):
@@ -637,7 +773,8 @@ def table_words(code):
 
 
 def make_case(folder, seed, nodes, tree_alpha, main_alpha, main_clusters, lz77=False, map_kind="simple",
-              dequant=True, truncate=False, tweak=None, tree_prefix=False, main_prefix=False, fault=None):
+              dequant=True, truncate=False, tweak=None, tree_prefix=False, main_prefix=False, fault=None,
+              custom_main=None):
     rng = random.Random(seed)
     for attempt in range(50):
         try:
@@ -668,6 +805,16 @@ def make_case(folder, seed, nodes, tree_alpha, main_alpha, main_clusters, lz77=F
             write_ans_values(writer, tree_code, items)
             leaves = sum(1 for n in tree if n[0] == "leaf")
             main_writer = BitWriter()
+            if custom_main:
+                cut = custom_main(main_writer, leaves, len(writer.bits))
+                writer.bits += main_writer.bits
+                end_bit = len(writer.bits)
+                if cut:
+                    truncate = cut
+                else:
+                    writer.bits += [0] * (-len(writer.bits) % 8)
+                main_code = None
+                break
             main_lz77 = (rng.randint(9, 60),) if lz77 else None
             kinds = {c: rng.choice(["general", "sparse", "flat", "single", "pair"]) for c in range(main_clusters)}
             main_code = write_code(main_writer, rng, [], leaves, main_alpha, min(main_clusters, leaves + (1 if lz77 else 0)),
@@ -800,6 +947,23 @@ def main():
         ("unused_cluster", dict(seed=22, nodes=15, tree_alpha=5, main_alpha=6, main_clusters=3, fault="unused")),
         ("no_tree", dict(seed=9, nodes=5, tree_alpha=5, main_alpha=5, main_clusters=1, tweak=flip_tree_flag)),
         ("ended_early", dict(seed=10, nodes=9, tree_alpha=5, main_alpha=6, main_clusters=2, truncate=200)),
+        ("table_16x256", dict(seed=32, nodes=81, tree_alpha=5, main_alpha=8, main_clusters=16, fault="size")),
+        ("table_32x128", dict(seed=24, nodes=81, tree_alpha=5, main_alpha=7, main_clusters=32, map_kind="coded",
+                              fault="size")),
+        ("rle_after_omit", dict(seed=25, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                                custom_main=main_rle_after_omit, fault="custom")),
+        ("cut_in_dequant", dict(seed=26, nodes=9, tree_alpha=5, main_alpha=6, main_clusters=2, dequant=False,
+                                truncate=40)),
+        ("cut_in_lengths", dict(seed=27, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                                custom_main=main_prefix_cut, fault="custom")),
+        ("simple_equal", dict(seed=28, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                              custom_main=main_simple_equal, fault="custom")),
+        ("long_rle", dict(seed=29, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                          custom_main=main_long_rle, fault="custom")),
+        ("long_second_cluster", dict(seed=30, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                                     custom_main=main_long_second_cluster, fault="custom")),
+        ("space_wrap", dict(seed=31, nodes=3, tree_alpha=5, main_alpha=5, main_clusters=1,
+                            custom_main=main_space_wrap, fault="custom")),
     ]
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 0
     picker = random.Random(2026)
