@@ -203,6 +203,16 @@ foreach iterm [$pll_clock getITerms] {
     puts [format "clock root: %s at (%.3f, %.3f)" [$inst getName] $root_x [expr {[[$root_row getBBox] yMin] / double($dbu)}]]
 }
 
+# rows off the north and south edges
+# A row's rails and its cells' outer shapes stand 9 nm past the row, so with row_inset set the outer rows
+# go and the die's edges stay clear of them.
+if {[info exists row_inset] && $row_inset} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == 0 || [$box yMax] == [um $core_height]} { odb::dbRow_destroy $row }
+    }
+}
+
 # rows beside macros, and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
 
