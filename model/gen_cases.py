@@ -1,5 +1,6 @@
 """Writes the test cases in tests/cases/ from fixed seeds."""
 
+import itertools
 import os
 import random
 import sys
@@ -109,7 +110,7 @@ def write_hex(path, comment, words, digits):
             handle.write(hex_word(word, digits) + "\n")
 
 
-def emit(name, spec, description, expect_flags=None, roundtrip=True):
+def emit(name, spec, description, expect_flags=None, roundtrip=True, fits_fifo=True):
     sections, plans = w.write_frame(spec)
     frame = spec.frame
     model_sections = [m.Section(lane, kind, group, data or bytes(1)) for lane, kind, group, data in sections]
@@ -126,7 +127,7 @@ def emit(name, spec, description, expect_flags=None, roundtrip=True):
     reasons = sorted({reason for _, reason, _ in flags})
     if expect_flags is not None:
         assert reasons == sorted(expect_flags), f"{name}: flags {flags}, expected reasons {expect_flags}"
-    assert len(flags) <= 8, f"{name}: {len(flags)} flags overflow the flag FIFO"
+    assert len(flags) <= 8 or not fits_fifo, f"{name}: {len(flags)} flags overflow the flag FIFO"
 
     folder = os.path.join(OUTPUT[0], name)
     os.makedirs(folder, exist_ok=True)
@@ -164,6 +165,11 @@ def emit(name, spec, description, expect_flags=None, roundtrip=True):
         handle.write(f"Tree code: {code_text(spec.tree_code)}.\nMain code: {code_text(spec.main_code)}.\n")
         if spec.global_transforms:
             handle.write(f"Global transforms: {transform_text(spec.global_transforms)}.\n")
+        if spec.global_truncate is not None:
+            handle.write(f"Global section: cut to {spec.global_truncate} bytes.\n")
+        if spec.main_header is not None:
+            handle.write("Main code header: written field by field as described above, and the groups are "
+                         "coded with the main code given.\n")
         for group in spec.groups:
             extra = []
             if group.transforms:
@@ -174,6 +180,8 @@ def emit(name, spec, description, expect_flags=None, roundtrip=True):
                 extra.append("use_global_tree 0")
             if group.truncate is not None:
                 extra.append(f"cut to {group.truncate} bytes")
+            if group.raw is not None:
+                extra.append(f"section bytes {group.raw.hex()} sent as given")
             if group.state_xor:
                 extra.append(f"initial ANS state xor {group.state_xor:#x}")
             if extra:
@@ -193,6 +201,11 @@ def code_text(spec):
         parts.append(f"LZ77 min_symbol {spec.min_symbol} min_length {spec.min_length} distances {spec.lz77_distances}")
     if spec.rle:
         parts.append("RLE in distributions")
+    if spec.rle_runs:
+        parts.append("RLE runs as given")
+    if spec.capped_counts:
+        parts.append("capped counts " + ", ".join(f"{count} for token {token}"
+                                                  for token, count in sorted(spec.capped_counts.items())))
     if spec.prefix_repeats:
         parts.append("repeat codes in code lengths")
     return ", ".join(parts)
@@ -809,6 +822,272 @@ reason 13.
 """, [14, 13], roundtrip=False)
 
 
+def case_prefix_long():
+    frame = m.Frame(150, 6, 2, 8, 128)
+    tree = w.split(0, 0, w.leaf(0), w.leaf(0))
+    short = list(range(1, 12)) + [13] * 4
+    long = list(range(1, 15)) + [14]
+
+    def in_turn(c, g):
+        position = itertools.count()
+        return lambda x, y, ctx: m.unpack_signed(next(position) % 15)
+    planes = synth_planes(frame, tree, 2, in_turn)
+    main = w.CodeSpec(prefix=True, configs=[(15, 0, 0)], forced_lengths={0: long, 1: short})
+    spec = w.FrameSpec(frame, planes, tree, w.CodeSpec(log_alpha_size=6), main,
+                       [group_on_lane(0, 1), group_on_lane(1, 2)])
+    return emit("prefix_long", spec, """
+Prefix codes longer than 12 bits. Channel 0 uses the complete code of lengths
+1, 2, ..., 11 (symbols 0 to 10) and 13 (symbols 11 to 14), channel 1 the code
+of lengths 1, 2, ..., 14, 14, each its own cluster, both written in the complex
+form. Both leaves predict 0 and the hybrid config has split exponent 15, so
+each token is the packed residual. Each channel codes symbols 0 to 14 in turn.
+""", [])
+
+
+def case_wide_tokens():
+    rng = random.Random(1901)
+    frame = m.Frame(1024, 16, 1, 16, 256)
+    plane = [[rng.choice((1, -1)) * rng.randint(40000, 65535) for _ in range(frame.width)]
+             for _ in range(frame.height)]
+    leaves = [w.leaf(p) for p in (1, 2, 8, 9, 7, 4, 5, 1)]
+    left = w.split(2, 7, w.split(7, 0, leaves[0], leaves[1]), w.split(6, 0, leaves[2], leaves[3]))
+    right = w.split(2, 7, w.split(5, 52000, leaves[4], leaves[5]), w.split(4, 52000, leaves[6], leaves[7]))
+    tree = w.split(3, 127, left, right)
+    main = w.CodeSpec(log_alpha_size=6, context_map=[0, 1, 2, 3, 0, 1, 2, 3], configs=[(4, 0, 0)],
+                      capped_counts={29: 16})
+    groups = [group_on_lane(g, g, lane_count=4) for g in range(frame.groups)]
+    spec = w.FrameSpec(frame, [plane], tree, w.CodeSpec(log_alpha_size=6), main, groups)
+    return emit("wide_tokens", spec, """
+Tokens with 17 extra bits for the sample-loop bound. Samples of 40,000 to 65,535
+with a random sign fill a 1,024 x 16 frame in four 256 x 16 groups, one on each
+of lanes 0 to 3 (lane 3 is lane 0 at the three-lane level). The tree is full to
+depth 3, so every path meets four nodes, with predictors 1, 2, 8, 9, 7, 4, 5
+and 1. rANS at L = 6 with hybrid config (4, 0, 0): a sign change gives a packed
+residual of 2^17 or more, token 29 with 17 extra bits. Token 29 has the count
+16, so its symbol often leaves the state below 2^16 and the same sample reads
+16 renormalization bits as well. Stream 0 codes nothing.
+""", [])
+
+
+def padded_reason(spec):
+    """The global section's reason when the bits past its cut read as zeros."""
+    sections, _ = w.write_frame(spec)
+    model_sections = [m.Section(lane, kind, group, data + bytes(4096) if kind == m.SECTION_GLOBAL else data)
+                      for lane, kind, group, data in sections]
+    streams, _, _ = m.run_pass(spec.frame, model_sections)
+    return streams[0][0].reason
+
+
+def case_late_flags():
+    stats = []
+    code6 = w.CodeSpec(log_alpha_size=6)
+
+    rng = random.Random(1911)
+    frame = m.Frame(136, 4, 1, 8, 128)
+    planes = synth_planes(frame, w.leaf(0), 1, lambda c, g: (lambda x, y, ctx: rng.choice([0] * 7 + [-3])))
+    main = w.CodeSpec(log_alpha_size=6, hist_form="general", forced_counts={0: [4091, 0, 0, 0, 0, 5]},
+                      rle_runs={0: {1: 4}})
+    stats.append(flag_case("rle_after_omit", 14, """
+The main code's one distribution has the general form of length 6: log-count
+12 at position 0, which is the omitted symbol, then the RLE code with r = 0
+over positions 1 to 4, and log-count 3 at position 5. An RLE code directly
+after the omitted position is invalid, so the global section is flagged with
+reason 14 and both groups report reason 13. Read without that rule, the counts
+4,091 and 5 would decode the groups' samples (0 and -3) cleanly.
+""", w.FrameSpec(frame, planes, w.leaf(0), code6, main, groups_on_lanes(frame)), [14, 13]))
+
+    rng = random.Random(1912)
+    frame, planes = simple_frame(rng, 136, 4)
+    spec = w.FrameSpec(frame, planes, w.leaf(5), code6, code6, groups_on_lanes(frame), lf_default=False,
+                       global_truncate=5)
+    assert padded_reason(spec) == m.REASON_LOCAL_TREE
+    stats.append(flag_case("global_cut_dequant", 12, """
+The global section starts with all_default 0 in LfChannelDequantization and is
+cut to 5 bytes, so its three 16-bit values run past the end. It is flagged with
+reason 12 there, although zeros read past the end would give a global-tree
+bit of 0 (reason 3) next. Both groups report reason 13.
+""", spec, [12, 13]))
+
+    rng = random.Random(1913)
+    frame, planes = simple_frame(rng, 136, 4)
+    spec = w.FrameSpec(frame, planes, w.leaf(5), code6, w.CodeSpec(prefix=True, simple_prefix=False),
+                       groups_on_lanes(frame))
+    _, plans = w.write_frame(spec)
+    start = dict(plans[0][0].marks)["code lengths"]
+    spec.global_truncate = start // 8 + 4
+    cut = spec.global_truncate * 8 - start
+    assert padded_reason(spec) == m.REASON_UNSUPPORTED
+    stats.append(flag_case("global_cut_prefix", 12, f"""
+The main code has one prefix cluster in the complex form, and the global section
+is cut {cut} bits into that code's code lengths. It is flagged with reason 12
+there, although zeros read past the end would leave the code incomplete (reason
+14). Both groups report reason 13.
+""", spec, [12, 13]))
+
+    rng = random.Random(1914)
+    frame, planes = simple_frame(rng, 64, 8)
+    spec = w.FrameSpec(frame, planes, w.leaf(5), code6, code6, [group_on_lane(0, 1, raw=bytes([3]))])
+    stats.append(emit("global_only_group", spec, """
+A 64 x 8 frame fits one group, so stream 0 codes its channel. A group section
+for group 0 is sent all the same, one byte 03 (a group header with the global
+tree, the default WP header and no transforms). It reads nothing and gives only
+its stream-end beat with reason 0.
+""", []))
+    return stats
+
+
+def case_flags_in_turn():
+    rng = random.Random(1921)
+    frame, planes = simple_frame(rng, 1536, 1)
+    main = w.CodeSpec(log_alpha_size=6, hist_shift=14)
+    spec = w.FrameSpec(frame, planes, w.leaf(5), w.CodeSpec(log_alpha_size=6), main, groups_on_lanes(frame))
+    return emit("flag_13_many_groups", spec, """
+A 1,536 x 1 frame in twelve 128 x 1 groups, four on each lane. The main code's
+first distribution gives histogram shift 14, so the global section is flagged
+with reason 14 and the twelve group sections are reported with reason 13, one
+after another. The 13 flags are more than the flag FIFO holds, so they must be
+read while the pass runs.
+""", [14, 13], roundtrip=False, fits_fifo=False)
+
+
+# main code headers written field by field
+
+LOGCOUNT_BITS = {value: bits for bits, value in m.LOGCOUNT_CODE}
+CODE_LENGTH_BITS = {value: bits for bits, value in m.CODE_LENGTH_CODE}
+
+
+def ans_header(writer, contexts, log_alpha_size):
+    """No LZ77, the simple context map 0, 1, ... for up to two contexts, ANS configs (L, 0, 0)."""
+    writer.write(0, 1)
+    if contexts > 1:
+        writer.write(1, 1)
+        writer.write(1, 2)
+        for context in range(contexts):
+            writer.write(context, 1)
+    writer.write(0, 1)
+    writer.write(log_alpha_size - 5, 2)
+    for _ in range(contexts):
+        w.write_hybrid_config(writer, (log_alpha_size, 0, 0), log_alpha_size)
+
+
+def general_distribution(writer, shift, length, entries):
+    """General form; an entry ("rle", r) is the RLE code with its v8 r."""
+    writer.write(0, 2)
+    log = (shift + 1).bit_length() - 1
+    writer.write((1 << log) - 1, log)
+    if log < 3:
+        writer.write(0, 1)
+    writer.write(shift + 1 - (1 << log), log)
+    writer.write_v8(length - 3)
+    for entry in entries:
+        if isinstance(entry, tuple):
+            writer.write_stream_bits(LOGCOUNT_BITS[13])
+            writer.write_v8(entry[1])
+        else:
+            writer.write_stream_bits(LOGCOUNT_BITS[entry])
+
+
+def long_rle_header(writer):
+    ans_header(writer, 1, 8)
+    general_distribution(writer, 13, 258, [12, 0, ("rle", 247), ("rle", 255)])
+    writer.mark("main code end")
+
+
+def long_second_cluster_header(writer):
+    ans_header(writer, 2, 5)
+    writer.write(1, 1)
+    writer.write(0, 1)
+    writer.write_v8(0)
+    general_distribution(writer, 13, 34, [12, 12, ("rle", 27), 0])
+    writer.mark("main code end")
+
+
+def repeat_overfull_header(writer):
+    writer.write(0, 1)
+    writer.write(1, 1)
+    w.write_hybrid_config(writer, (15, 0, 0), 15)
+    writer.write(1, 1)
+    writer.write(3, 4)
+    writer.write(7, 3)
+    writer.write(0, 2)
+    for value in (1, 0, 0, 0, 0, 0, 0, 0, 1):
+        writer.write_stream_bits(CODE_LENGTH_BITS[value])
+    writer.write_stream_bits("01")
+    writer.write(3, 2)
+    writer.write_stream_bits("000")
+
+
+def cut_after_main_header(spec):
+    _, plans = w.write_frame(spec)
+    spec.global_truncate = (dict(plans[0][0].marks)["main code end"] + 7) // 8
+    return spec
+
+
+def case_width_flags():
+    stats = []
+    code6 = w.CodeSpec(log_alpha_size=6)
+
+    rng = random.Random(1931)
+    frame, planes = simple_frame(rng, 136, 4)
+    tree = balanced_tree(3, 0, 135, [w.leaf(1) for _ in range(16)])
+    main = w.CodeSpec(log_alpha_size=8, context_map=list(range(16)), map_form="coded")
+    stats.append(flag_case("table_16x256", 6, """
+16 clusters at L = 8 need 4,096 table entries, twice the 2,048 of the table
+memory, so the global section is flagged with reason 6 and both groups report
+reason 13. The product is a power of two above the memory's size, which a
+12-bit sum would take as 0.
+""", w.FrameSpec(frame, planes, tree, code6, main, groups_on_lanes(frame)), [6, 13]))
+
+    rng = random.Random(1932)
+    frame, planes = simple_frame(rng, 136, 4)
+    stats.append(flag_case("long_rle", 14, """
+The main code is ANS at L = 8 with one distribution of the general form and
+length 258: log-count 12 at position 0, 0 at position 1, then RLE codes over 251
+and 259 positions, so the last run ends at position 512. The section ends after
+the log-counts, and no count bits are due. The distribution is longer than the
+256 symbols of the alphabet, so the global section is flagged with reason 14
+and both groups report reason 13.
+""", cut_after_main_header(w.FrameSpec(frame, planes, w.leaf(5), code6, code6, groups_on_lanes(frame),
+                                      main_header=long_rle_header)), [14, 13]))
+
+    rng = random.Random(1933)
+    frame, planes = simple_frame(rng, 136, 4)
+    stats.append(flag_case("repeat_overfull", 14, """
+The main code is one prefix cluster of 16 symbols in the complex form. Its code
+lengths are 1, then repeat code 16 with six more of length 1, then three codes
+of length 1. The repeat overfills the code space (seven codes of length 1), so
+the global section is flagged with reason 14 and both groups report reason 13.
+If the space were taken modulo 2^17, the three last codes would complete it.
+""", w.FrameSpec(frame, planes, w.leaf(5), code6, code6, groups_on_lanes(frame),
+                 main_header=repeat_overfull_header), [14, 13]))
+
+    rng = random.Random(1934)
+    frame, planes = simple_frame(rng, 136, 4)
+    tree = w.split(3, 63, w.leaf(5), w.leaf(1))
+    stats.append(flag_case("long_second_cluster", 12, """
+The main code is ANS at L = 5 with two clusters. Cluster 0 is the single symbol
+0. Cluster 1 has the general form of length 34, two positions beyond its 32
+entries: log-count 12 at positions 0 and 1, an RLE code over positions 2 to 32,
+and log-count 0 at position 33. The section ends after the log-counts, so the
+count bits of position 1 run past its end and the global section is flagged
+with reason 12 there. Both groups report reason 13.
+""", cut_after_main_header(w.FrameSpec(frame, planes, tree, code6, code6, groups_on_lanes(frame),
+                                      main_header=long_second_cluster_header)), [12, 13]))
+
+    rng = random.Random(1935)
+    frame, planes = simple_frame(rng, 300, 10)
+    groups = [group_on_lane(0, 1), group_on_lane(1, 2, raw=bytes([0x0F])), group_on_lane(2, 0, raw=bytes([0x0B, 0x03]))]
+    stats.append(flag_case("header_cut", 12, """
+Group sections cut in their transform list. Group 1 is the one
+byte 0F: use_global_tree 1, the default WP header and the nb_transforms
+selector 3, whose 8 bits run past the end, so it is flagged with reason 12.
+Group 2 is the two bytes 0B 03, whose transform count (selector 2, 4 bits) lies
+inside the section. It gives two transforms, the first with id 3, and is flagged
+with reason 14 there. Group 0 decodes cleanly.
+""", w.FrameSpec(frame, planes, w.leaf(5), code6, code6, groups), [12, 14]))
+    return stats
+
+
 def generate(root=CASES):
     OUTPUT[0] = root
     stats = [case_small_mixed()]
@@ -820,6 +1099,10 @@ def generate(root=CASES):
     stats.append(case_window_value())
     stats += [case_wide_values(), case_lz77_special(), case_lz77_narrow(), case_many_groups(), case_histogram_shift()]
     stats.append(case_workload(4))
+    stats += [case_prefix_long(), case_wide_tokens()]
+    stats += case_late_flags()
+    stats.append(case_flags_in_turn())
+    stats += case_width_flags()
     return stats
 
 

@@ -14,6 +14,10 @@ class BitWriter:
         self.out = bytearray()
         self.acc = 0
         self.count = 0
+        self.marks = []
+
+    def mark(self, label):
+        self.marks.append((label, 8 * len(self.out) + self.count))
 
     def write(self, value, count):
         if count == 0:
@@ -115,6 +119,8 @@ class CodeSpec:
     hist_shift: int = 13
     rle: bool = False
     forced_counts: dict = field(default_factory=dict)
+    capped_counts: dict = field(default_factory=dict)
+    rle_runs: dict = field(default_factory=dict)
     forced_lengths: dict = field(default_factory=dict)
     alphabet_sizes: dict = field(default_factory=dict)
     simple_prefix: bool = True
@@ -176,6 +182,17 @@ def coarsen(counts, shift):
     return counts
 
 
+def cap_counts(counts, caps):
+    """Lowers the counts of the capped symbols that occur; the largest count takes the difference."""
+    counts = list(counts)
+    for symbol, cap in caps.items():
+        if symbol < len(counts) and counts[symbol] > cap:
+            largest = max((s for s in range(len(counts)) if s != symbol), key=lambda s: counts[s])
+            counts[largest] += counts[symbol] - cap
+            counts[symbol] = cap
+    return counts
+
+
 def package_merge(freqs, limit):
     """Length-limited prefix code lengths for {symbol: frequency}."""
     symbols = sorted(freqs, key=lambda s: (freqs[s], s))
@@ -227,6 +244,7 @@ def build_code(spec, contexts, token_lists):
         else:
             counts = spec.forced_counts.get(cluster) or coarsen(normalize(histogram, spec.log_alpha_size),
                                                                  spec.hist_shift)
+            counts = cap_counts(counts, spec.capped_counts)
             for s, c in enumerate(histogram):
                 assert not c or (s < len(counts) and counts[s]), f"symbol {s} has no frequency"
             built.counts.append(counts)
@@ -241,7 +259,7 @@ def build_code(spec, contexts, token_lists):
 
 # code headers
 
-def write_ans_distribution(writer, counts, spec):
+def write_ans_distribution(writer, counts, spec, forced_runs=None):
     counts = list(counts)
     while len(counts) > 1 and counts[-1] == 0:
         counts.pop()
@@ -276,8 +294,8 @@ def write_ans_distribution(writer, counts, spec):
     writer.write_v8(len(counts) - 3)
     logcounts = [c.bit_length() for c in counts]
     omit = logcounts.index(max(logcounts))
-    runs = {}
-    if spec.rle:
+    runs = dict(forced_runs or {})
+    if spec.rle and not runs:
         position = 1
         while position < len(counts):
             if position - 1 != omit and counts[position] == counts[position - 1]:
@@ -357,6 +375,7 @@ def write_code_lengths(writer, lengths, spec):
     while hskip < 3 and cl_lengths[m.CODE_LENGTH_ORDER[hskip]] == 0:
         hskip += 1
     hskip = 0 if hskip == 1 else hskip
+    writer.mark("code-length code")
     writer.write(hskip, 2)
     space = 32
     for index in range(hskip, 18):
@@ -368,6 +387,7 @@ def write_code_lengths(writer, lengths, spec):
         if space <= 0:
             break
     cl_codes = m.canonical_codes(cl_lengths)
+    writer.mark("code lengths")
     for code, extra in sequence:
         if not single:
             writer.write_msb_first(cl_codes[code][1], cl_codes[code][0])
@@ -471,8 +491,8 @@ def write_code_header(writer, built):
         built.prefix_forms = [write_prefix_code(writer, size, lengths, used, forced, spec)
                               for size, lengths, used, forced in built.codes]
     else:
-        for counts in built.counts:
-            write_ans_distribution(writer, counts, spec)
+        for cluster, counts in enumerate(built.counts):
+            write_ans_distribution(writer, counts, spec, spec.rle_runs.get(cluster))
 
 
 def write_symbols(writer, built, entries, state_xor=0):
@@ -696,6 +716,7 @@ class GroupSpec:
     bad: str = ""
     truncate: int = None
     state_xor: int = 0
+    raw: bytes = None
 
 
 @dataclass
@@ -712,6 +733,8 @@ class FrameSpec:
     lf_default: bool = True
     wp_default: bool = True
     global_bad: str = ""
+    global_truncate: int = None
+    main_header: object = None
 
 
 @dataclass
@@ -722,6 +745,7 @@ class StreamPlan:
     stream_index: int
     items: list = None
     entries: list = None
+    marks: list = None
 
 
 def crop(plane, x0, y0, width, height):
@@ -902,14 +926,22 @@ def write_frame(spec):
     writer.write(1, 1)
     write_code_header(writer, tree_built)
     write_symbols(writer, tree_built, tree_entries)
-    write_code_header(writer, main_built)
+    # A header written field by field replaces the main code's, and the groups keep the built code.
+    if spec.main_header is None:
+        write_code_header(writer, main_built)
+    else:
+        spec.main_header(writer)
     write_stream(writer, global_plan, main_built)
-    sections.append((0, m.SECTION_GLOBAL, spec.global_group, writer.bytes()))
+    global_plan.marks = writer.marks
+    data = writer.bytes()
+    if spec.global_truncate is not None:
+        data = data[:spec.global_truncate]
+    sections.append((0, m.SECTION_GLOBAL, spec.global_group, data))
 
     for (plan, _), group in zip(plans[1:], spec.groups):
         writer = BitWriter()
         write_stream(writer, plan, main_built, group.state_xor)
-        data = writer.bytes()
+        data = writer.bytes() if group.raw is None else group.raw
         if group.truncate is not None:
             data = data[:group.truncate]
         sections.append((group.lane, m.SECTION_GROUP, group.group, data))

@@ -28,7 +28,9 @@ OWN_CASES = [name for name in CASE_NAMES if written_by(name) == gen_cases.GENERA
 REQUIRED = [
     "workload", "group256", "rans_l5", "rans_l6", "rans_l7", "rans_l8", "table_over", "prefix", "lz77",
     "predictors", "coded_tree", "global_palette", "global_only", "local_transforms", "window_value",
-    "small_mixed",
+    "small_mixed", "prefix_long", "wide_tokens", "global_only_group", "flag_14_rle_after_omit",
+    "flag_12_global_cut_dequant", "flag_12_global_cut_prefix", "flag_13_many_groups", "flag_06_table_16x256",
+    "flag_14_long_rle", "flag_14_repeat_overfull", "flag_12_long_second_cluster", "flag_12_header_cut",
 ] + [f"flag_{n:02d}" for n in range(1, 15)]
 
 

@@ -372,6 +372,7 @@ module edec_tb;
     bit irq;
     bit hold_flags;
     bit reset_pulse;
+    bit loop_bound;
   } pass_options_t;
 
   task automatic start_pass(string name, pass_options_t options, output bit started);
@@ -387,7 +388,7 @@ module edec_tb;
     u_smp.ready_percent = options.ready_percent;
     u_cs.gap_percent = options.gap_percent;
     u_smp.open_case();
-    open_loop_watch(options.measure);
+    open_loop_watch(options.measure || options.loop_bound);
     flags_seen_count = 0;
 
     if (options.early_dma) begin
@@ -525,10 +526,10 @@ module edec_tb;
         fail($sformatf("case %s: reg_irq stays high after pass_done was cleared", name));
     end
 
-    if (options.measure) begin
+    if (options.measure)
       report_throughput(pass_start_cycle, end_cycle);
+    if (options.measure || options.loop_bound)
       check_loop_bound();
-    end
 
     u_smp.mode = u_smp.MODE_IDLE;
     passed = error_count == errors_before;
@@ -633,9 +634,9 @@ module edec_tb;
 
   // sample-loop bound
   // The specification ("The sample loop") bounds the loop at 11 core cycles on a four-node tree
-  // path, which every path of the workload tree is, and rows and channels add no cycle
-  // ("Decoding lane", "The sample loop"). Each lane is timed from a stream's first sample beat
-  // to its last, against 11 cycles for each sample after the first beat. That beat waits for
+  // path, which every path of the workload and wide_tokens trees is, and rows and channels add
+  // no cycle ("Decoding lane", "The sample loop"). Each lane is timed from a stream's first sample
+  // beat to its last, against 11 cycles for each sample after the first beat. That beat waits for
   // the ninth sample while the last leaves a cycle after its own, so the merge unit's latency
   // has one sample's cycles of room.
   localparam int LOOP_BOUND_CYCLES = 11;
@@ -751,6 +752,7 @@ module edec_tb;
     options.irq = 0;
     options.hold_flags = 0;
     options.reset_pulse = 0;
+    options.loop_bound = 0;
     return options;
   endfunction
 
@@ -951,10 +953,10 @@ module edec_tb;
     abort_pass();
     u_reg.write(REG_CTRL, CTRL_PLL_ENABLE | CTRL_CORE_RESET);
 
-    // two reference cycles cover the bit's synchronizer on clk_core
+    // The ports fall at once, and STATUS shows the reset through its synchronizer.
+    core_reset_window = 1'b1;
     repeat (2)
       @(negedge ref_clk);
-    core_reset_window = 1'b1;
     u_smp.mode = u_smp.MODE_IDLE;
     fork
       stale_beats();
@@ -970,6 +972,87 @@ module edec_tb;
       @(negedge ref_clk);
     accesses_after_core_reset(REG_CTRL, CTRL_PLL_ENABLE);
     rerun_small(2);
+    core_reset_pll_off();
+    flags_across_core_reset();
+  endtask
+
+  // CTRL = 0x1 on a running core stops its clock with the same write. The core must still enter
+  // reset, with its ports at 0, and a core read must end in the next cycle with an error.
+  task automatic core_reset_pll_off();
+    bit reached;
+    logic [31:0] data;
+    u_reg.write(REG_STATUS, STATUS_CLEAR);
+    u_reg.write(REG_CTRL, CTRL_CORE_RESET);
+    core_reset_window = 1'b1;
+    wait_status(ST_CORE_IN_RESET, 1'b1, 4, reached);
+    read_expect("STATUS after CTRL = 0x1 on a running core", REG_STATUS, 32'hff, 32'h04);
+    core_access_in_reset(REG_CORE_STATE);
+    bring_up();
+    u_reg.read(REG_CORE_SAMPLES, data);
+    expect_equal("CORE_SAMPLES after a core reset with the PLL off", 64'(data), 64'(0));
+  endtask
+
+  // A core reset while a flag crosses to the reference domain. The case fails in its global
+  // section and reports its groups with reason 13, one after another. CTRL = 0x3 follows the
+  // first flag in STATUS by a sweep of reference cycles, so that it lands one or two cycles
+  // after the core took a later flag. Every entry then in the FIFO must be a flag of the pass.
+  string flag_case = "flag_13_many_groups";
+
+  task automatic flags_across_core_reset();
+    pass_options_t options;
+    bit started;
+    bit reached;
+    bit found;
+    bit used [MAX_FLAGS];
+    logic [31:0] flag;
+    logic [31:0] entry;
+    int kept;
+    void'($value$plusargs("flag_case=%s", flag_case));
+    options = plain_options();
+    options.hold_flags = 1;
+    kept = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      start_pass(flag_case, options, started);
+      if (!started)
+        return;
+      wait_status(ST_FLAG_PENDING, 1'b1, 400, reached);
+      check_count++;
+      if (!reached)
+        fail($sformatf("case %s: no flag in STATUS", flag_case));
+      repeat (offset)
+        @(negedge ref_clk);
+      u_reg.write(REG_CTRL, CTRL_PLL_ENABLE | CTRL_CORE_RESET);
+      core_reset_window = 1'b1;
+      u_cs.abort();
+      u_smp.mode = u_smp.MODE_IDLE;
+      wait_status(ST_CORE_IN_RESET, 1'b1, 4, reached);
+      repeat (4)
+        @(negedge ref_clk);
+
+      for (int j = 0; j < MAX_FLAGS; j++)
+        used[j] = 0;
+      for (int i = 0; i <= flag_count; i++) begin
+        u_reg.read(REG_FLAG, flag);
+        if (!flag[31])
+          break;
+        entry = {flag[30], 7'd0, flag[23:16], flag[15:0]};
+        found = 0;
+        for (int j = 0; j < flag_count && !found; j++)
+          if (!used[j] && case_flags[j] == entry) begin
+            used[j] = 1;
+            found = 1;
+          end
+        check_count++;
+        if (!found)
+          fail($sformatf("case %s, core reset %0d cycles after the first flag: FLAG %08h is no flag of the pass",
+                         flag_case, offset, flag));
+        kept++;
+        u_reg.write(REG_FLAG_POP, 32'd0);
+      end
+      release_core();
+      u_reg.write(REG_STATUS, STATUS_CLEAR);
+    end
+    note($sformatf("case %s: %0d flags in the FIFO over six core resets", flag_case, kept));
   endtask
 
   task automatic test_lock_glitch();
@@ -1038,6 +1121,51 @@ module edec_tb;
       fail("reg_irq stays high after lock_lost was cleared");
     u_reg.write(REG_IRQ_ENABLE, 32'h0);
     rerun_small(3);
+    reads_across_lock_loss();
+  endtask
+
+  // A lock glitch swept over a core read's first cycles, so that it falls between the read's
+  // event in the core and its answer. The pass waits for its global section, so CORE_STATE
+  // holds still and is not 0. The read must end with that value and no error, or with 0 and
+  // access_error.
+  task automatic reads_across_lock_loss();
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit reached;
+    for (int offset = 0; offset < 5; offset++) begin
+      u_reg.write(REG_START, 32'h1);
+      u_reg.read(REG_CORE_STATE, expected);
+      check_count++;
+      if (expected == 32'd0)
+        fail("CORE_STATE reads 0 in a pass that waits for its global section");
+      u_reg.write(REG_STATUS, 32'h40);
+      fork
+        u_reg.read(REG_CORE_STATE, data);
+        begin
+          repeat (offset)
+            @(posedge ref_clk);
+          pll_lock_glitch(6.0);
+          core_reset_window = 1'b1;
+        end
+      join
+      u_reg.read(REG_STATUS, status);
+      check_count++;
+      if (!(data == expected && !status[ST_ACCESS_ERROR]) && !(data == 32'd0 && status[ST_ACCESS_ERROR]))
+        fail($sformatf("core read met by a lock glitch %0d cycles in: %08h with access_error %b, expected %08h or an error",
+                       offset, data, status[ST_ACCESS_ERROR], expected));
+      wait_status(ST_LOCK_LOST, 1'b1, 8, reached);
+      check_count++;
+      if (!reached)
+        fail("STATUS.lock_lost stays 0 after a lock glitch");
+      wait_status(ST_LOCK, 1'b1, 4000, reached);
+      core_reset_window = 1'b0;
+      u_reg.write(REG_STATUS, 32'h42);
+      wait_status(ST_CORE_IN_RESET, 1'b0, 64, reached);
+      check_count++;
+      if (!reached)
+        fail("STATUS.core_in_reset stays 1 after lock_lost was cleared");
+    end
   endtask
 
   // Test mode with scan_en low: both domains run on scan_clk and leave reset with rst_n alone,
@@ -1233,7 +1361,8 @@ module edec_tb;
         options.irq = 1;
         run_cases({"rans_l5,rans_l6,rans_l7,rans_l8,prefix,lz77,coded_tree,wide_values,lz77_special,",
                    "lz77_narrow,jxl_palette,jxl_lz77,jxl_rct19,jxl_tree,jxl_rgb16,jxl_groups,",
-                   "jxl_groups_palette,jxl_flag_property,jxl_flag_prefix,small_mixed"}, options, 0, 2);
+                   "jxl_groups_palette,jxl_flag_property,jxl_flag_prefix,prefix_long,small_mixed"},
+                  options, 0, 2);
       end
       "transforms": begin
         bring_up();
@@ -1242,6 +1371,8 @@ module edec_tb;
       "group256": begin
         bring_up();
         run_cases("group256", options, -1);
+        options.loop_bound = 1;
+        run_cases("wide_tokens", options, -1);
       end
       "flags": begin
         bring_up();
@@ -1249,7 +1380,11 @@ module edec_tb;
                    "flag_05_tree_size,flag_06_table_size,flag_07_distance,flag_08_window_value,",
                    "flag_09_prefix_code,flag_10_sample_range,flag_11_meta_width,",
                    "flag_12_ended_early,flag_13_pass_failed,flag_14_unsupported,table_over,",
-                   "window_value,many_groups,flag_14_histogram_shift"}, options, 0, 2);
+                   "window_value,many_groups,flag_14_histogram_shift,flag_14_rle_after_omit,",
+                   "flag_12_global_cut_dequant,flag_12_global_cut_prefix,global_only_group,",
+                   "flag_06_table_16x256,flag_14_long_rle,flag_14_repeat_overfull,flag_12_long_second_cluster,",
+                   "flag_12_header_cut"},
+                  options, 0, 2);
       end
       "backpressure": begin
         bring_up();
