@@ -108,8 +108,9 @@ reading) that each run covers.
      - rANS at L = 5, 6, 7 and 8, prefix codes, LZ77 at distances 1, 2, 3 and 1,024, every LZ77
        special distance code at channel widths 20 and 2, a coded tree with entropy-coded context
        maps, large samples into property 5 (\|W\|) with hybrid configs of bias 4 and 5 and
-       histogram shift 6, a short mixed pass. The pass_done interrupt is checked, and the last case
-       has its codestream sent before START.
+       histogram shift 6, prefix codes of 13 to 15 bits (lengths 1 to 11 and 13, and 1 to 14 and
+       14, every symbol in turn), a short mixed pass. The pass_done interrupt is checked, and the
+       last case has its codestream sent before START.
      - DR-2, DR-3, DR-4, R2-6
    * - transforms
      - Every fixed predictor (predictor 13 at full row width), a frame coded wholly in the global
@@ -118,8 +119,13 @@ reading) that each run covers.
    * - flags
      - One case for each reason 1 to 14, a pass over 2,048 table entries, a window value above
        65,535, a histogram shift of 14, and a pass of 35 groups whose group headers vary and whose
-       groups 32 to 34 are flagged. Every second case leaves its flags in the FIFO until the end,
-       where flag_pending and its interrupt are checked.
+       groups 32 to 34 are flagged. Faults that sit next to a valid stream: an RLE code right after
+       the omitted position, 16 clusters at L = 8, an RLE run ending at position 512, a prefix code
+       overfull by repeats, a second cluster longer than 2^L, global sections cut inside a field
+       and inside a prefix code (reason 12 on the read that ran out), a transform count cut at the
+       section's end, and a group section sent for a frame of one group, which gives only its
+       stream-end beat. Every second case leaves its flags in the FIFO until the end, where
+       flag_pending and its interrupt are checked.
      - DR-3, DR-5, DR-15, R2-2, R2-3, R2-6
    * - backpressure
      - Random gaps on the codestream and random ``smp_tready``, on palette expansion and LZ77.
@@ -133,11 +139,14 @@ reading) that each run covers.
      - DR-7, R2-5
    * - reset_core
      - The core-reset bit alone in mid-traffic, a core access and a START during the reset, accesses
-       in the first cycle after it.
+       in the first cycle after it; CTRL = 0x1 on a running core (reset with the PLL turned off in
+       the same write); a core reset written 0 to 5 ``ref_clk`` cycles after a flag shows in STATUS,
+       with every FLAG entry then checked against the case's flags.
      - DR-7, R2-5
    * - lock_glitch
      - A 6 ns lock drop with the core clock stopped, in mid-traffic, a core read that meets the
-       reset, the lock_lost interrupt.
+       reset, the lock_lost interrupt; lock drops swept over five offsets between a core read's
+       event and its answer, each read ending with its true data or with 0 and access_error.
      - DR-7, R2-5
    * - registers
      - Register map, read-only, unused and write-one-to-clear bits, core accesses and START with the
@@ -150,7 +159,9 @@ reading) that each run covers.
        on ``rst_n`` between two ``scan_clk`` edges before START, which must reset nothing.
      - DR-9
    * - group256
-     - One full 256 x 256 group.
+     - One full 256 x 256 group, then four 256 x 16 groups of wide tokens (ANS with hybrid config
+       (4, 0, 0), samples up to 65,535 in magnitude, so that 17 extra bits and 16 renormalization
+       bits meet in one sample), with each lane held to the sample-loop bound.
      - DR-1
 
 The three reset runs (reset_port, reset_core and lock_glitch) start the level's workload case and
@@ -846,8 +857,8 @@ What is not covered
   the sign-off timing alone.
 - Four lanes: the testbench never overrides ``LANES``, so only the built value of 3 is run.
 - Flag FIFO overflow: no case has more than eight flags in a pass.
-- Malformed histograms and prefix codes beyond the bad shift and the cases of flag_14 and
-  flag_09, and LZ77 copies at the start of a stream or at a distance code above 2,166.
+- Malformed histograms and prefix codes beyond the bad shift and the cases of flag_06, flag_09,
+  flag_12 and flag_14, and LZ77 copies at the start of a stream or at a distance code above 2,166.
 - The flag_overflow interrupt enable, and IMAGE_SIZE or FRAME changed during a pass, whose
   outcome the interface leaves open.
 - A lock loss with the core clock running on: the glitch run stops the clock.
