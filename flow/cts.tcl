@@ -280,17 +280,19 @@ $port_net rename clk_core_out
 # A gate whose registers spread over more than a leaf cluster's diameter is cloned, one copy for each
 # cluster, with the same enables. Each gate then stands at the centre of its registers, or beside its
 # macro's clock pin.
-proc split_sinks {sinks limit} {
+proc split_sinks {sinks limit {most 0}} {
     set xs [lmap sink $sinks { lindex [centre_of [list $sink]] 0 }]
     set ys [lmap sink $sinks { lindex [centre_of [list $sink]] 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {($width <= $limit && $height <= $limit) || [llength $sinks] < 2} { return [list $sinks] }
+    set few [expr {$most == 0 || [llength $sinks] <= $most}]
+    if {($width <= $limit && $height <= $limit && $few) || [llength $sinks] < 2} { return [list $sinks] }
     set keyed {}
     foreach sink $sinks x $xs y $ys { lappend keyed [list [expr {$width > $height ? $x : $y}] $sink] }
     set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $most] \
+                [split_sinks [lrange $sorted $half end] $limit $most]]
 }
 # An ICGx3 on 24 registers left seven clock pins at 60.2 ps of slew at TT, over the 60 ps limit.
 proc size_gate {gate loads} {
@@ -303,7 +305,10 @@ proc size_gate {gate loads} {
 # tree below lane 0's unit gate came out about 35 ps later than the other lanes' at the slow corner. Where
 # unit_gate_cluster_diameter is set, a unit gate of at least unit_gate_split_sinks registers whose loads
 # spread wider is cloned, one copy for each region of its loads, so that each lower tree covers one region.
+# A region also splits in two while it has more than unit_gate_region_loads loads: with 851 loads, lane 1's
+# first region got a lower tree one level deeper than the regions of about 430 and came out 20 ps later at SS.
 if {[info exists unit_gate_cluster_diameter]} {
+    set unit_gate_region_loads 600
     set unit_clones 0
     foreach gate $gates {
         set gated [[$gate findITerm GCLK] getNet]
@@ -313,7 +318,7 @@ if {[info exists unit_gate_cluster_diameter]} {
         }
         set clusters [list $loads]
         if {[llength [sinks_below $gated]] >= $unit_gate_split_sinks} {
-            set clusters [split_sinks $loads $unit_gate_cluster_diameter]
+            set clusters [split_sinks $loads $unit_gate_cluster_diameter $unit_gate_region_loads]
         }
         foreach cluster $clusters index [lsearch -all $clusters *] {
             set copy $gate
