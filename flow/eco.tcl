@@ -91,37 +91,24 @@ if {$mode eq "func" && [info exists eco_clock_insertion_aim]} {
             if {$iterm eq "NULL"} break
         }
         # a stage's delay is its output's arrival less the output arrival of the driver before it
-        # A path with no small buffer left has its slowest BUFx12f that drives more than one load taken to
-        # BUFx16f instead.
         set slowest ""
         set slowest_delay 0.0
-        set slowest_large ""
-        set slowest_large_delay 0.0
         foreach stage [lrange $stages 0 end-1] previous [lrange $stages 1 end] {
             lassign $stage inst arrival
             set delay [expr {$arrival - [lindex $previous 1]}]
-            set master [[$inst getMaster] getName]
-            if {$master in $small_buffers && $delay > $slowest_delay} {
+            if {[[$inst getMaster] getName] in $small_buffers && $delay > $slowest_delay} {
                 set slowest $inst
                 set slowest_delay $delay
             }
-            if {$master eq "BUFx12f_ASAP7_75t_SL" && [llength [[[$inst findITerm Y] getNet] getITerms]] > 2
-                    && $delay > $slowest_large_delay} {
-                set slowest_large $inst
-                set slowest_large_delay $delay
-            }
         }
         if {$slowest ne "" && ![dict exists $to_size [$slowest getName]]} {
-            dict set to_size [$slowest getName] [list BUFx12f_ASAP7_75t_SL [format "%s, %.1f ps" [[$slowest getMaster] getName] $slowest_delay]]
-        } elseif {$slowest eq "" && $slowest_large ne "" && ![dict exists $to_size [$slowest_large getName]]} {
-            dict set to_size [$slowest_large getName] [list BUFx16f_ASAP7_75t_SL [format "%s, %.1f ps" [[$slowest_large getMaster] getName] $slowest_large_delay]]
+            dict set to_size [$slowest getName] [format "%s, %.1f ps" [[$slowest getMaster] getName] $slowest_delay]
         }
     }
     puts "eco: $late_registers registers of clk_core after $eco_clock_insertion_aim ps at the slow corner"
-    dict for {name entry} $to_size {
-        lassign $entry master what
-        puts "eco: clock buffer $name ($what) to $master"
-        replace_cell $name $master
+    dict for {name what} $to_size {
+        puts "eco: clock buffer $name ($what) to BUFx12f_ASAP7_75t_SL"
+        replace_cell $name BUFx12f_ASAP7_75t_SL
     }
     if {$sdc_on_parasitics} {
         read_sdc $sdc
