@@ -447,6 +447,32 @@ clock_tree_synthesis -clk_nets $tree_roots -buf_list $clock_tree_buffers -root_b
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr none -no_inverters
 report_cts
 
+# unit gates drive their trees
+# The tree builder puts a root buffer with a single load under every unit gate and copy, about 15 ps on
+# every gated path. With unit_gate_drives_tree set, that buffer goes and each unit gate and copy, an ICGx4
+# then, drives its tree's first branch itself.
+if {[info exists unit_gate_drives_tree] && $unit_gate_drives_tree} {
+    set dropped 0
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads [lsearch -all -inline -not [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+        $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+        if {[llength $loads] != 1} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set below [[$buffer findITerm Y] getNet]
+        foreach iterm [$below getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+        incr dropped
+    }
+    puts "unit gates: $dropped root buffers dropped, [llength $gates] gates at ICGx4"
+}
+
 # SRAM clock pins onto the register tree
 # Each macro gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
 # buffer of its own clock (through buffers alone, so it stays behind the same gate). It then lands at the

@@ -18,6 +18,8 @@ set clock_arms lanes
 # diameter, fed from the nearest arm.
 set unit_gate_cluster_diameter 120.0
 set unit_gate_split_sinks 3000
+# Each unit gate and copy drives its tree without the tree builder's root buffer.
+set unit_gate_drives_tree 1
 # The functional ECO round sizes up the slowest small buffer on the clock path of each register of clk_core
 # that arrives later than this at SS, in ps: 5 ps under the first full pass's 335 ps, for the rounds after it.
 set eco_clock_insertion_aim 330.0
