@@ -274,6 +274,19 @@ pass are in the specification chapter "Four-lane derivative edec4". The routed t
 clock path of each register later than 330 ps at SS, which took seven BUFx8 of lane 0's lower tree
 to BUFx12f and left 332.2 ps latest and 40.7 ps of skew at SS (R39).
 
+With the RTL of release 2.1 the same script gave 356.5 ps latest at SS after the ECO (R51), and
+every register past 350 ps lay below lane 1's first region, whose unit gate copy had 851 loads
+against about 430 for the other regions and a lower tree one level deeper. Two rules of the
+four-lane level followed. A region also splits in two while it has more than 600 loads
+(``unit_gate_region_loads`` in the script), which gave 350.2 ps (R52). The tree builder put a
+BUFx12f with a single load under each unit gate and copy, about 15 ps on every gated path, so
+with ``unit_gate_drives_tree`` that buffer goes and each unit gate and copy, made ICGx4, drives its
+tree's first branch itself. The routed tree then reads 346.1 ps latest at SS (R58). Taking the
+lower trees' BUFx12f to BUFx16f in the ECO round, a lower ECO aim of 320 ps, regions of at most 300
+loads and moving late leaf gates one level up in the ECO round all left the latest register
+between 350.2 and 350.9 ps (R53, R55, R57), and rows inset from the die's edges made the tree 15 to
+35 ps later (R51 to R57).
+
 Buffer sizes in the lower trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,6 +7,8 @@ source flow/settings.tcl
 set outline_sites 4821
 set outline_rows 965
 set north_band 75.5
+# The outer rows stay one row inside the north and south edges, so no rail or cell stands past the die.
+set row_inset 1
 
 # grid
 # pdngen's M9 stripes and pins end at the die's edge, not at the ends of the rails 9 nm past it
