@@ -2,21 +2,21 @@ name,figure,value
 edec,bench_cycles,138827
 edec,bench_lane_msps,77.25
 edec,bench_msps,231.74
-edec,bench_window_end_ns,165238
-edec,bench_window_start_ns,6328.1
-edec,cell_area_um2,12766.5
+edec,bench_window_end_ns,165235
+edec,bench_window_start_ns,6327
+edec,cell_area_um2,12758.8
 edec,core_area_um2,55152.2
 edec,die_area_um2,55152.2
-edec,excepted_endpoints,15301
+edec,excepted_endpoints,15455
 edec,exceptions,22
-edec,hold_slack_ns,0.007999
+edec,hold_slack_ns,0.011153
 edec,max_delays_ns,11.176
 edec,period_ns,26.04
-edec,power_mw,48.6982
-edec,setup_slack_ns,0.039459
-edec,synth_cells,71136
-edec,timed_endpoints,72145
-edec,wire_length_um,578215
+edec,power_mw,48.8193
+edec,setup_slack_ns,0.035926
+edec,synth_cells,71717
+edec,timed_endpoints,72563
+edec,wire_length_um,562923
 edec4,bench_cycles,138849
 edec4,bench_lane_msps,77.25
 edec4,bench_msps,308.99
