@@ -9,13 +9,16 @@ core clock exists. This note covers what the chip must provide around the block:
 and their budgets, supplies and bumps, the PLL, the firmware sequence and scan test. The ports
 and registers are specified in "Interface".
 
-Figures name the run that made them. They describe the hand-off layout of release 1.2, which the
-whole run R31 signed off (``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit 608f053), with
-the project's own checks of ``make signoff`` on the same layout. All of those checks passed except
-leakage at TT (see Power). Release 1.2 keeps the RTL, outline, floorplan, bumps and grid of 1.1,
-and adds spare cells (see Spare cells), repair margins taken from a setup correlation and a
-leakage recovery stage after the ECO rounds. The figures of release 1.1's layout are in the record
-of R24 and those of release 1.0 in the record of R20.
+Figures name the run that made them. They describe the hand-off layout of release 1.3, on which
+the whole sign-off run R54 ran, with the project's own checks of ``make signoff`` on the same
+layout. Every check passed except two. Leakage at TT is open (see Power), and the comparison of
+the committed views with the layout's own failed because release 1.2's views were still committed
+during the run. The views committed in ``views/edec/`` are now equal to those that R54 wrote.
+Release 1.3 mends the core reset (see "Interface", section Resets, and Abandoning a pass below)
+and keeps the outline, floorplan, bumps, grid and flow of 1.2, whose flow added spare cells (see
+Spare cells), repair margins taken from a setup correlation and a leakage recovery stage after
+the ECO rounds. The figures of release 1.2's layout are in the record of R31, those of 1.1 in the
+record of R24 and those of 1.0 in the record of R20.
 
 Pins
 ----
@@ -102,27 +105,28 @@ The arrivals that the chip must match, and the port timing at sign-off:
 ================================================  ==========  ==========  ==========  =====
 figure                                            SS          TT          FF          run
 ================================================  ==========  ==========  ==========  =====
-mean arrival of ``clk_core`` at its port          287.9 ps    226.5 ps    194.6 ps    R31
+mean arrival of ``clk_core`` at its port          284.1 ps    222.5 ps    190.2 ps    R54
 registers, from the PLL pin
-farthest of the 569 registers on core port        15.7 ps     16.1 ps     17.7 ps     R31
+farthest of the 569 registers on core port        14.4 ps     11.1 ps     9.3 ps      R54
 paths from that mean (at most 58.8 ps)
-mean arrival of ``ref_clk`` at its 338 port       175.0 ps    134.7 ps    112.6 ps    R31
+mean arrival of ``ref_clk`` at its 338 port       195.6 ps    148.2 ps    122.8 ps    R54
 registers, from the port
-farthest of those from their mean (at most        3.2 ps      3.7 ps      4.1 ps      R31
+farthest of those from their mean (at most        1.8 ps      2.0 ps      2.0 ps      R54
 1,302 ps)
-output setup slack (``smp_tvalid``)               +147.1 ps   +277.4 ps   +349.4 ps   R31
-output hold slack (``smp_tdata[30]``)             +135.6 ps   +88.4 ps    +61.6 ps    R31
-worst functional hold                             +34.6 ps    +22.6 ps    +10.9 ps    R31
+output setup slack (``smp_tvalid``)               +120.9 ps   +255.8 ps   +331.1 ps   R54
+output hold slack (``smp_tdata[20]``, at FF       +124.2 ps   +81.1 ps    +55.1 ps    R54
+``smp_tdata[23]``)
+worst functional hold                             +34.2 ps    +21.1 ps    +11.2 ps    R54
 ================================================  ==========  ==========  ==========  =====
 
 At every corner the worst output setup path runs from a copy of the core reset synchronizer's
-last stage (``u_clocking.u_core_reset_sync.last[2]``) to ``smp_tvalid``. The worst functional hold
-at FF is a check at a scan input inside lane 2's packer. The worst input path follows it with
-+12.1 ps, ``cs_tdata[35]`` into its capture flop ``u_ingest.capture[35]``, so a codestream source
-must not change ``cs_t*`` earlier than the mean arrival. At SS and TT the worst hold is a scan
-input of the merge unit (``hold_data`` from ``skid_beat``). The farthest port register is the
-codestream port's ``u_ingest.capture[76]`` at SS and the merge unit's ``sample_count[13]`` at TT
-and FF.
+last stage (``u_clocking.u_core_reset_sync.last[2]``) to ``smp_tvalid``, and the same copy is the
+farthest core port register, ahead of the mean. The worst functional hold at FF is a check at a
+scan input inside lane 1's symbol decoder (``cluster_config`` from the bit reader's ``buffer``),
+and at SS and TT one inside lane 2's channel unit (``current`` from the bit reader's
+``word_data``). On the layout of R31 the worst input path had +12.1 ps of hold at FF,
+``cs_tdata[35]`` into its capture flop ``u_ingest.capture[35]``, so a codestream source must not
+change ``cs_t*`` earlier than the mean arrival.
 
 The timing models of the hand-off (``make views``, committed in ``views/edec/``) carry arcs for the
 register port alone. The stream
@@ -190,10 +194,10 @@ at the typical corner. The block is flat, so the whole 2% is this level's.
 ======  ================  ===================================================  =====
 rail    drop              worst point                                          run
 ======  ================  ===================================================  =====
-VDD     0.59% (4.15 mV)   lane 0's tree macro, at its west edge (4.47,         R31
+VDD     0.61% (4.30 mV)   lane 0's tree macro, at its west edge (4.47,         R54
                           204.77) um
-VSS     1.29% (9.05 mV)   the PLL (15, 15) um                                  R31
-VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R31
+VSS     1.28% (8.93 mV)   the PLL (15, 15) um                                  R54
+VDDPLL  0.73% (5.11 mV)   the PLL (15, 15) um                                  R54
 ======  ================  ===================================================  =====
 
 These figures take the workload's power at the typical corner, with the SRAMs and the PLL at the
@@ -208,7 +212,7 @@ The PLL is a 30 x 30 um black box at (0, 0), with its signal inputs on its north
 ``clk_out`` and ``lock`` on its east edge (M4, ``clk_out`` at the northeast corner, y = 29 um).
 No standard cell may stand within 10 um of it (a placement blockage), and no signal wire may
 cross it (routing obstructions on M1 to M7 over its area). ``make check-keepout`` found neither
-in R31. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
+in R54. Its inputs are timed to ``ref_clk`` with setup and hold arcs, and ``lock`` is
 asynchronous.
 
 ``VDDPLL`` runs at the core voltage (0.63, 0.70 and 0.77 V at SS, TT and FF in its views). The
@@ -248,24 +252,24 @@ what their Liberty views and the specification's limits state (3 mW for each 204
 =====================================  ========  =====
 group                                  power     run
 =====================================  ========  =====
-clock network                          5.42 mW   R31
-registers                              6.26 mW   R31
-logic                                  0.90 mW   R31
-macros (13 SRAMs and the PLL)          36.12 mW  R31
-total                                  48.70 mW  R31
+clock network                          5.45 mW   R54
+registers                              6.26 mW   R54
+logic                                  0.99 mW   R54
+macros (13 SRAMs and the PLL)          36.12 mW  R54
+total                                  48.82 mW  R54
 =====================================  ========  =====
 
 The macros' figure holds the specification's fixed figures (28.0 mW, the PLL's 4 mW among them)
 and what the SRAM models' Liberty charges on every edge of their clock pins, which since release
 1.1 come only in cycles with an access or its registered superset. That saving is the models',
-an upper bound for a real memory. The workload run lasts 165.7 us (R31).
+an upper bound for a real memory. The workload run lasts 165.7 us (R54).
 
-The clock network takes 0.58 mW more than in 1.1 (4.84 mW, R24). The record of R31 puts this down
-to the 86 spare flops on the core clock root and the tree that reaches them. Leakage is 1.73 mW of
-the total, against 1.87 mW in 1.1 (R24). Repair no longer makes data cells SLVT, and the leakage
-recovery stage took 5,213 data cells back to RVT. The SRAM views alone give 1.68 mW of the
-leakage. The project's leakage check holds release 1.0's 1.72 mW at TT as its bar, and R31's
-layout stays 0.013 mW over it, so that item is open.
+Leakage is 1.73 mW of the total, against 1.87 mW in 1.1 (R24). Repair no longer makes data cells
+SLVT, so the 1,056 SLVT cells all belong to the clock network, and on the layout of R31 the leakage
+recovery stage took 5,213 data cells back to RVT. ``make check-leakage`` splits the 1.7338 mW at
+TT into 1.6757 mW for the SRAM views, 0.0445 mW for the clock network and 0.0136 mW for the data
+cells (R54). The project's leakage check holds release 1.0's 1.72 mW at TT as its bar, and R54's
+layout stays 0.014 mW over it, so that item is open.
 
 Firmware sequence
 -----------------
@@ -397,16 +401,25 @@ its open streams, and write CTRL = 0x2 before the next START. To change the freq
 CTRL = 0x1 (core reset, PLL off), then PLL_DIV, then follow the bring-up from step 3. Turning
 the PLL off with CTRL does not set lock_lost. The block is signed off at 850 MHz only.
 
+The core-reset bit puts the core into reset at once. ``cs_tready``, ``cs_req`` and
+``smp_tvalid`` fall asynchronously in the same instant, even with the core clock stopped, so the
+single write of 0x1 resets a running core although it stops the PLL as well. A core reset, from
+the bit or from a loss of lock, ends two to three core cycles after its cause goes away, and
+STATUS.core_in_reset falls two to three ``ref_clk`` cycles after that. A flag that was on its way
+to the register file when the reset came is either kept whole or lost, and the flag FIFO keeps
+its entries through a core reset, so entries read after the reset may be flags of the abandoned
+pass.
+
 Test mode and scan
 ------------------
 
 With ``test_mode`` = 1 both test clock muxes select ``scan_clk``, so the core and the register
 file shift and capture on it. The PLL's enable is held at 0 and its dividers at their reset
-values at its pins, so the PLL neither locks nor unlocks during the test. Lock is taken out of
-the core reset, the reset synchronizers are bypassed, and both domains take their reset
-straight from ``rst_n``. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. The tester shifts
-at 100 MHz (10 ns) and drives ``scan_in`` and strobes ``scan_out`` 2 ns from the ``scan_clk``
-edge.
+values at its pins, so the PLL neither locks nor unlocks during the test. Lock and the core-reset
+bit are taken out of the core reset, the reset synchronizers are bypassed, and both domains take
+their reset straight from ``rst_n``. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. The
+tester shifts at 100 MHz (10 ns) and drives ``scan_in`` and strobes ``scan_out`` 2 ns from the
+``scan_clk`` edge.
 
 Every functional flop is a scan flop. Each flop passes its inverted output (QN) to the next, so
 a chain of odd length returns the complement of what was shifted in. The flops on ``ref_clk``
@@ -418,26 +431,26 @@ bit.
 ==========  =========  ===================  ==============================================  =====
 chains      flops      ``scan_out``         notes                                           run
 ==========  =========  ===================  ==============================================  =====
-0           1,086      as shifted in        348 flops on ``ref_clk``, the lockup latch and  R31
-                                            738 core flops
-1 and 2     1,086      as shifted in                                                        R31
-3 to 15     1,085      inverted                                                             R31
+0           1,092      as shifted in        348 flops on ``ref_clk``, the lockup latch and  R54
+                                            744 core flops
+1 to 13     1,092      as shifted in                                                        R54
+14 and 15   1,091      inverted                                                             R54
 ==========  =========  ===================  ==============================================  =====
 
-The 16 chains hold 17,363 scan flops, the 86 spare flops among them (R31). Shift timing and the
+The 16 chains hold 17,470 scan flops, the 84 spare flops among them (R54). Shift timing and the
 scan ports at sign-off:
 
 ===========================================  ==========  ==========  ==========  =====
 figure                                       SS          TT          FF          run
 ===========================================  ==========  ==========  ==========  =====
-shift hold slack                             +34.6 ps    +22.6 ps    +8.0 ps     R31
-shift setup slack                            +4,820 ps   +4,866 ps   +4,892 ps   R31
-mean arrival of ``scan_clk``, from the port  318.7 ps    249.3 ps    212.9 ps    R31
-farthest of the 32 scan port registers from  140.1 ps    113.4 ps    100.5 ps    R31
+shift hold slack                             +34.2 ps    +21.1 ps    +11.2 ps    R54
+shift setup slack                            +4,682 ps   +4,776 ps   +4,828 ps   R54
+mean arrival of ``scan_clk``, from the port  315.3 ps    245.7 ps    208.8 ps    R54
+farthest of the 32 scan port registers from  114.8 ps    94.1 ps     83.4 ps     R54
 that mean (at most 500 ps)
 ===========================================  ==========  ==========  ==========  =====
 
-``make check-scan`` ran 1,215 shifts through all 16 chains of the hand-off netlist (R31) without
+``make check-scan`` ran 1,221 shifts through all 16 chains of the hand-off netlist (R54) without
 delays and found no miss. Capture is timed in no mode of its own (the constraints cover the
 functional mode and shift), and no simulation with delays has run. Its setup is far inside the functional
 mode's, but hold between the register file's tree and the core's, which the functional mode
@@ -446,18 +459,18 @@ leaves untimed because the two clocks are asynchronous there, is not checked in 
 Spare cells
 -----------
 
-Release 1.2 carries 86 groups of spare cells for fixes in metal alone, 860 cells and 100.3 um2
-in all (0.79% of the standard-cell area), with no logic cell more than 20.4 um from a group. The
-specification gives the design under Spare cells. Each group stands fixed in two abutting rows,
-the flop with both tie cells and both inverters in the lower row and the NAND2, NOR2, AOI22,
-OAI22 and AO22 in the upper one.
+The hand-off layout carries 84 groups of spare cells for fixes in metal alone, 840 cells and
+98.0 um2 in all (0.77% of the standard-cell area), with no logic cell more than 20.4 um from a
+group. The specification gives the design under Spare cells. Each group stands fixed in two
+abutting rows, the flop with both tie cells and both inverters in the lower row and the NAND2,
+NOR2, AOI22, OAI22 and AO22 in the upper one.
 
 A fix starts from the groups of the unit that it changes and takes the nearest. Every input of
 a group sits on the group's tie-low net, so a fix first cuts the inputs that it uses from that
 net, and the tie-high cell gives a constant 1. The AO22 makes a mux with a spare inverter on its
 select. The flop's D is tied low and its clock is the core clock root, so a fix that uses it
 rewires D and leaves the clock and the scan pins as they are. The spare flops are ordinary
-members of the scan chains, which is why the 16 chains now hold 1,085 and 1,086 flops (17,363
+members of the scan chains, which is why the 16 chains hold 1,091 and 1,092 flops (17,470
 in all), and a fix must not cut SI or QN.
 
 ``make check-spares`` checks on the hand-off DEF that every group is complete, fixed and wired to
@@ -465,7 +478,7 @@ its own tie cell with nothing else on that net, that the flop's pins are connect
 is not tied, that each lane and shared unit has a group, and that every logic cell lies within
 the 25 um bound. When it passes it writes the table below. ``make check-spares-selftest`` takes
 the register port's groups out of a copy of the DEF and must see the check fail. The figures and
-the table come from the hand-off layout of R31.
+the table come from the hand-off layout of R54.
 
 .. include:: spare_groups.rst
 
