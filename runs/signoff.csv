@@ -20,18 +20,18 @@ edec,wire_length_um,562923
 edec4,bench_cycles,138849
 edec4,bench_lane_msps,77.25
 edec4,bench_msps,308.99
-edec4,bench_window_end_ns,165239
-edec4,bench_window_start_ns,6330.5
-edec4,cell_area_um2,16074.1
-edec4,core_area_um2,67830
+edec4,bench_window_end_ns,165236
+edec4,bench_window_start_ns,6329.3
+edec4,cell_area_um2,16225.4
+edec4,core_area_um2,67689.4
 edec4,die_area_um2,67830
-edec4,excepted_endpoints,17851
+edec4,excepted_endpoints,18055
 edec4,exceptions,22
-edec4,hold_slack_ns,0.010776
+edec4,hold_slack_ns,0.009847
 edec4,max_delays_ns,11.176
 edec4,period_ns,26.04
-edec4,power_mw,62.9566
-edec4,setup_slack_ns,0.037183
-edec4,synth_cells,88371
-edec4,timed_endpoints,90677
-edec4,wire_length_um,725754
+edec4,power_mw,64.1658
+edec4,setup_slack_ns,0.037258
+edec4,synth_cells,89148
+edec4,timed_endpoints,91189
+edec4,wire_length_um,759198
