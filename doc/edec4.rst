@@ -77,13 +77,15 @@ a square's height follows the cell area too. It was fixed after the tree had bee
 first placement (see Clock tree), and it becomes the goal on ``die_area_um2``: 67,830 um2 for the
 specification's limits.
 
-The rows reach the north and south edges, as in ``edec``. A row's rails, and the outer shapes of
-the cells on it, stand 9 nm past the row's edge, so the outer rows leave shapes past the die in the
-GDS (28,555 by ``make check-outline LEVEL=edec4``, R42). The grid cuts its M9 stripes and pins back
-to the die (``grid_m9_to_die``), which pdngen would run on to the rails' ends. Rows one row short of
-both edges leave no shape past the die, but they moved the whole placement, and the tree then came
-out past the 350 ps limit (R41). The rows stay at the edges until the tree is made robust to such a
-change, and the shapes of the outer rows are an open item of release 2.0.
+A row's rails, and the outer shapes of the cells on it, stand 9 nm past the row's edge, so rows
+that reach the die's north and south edges leave shapes past the die in the GDS (28,555 on R42's
+layout, with the rows at the edges as in ``edec``). The outer rows of edec4 therefore stand one row
+inside both edges (``row_inset``), 963 rows of the 965 that the outline holds, and ``make
+check-outline LEVEL=edec4`` finds no shape past the die (R58, R59). The grid cuts its M9 stripes and
+pins back to the die (``grid_m9_to_die``), which pdngen would run on to the rails' ends. With the
+rows inset the tree first came out past the 350 ps limit (R41, and R51 on the mended RTL); it meets
+it since the unit gates drive their own trees (see Clock tree and "Clock tree", section The
+four-lane level).
 
 Floorplan
 ---------
@@ -156,18 +158,22 @@ puts each arm straight below its tap instead.
 Structure
 ~~~~~~~~~
 
-``flow/settings_edec4.tcl`` gives the tree two things that ``edec`` does not use:
+``flow/settings_edec4.tcl`` gives the tree three things that ``edec`` does not use:
 
 - one arm for each lane column (``clock_arms lanes``), on the centre's row below its lane's tap;
 - regional copies of the large unit gates (``unit_gate_cluster_diameter`` 120 um,
   ``unit_gate_split_sinks`` 3,000): a unit gate with at least 3,000 registers below it whose loads
   spread wider than 120 um is cloned, one copy for each region of its loads, with the same enable
-  and test enable. Each copy stands at the centre of its registers. Only the lane gates qualify.
+  and test enable. A region also splits in two while it has more than 600 loads. Each copy stands
+  at the centre of its registers. Only the lane gates qualify;
+- unit gates that drive their trees (``unit_gate_drives_tree``): the tree stage takes out the tree
+  builder's single-load root buffer below each unit gate and copy and makes the gate ICGx4.
 
 Every unit gate and copy then takes its clock from the arm nearest to it (the lane arms and the
-north arm), since every arm is at the same level of the H-tree. The lane gates get 9 copies in all
-(lane 0 five regions, lane 1 three, lane 2 two, lane 3 three), and the merge and setup gates hang on
-the arms of lanes 3 and 0.
+north arm), since every arm is at the same level of the H-tree. On the layout of version 2.1 the
+lane gates get 12 copies in all, three for each lane (R58), and the merge and setup gates hang on the
+arms of lanes 3 and 0. On release 2.0's layout they had 9 (lane 0 five regions, lane 1 three, lane 2
+two, lane 3 three).
 
 Trials on the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
