@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Versions 1.3 (edec) and 2.1 (edec4)
+-----------------------------------
+
+Versions 1.3 and 2.1 are the RTL of 1.2 and 2.0 with nine faults mended, each found by a directed
+test at the ports and each now caught by a test of the project's testbench that fails on the RTL of
+612bb8f. Both levels were laid out anew. The ports, register map, outline, floorplan, bump map and
+constraints are those of 1.2 and 2.0; what is seen at the ports changes only where a fault was
+mended:
+
+- Prefix codes of 13 to 15 bits decode the coded symbol. Before, a code longer than 12 bits read
+  the records of the wrong lengths, and the stream went out of step.
+- Every sample on a four-node tree path takes at most 11 cycles, whatever the number of its bits.
+  Before, a sample whose renormalization bits and extra bits, or prefix code and extra bits, passed
+  32 took 12 or 13 cycles (77.09 to 77.16 Msamples/s a lane on such tokens).
+- CTRL = 0x1 on a running core puts the core in reset, as the integration notes' frequency change
+  asks. The stream ports now fall at once when CTRL.core_reset is set, asynchronously, and a core
+  reset ends two to three core cycles after its cause (two to five before).
+- A flag on its way to the reference domain in a core reset is kept whole or lost; before, the FIFO
+  could take a false entry 0x80000000. A core read that meets a lock loss returns its data, or 0
+  with access_error.
+- Flags: an RLE code right after the omitted position gives reason 14; a section cut short gives
+  12 on the read that ran out, not a fault read from the zeros past its end; a group section sent
+  for a frame of one group gives only its stream-end beat with reason 0; 16 to 24 clusters at
+  L = 8 (or 32 at L = 7) give reason 6; an RLE run to position 512, a prefix code overfull by
+  repeats and a second cluster longer than 2^L give the model's reasons.
+
+The interface and integration documents also state the first access after ``rst_n`` (at the fourth
+``ref_clk`` edge), that ``clk_core_out`` runs from the PLL's enable and may have any frequency until
+lock, the core clock range, CORE_STATE's lane busy, ``reg_irq`` one cycle after STATUS, a global
+descriptor's group index 0, that ``pll_enable`` may be cleared only with or after ``core_reset``,
+and the stream-end beat of a section of kind 2 to 15.
+
+Layouts and runs (the run record "R50 to R60: the RTL mends of releases 1.3 and 2.1"):
+
+=====  ==========  ===========================================================================
+run    commit      what and verdict
+=====  ==========  ===========================================================================
+R51    0db1fcf     both levels laid out from the mended RTL; edec closes, edec4's tree reads
+                   356.5 ps latest at SS (over 350)
+R52    3025d6b     edec4: regions of at most 600 loads, 350.2 ps
+R54    a5c590e     edec whole run with ``--record``: SIGNOFF FAIL on ``rebuilt`` alone (the
+                   committed views were 1.2's)
+R58    2292283     edec4: unit gates drive their trees, rows inset from the edges: 339.7 ps,
+                   no shape past the die
+R59    c9705e9     edec4 whole run with ``--record``: SIGNOFF PASS
+R60    bc94249     edec whole run with ``--record``: SIGNOFF PASS
+=====  ==========  ===========================================================================
+
+Neither version has had its release run yet: the six and five planted faults and the rebuild from a
+clean checkout are not shown for them. CI passed on both levels (24 of 24).
+
+=================================  ===========================  ===========================
+figure                             1.3, edec (R60)              2.1, edec4 (R59)
+=================================  ===========================  ===========================
+setup, func, SS / TT / FF          +35.9 / +255.8 / +331.1 ps   +37.3 / +244.5 / +321.3 ps
+hold, func, FF / TT / SS           +11.2 / +21.1 / +34.2 ps     +9.8 / +23.3 / +37.3 ps
+hold, shift, FF                    +11.2 ps                     +10.7 ps
+insertion and skew, SS             322.7 ps and 36.4 ps         339.7 ps and 51.5 ps
+shapes past the die (own check)    not judged                   0
+power at the workload, TT          48.82 mW                     64.17 mW
+leakage at TT (own check)          1.7338 mW, open              2.2754 mW
+static IR, VDD / VSS / VDDPLL      0.61 / 1.28 / 0.73%          0.68 / 1.30 / 0.73%
+mutants, all / control             29 of 30 / 20 of 20          29 of 30 / 20 of 20
+standard cells placed              82,916                       105,489
+hand-off DEF, SHA-256              6aefbe92701ae805...          2331a37b93d0d361...
+hand-off GDS, SHA-256              020c566be86587cd...          b2dc1ce0c4b04165...
+=================================  ===========================  ===========================
+
+The full sums of edec4's DEF and GDS are in ``views/edec4/SHA256SUMS``. ``make gds views`` and
+``make gds views LEVEL=edec4`` rebuild both layouts from a checkout; sign-off's ``rebuilt`` check
+compares each rebuild's views with the committed ones.
+
+What stays open: leakage at TT of ``edec`` (1.7338 mW against the project's 1.72 mW, row
+``leakage-tt`` of ``signoff/pending``); the release runs of both versions; ``edec``'s outer rows,
+whose rails and cells stand about 9 nm past the north and south edges, unjudged, because rows inset as
+at edec4 stopped edec's leakage recovery on shift hold at FF (R58).
+
 Version 2.0 (edec4)
 -------------------
 
@@ -199,7 +276,7 @@ sign-off goals ask for 30 ps of setup and 5 ps of hold.
 figure                             1.2 (R31)                    1.1 (R24)                    1.0 (R18)
 =================================  ===========================  ===========================  ===========================
 power at the workload, TT          48.70 mW                     48.29 mW                     79.74 mW
-macros / registers / clock / logic 36.12 / 6.26 / 5.42 / 0.90   36.11 / 6.25 / 4.84 / 1.09   57.16 / 13.93 / 7.60 / 1.06
+macros, registers, clock, logic    36.12 / 6.26 / 5.42 / 0.90   36.11 / 6.25 / 4.84 / 1.09   57.16 / 13.93 / 7.60 / 1.06
 leakage at TT                      1.73 mW                      1.87 mW                      1.72 mW
 leakage at SS (own check)          2.12 mW                      2.76 mW                      not measured
 SLVT share                         1.27%, no data cell          15.0%                        0.92%
