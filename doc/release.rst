@@ -33,7 +33,7 @@ lock, the core clock range, CORE_STATE's lane busy, ``reg_irq`` one cycle after 
 descriptor's group index 0, that ``pll_enable`` may be cleared only with or after ``core_reset``,
 and the stream-end beat of a section of kind 2 to 15.
 
-Layouts and runs (the run record "R50 to R60: the RTL mends of releases 1.3 and 2.1"):
+Layouts and runs (the run record "R50 to R61: the RTL mends of releases 1.3 and 2.1"):
 
 =====  ==========  ===========================================================================
 run    commit      what and verdict
@@ -47,10 +47,14 @@ R58    2292283     edec4: unit gates drive their trees, rows inset from the edge
                    no shape past the die
 R59    c9705e9     edec4 whole run with ``--record``: SIGNOFF PASS
 R60    bc94249     edec whole run with ``--record``: SIGNOFF PASS
+R61    e513e4a     edec4 release run from a clean checkout: SIGNOFF PASS, faults and record
 =====  ==========  ===========================================================================
 
-Neither version has had its release run yet: the six and five planted faults and the rebuild from a
-clean checkout are not shown for them. CI passed on both levels (24 of 24).
+R61, the release run of 2.1 (``make signoff LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"`` in a clean
+checkout of e513e4a with an empty ``build/``), rebuilt R58's DEF and GDS byte for byte and ended
+SIGNOFF PASS with 31 checks passed, the six planted faults (6 of 6) and ``record`` (20 of 20)
+among them. Version 1.3 has had no release run: its five faults and its rebuild from a clean
+checkout are not shown. CI passed on both levels (24 of 24).
 
 =================================  ===========================  ===========================
 figure                             1.3, edec (R60)              2.1, edec4 (R59)
@@ -74,7 +78,7 @@ The full sums of edec4's DEF and GDS are in ``views/edec4/SHA256SUMS``. ``make g
 compares each rebuild's views with the committed ones.
 
 What stays open: leakage at TT of ``edec`` (1.7338 mW against the project's 1.72 mW, row
-``leakage-tt`` of ``signoff/pending``); the release runs of both versions; ``edec``'s outer rows,
+``leakage-tt`` of ``signoff/pending``); the release run of 1.3; ``edec``'s outer rows,
 whose rails and cells stand about 9 nm past the north and south edges, unjudged, because rows inset as
 at edec4 stopped edec's leakage recovery on shift hold at FF (R58).
 

@@ -49,6 +49,7 @@ R54  a5c590e, edec whole run, --record       sign-off       +35.9      0    +11.
 R58  2292283, edec4 2.1, inset rows          GDS            +35.0      0    +12.0     0         0        37,427
 R59  c9705e9, edec4 whole run, --record      sign-off       +37.3      0    +9.8      0         0        --
 R60  bc94249, edec whole run, --record       sign-off       +35.9      0    +11.2     0         0        --
+R61  e513e4a, release 2.1 of edec4           sign-off       +37.3      0    +9.8      0         0        --
 ===  ======================================  =============  =========  ===  ========  ========  =======  ==========
 
 R33 to R39 are recorded in ``runs/r33_r39_edec4.rst``: R33 and R37 rebuilt edec byte for byte after
@@ -94,8 +95,8 @@ and R49 the release run of 2.0, which ended SIGNOFF PASS with the faults and the
 R46's figures are the flow's own after leakage recovery; R42's, R47's and R49's are sign-off's. R40, R41,
 R43, R44, R45 and R48 built no layout of their own that was kept, and have no row.
 
-R50 to R60 are recorded in ``runs/r50_r60_rtl_mends.rst``: the layouts and whole runs of versions 1.3
+R50 to R61 are recorded in ``runs/r50_r61_rtl_mends.rst``: the layouts and whole runs of versions 1.3
 and 2.1, after the RTL mends. R50 ran the source checks, R51 to R58 built the layouts and the clock
 tree of edec4 (R53, R55, R56 and R57 were set aside and have no row), R54 and R60 are whole runs of
-edec (R54 failed ``rebuilt`` alone, on 1.2's committed views) and R59 the whole run of edec4. R51's,
+edec (R54 failed ``rebuilt`` alone, on 1.2's committed views) R59 the whole run of edec4 and R61 its release run. R51's,
 R52's and R58's figures are the flow's own after leakage recovery, the others sign-off's.

@@ -1,4 +1,4 @@
-R50 to R60: the RTL mends of versions 1.3 and 2.1
+R50 to R61: the RTL mends of versions 1.3 and 2.1
 =================================================
 
 Directed tests at the ports found nine faults in the RTL of releases 1.2 and 2.0, the same at both
@@ -197,5 +197,15 @@ after it all passed but leakage at TT (1.7338 mW against 1.72 mW, ``leakage-tt``
 floorplan, SRAM gates 13 of 13, 84 spare groups within 20.4 um, 16 scan chains, four-state reset,
 and each self-test.
 
-Not run: the release runs of 1.3 and 2.1 (``--release`` from a clean checkout, with the planted
+R61: the release run of 2.1
+---------------------------
+
+In a clean clone of e513e4a with an empty ``build/`` and the lock beside it, ``make signoff
+LEVEL=edec4 SIGNOFF_ARGS="--release -j 8"`` rebuilt the layout with R58's DEF (2331a37b...) and GDS
+(b2dc1ce0...) byte for byte and ended SIGNOFF PASS edec4: 31 passed; not applicable: frozen,
+antenna, levels, with lock, rebuilt, faults (6 of 6) and record (20 of 20) among the passed checks,
+in about 5,800 s with at most 26.7 GB of memory in use. The project's own checks that ``make
+signoff`` runs after it were not waited for; R59 ran them on the same layout.
+
+Not run: the release run of 1.3 (``--release`` from a clean checkout, with the planted
 faults), and a DRC of the full die (146 of 729 windows at edec4, 115 of 575 at edec).

@@ -11,8 +11,9 @@ design is flat in ASAP7, with 13 SRAMs and the PLL as a black box. It comes as t
 same RTL: `edec`, three lanes, and `edec4`, four lanes and 17 SRAMs for 309 Msamples/s. Both are
 laid out anew from the RTL of versions 1.3 and 2.1, which mend nine faults that directed tests
 found in 1.2 and 2.0 (below), and each level's whole sign-off run ends SIGNOFF PASS: R60 for
-`edec` and R59 for `edec4` (see [edec4](#edec4-the-four-lane-derivative)). Neither version has had
-its release run (`--release` from a clean checkout) yet.
+`edec` and R59 for `edec4` (see [edec4](#edec4-the-four-lane-derivative)). edec4's release run R61
+(`--release` from a clean checkout of e513e4a) ended SIGNOFF PASS with its six planted faults caught;
+`edec` 1.3 has had no release run yet.
 
 ![routed layout](doc/layout_routed.png)
 
@@ -20,7 +21,7 @@ its release run (`--release` from a clean checkout) yet.
 
 Version 1.3 keeps the outline, floorplan, bump map, grid and flow of 1.2 and changes the RTL
 (below). Figures come from R60 unless another run is named, recorded in
-`runs/r50_r60_rtl_mends.rst`: the whole run `signoff run -j 12 --record signoff/edec.toml`, started
+`runs/r50_r61_rtl_mends.rst`: the whole run `signoff run -j 12 --record signoff/edec.toml`, started
 by `make signoff`, on the layout that R51 built from the mended RTL (DEF 6aefbe92..., GDS
 020c566b...), and the project's own checks on it. R54 ran the same on the same layout and gave the
 same figures, but failed `rebuilt` because the committed views were still 1.2's. The 1.2 column
@@ -57,7 +58,7 @@ PLL's data-sheet views are estimates.
 | scan shift through every chain (`make check-scan`) | clean | 16 chains of 1,091 and 1,092 flops, spare flops included, no miss | 1,085 and 1,086 |
 | gate-level simulation, synthesized and final netlists | clean | 24 of 24 items: 12 runs each, from seeds 1, 2, 3 and all ones | the same |
 | control outputs known after reset (four-state) | clean | netlist and RTL pass | the same |
-| the block's own faults, planted by the release run | each caught | not run: no release run of 1.3 yet | faults 5 of 5 (R32) |
+| the block's own faults, planted by the release run | each caught | not run: no release run of 1.3 yet (edec4's R61 planted its six) | faults 5 of 5 (R32) |
 
 ## Status
 
@@ -72,7 +73,7 @@ running beside it; the commits after it change documents, pictures, views' notes
 only.
 
 What changed in the RTL of 1.3 and 2.1, each with a test of the project's testbench that failed on
-612bb8f (1.2 and 2.0) and passes now (`runs/r50_r60_rtl_mends.rst`):
+612bb8f (1.2 and 2.0) and passes now (`runs/r50_r61_rtl_mends.rst`):
 
 - Prefix codes of 13 to 15 bits decode the right symbol (the symbol decoder's record index had
   wrapped).
@@ -100,8 +101,8 @@ Open (`signoff/pending`):
   1,056 SLVT cells alone take 0.0445 mW, beside 0.0136 mW of the data cells. The clock network stays SLVT for the 350 ps insertion
   limit and is left out of the recovery, as the plan of 1.2 asks.
 
-Known weaknesses, which stand with the sign-off: no release run of 1.3 or 2.1 yet, so the planted
-faults and the rebuild from a clean checkout are not shown for these versions; `edec`'s rows reach
+Known weaknesses, which stand with the sign-off: no release run of 1.3 yet, so its five planted
+faults and its rebuild from a clean checkout are not shown (2.1's are, R61); `edec`'s rows reach
 the die's north and south edges, so rails and cells of its outer rows stand about 9 nm past it and no
 check judges that (rows inset as at edec4 stopped the leakage recovery on shift hold at FF, R58);
 the spare groups take 0.77% of the standard-cell area, under the 1% starting point, though every
@@ -135,8 +136,8 @@ trees. R59, `make signoff LEVEL=edec4 SIGNOFF_ARGS="--record"` (`signoff run -j 
 signoff/edec4.toml`) at c9705e9 (the layout inputs of 2292283), ended **SIGNOFF PASS edec4: 29 passed; not
 applicable: frozen, antenna, levels, faults, record** in about 5,400 s with at most 23.4 GB of memory
 in use, and every one of the project's own checks after it passed, the outline check among them.
-Figures come from R59 and those checks; the 2.0 column gives R47's. The record of R50 to R60 is
-`runs/r50_r60_rtl_mends.rst`.
+Figures come from R59 and those checks; the 2.0 column gives R47's. The record of R50 to R61 is
+`runs/r50_r61_rtl_mends.rst`.
 
 ![edec4 routed layout](doc/edec4/layout_routed.png)
 
@@ -168,7 +169,7 @@ Figures come from R59 and those checks; the 2.0 column gives R47's. The record o
 | coverage, mutants | 90%; 85% and 70% | 96.6% lines, 96.0% branches; 29 of 30, control 20 of 20 | 96.1%, 95.6%; the same |
 | scan shift, reset simulation (`make check-scan check-reset-x LEVEL=edec4`) | clean | 16 chains of 1,371 and 1,372 flops, no miss; both self-tests catch their bad inputs | 1,362 and 1,363 |
 | gate-level simulation, synthesized and final netlists | clean | 24 of 24 items | the same |
-| faults planted at a release | each caught | not run: no release run of 2.1 yet | 6 of 6 (R49) |
+| faults planted at a release | each caught | faults 6 of 6 items pass (R61); record 20 of 20 figures equal to R59's | 6 of 6 (R49) |
 
 How 2.1 got its tree (the run record gives the table of R51 to R58): the mended RTL first gave
 356.5 ps latest at SS, all of it below lane 1's first region of 851 loads. A region now also splits
@@ -179,7 +180,12 @@ the outline check finds no shape past the die. Bigger branch buffers in the ECO 
 aim, smaller regions and moving late leaf gates up one level each left the tree within a picosecond
 of 350.2 ps.
 
-Open for edec4: nothing in `signoff/pending`. The release run of 2.1 has not been made.
+Open for edec4: nothing in `signoff/pending`. R61, the release run of 2.1 (`make signoff LEVEL=edec4
+SIGNOFF_ARGS="--release -j 8"` in a clean checkout of e513e4a with an empty `build/` and the lock
+beside it), rebuilt R58's DEF and GDS byte for byte and ended **SIGNOFF PASS edec4: 31 passed; not
+applicable: frozen, antenna, levels**, with lock, rebuilt, the six planted faults and `record` among
+the passed checks, in about 5,800 s with at most 26.7 GB of memory in use. The project's own checks
+after it were not waited for; R59 ran them on the same layout.
 
 Known weaknesses of edec4: sign-off's RTL check pairs the regional copies of the lanes' unit gates
 with their original only when the gates are listed as retimed, so what they feed rests partly on
